@@ -1,0 +1,338 @@
+Stangeria-IFP interface
+=======================
+
+Stangeria-IFP takes tiles of four detector pixels on a 64-bit AXI4-Stream slave
+port and returns each pixel as 128 calibrated complex spectral bins on a 32-bit
+AXI4-Stream master port. Both streams and the AHB-Lite register port run on
+``clk_fab``. The processing core runs on ``clk_core``, which is ``clk_ref``
+(120 MHz) at full rate or ``clk_ref`` divided by two (60 MHz) at low rate. This
+page gives everything that is visible at the ports and in the registers. The
+internal structure is in the plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 50
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``frm_tdata[63:0]``
+     - in
+     - clk_fab
+     - west
+     - Frame stream data, one tile beat
+   * - ``frm_tvalid``
+     - in
+     - clk_fab
+     - west
+     - Frame stream valid
+   * - ``frm_tlast``
+     - in
+     - clk_fab
+     - west
+     - Last beat of a tile
+   * - ``frm_tready``
+     - out
+     - clk_fab
+     - west
+     - Frame stream ready, low while the core is held in reset
+   * - ``spc_tdata[31:0]``
+     - out
+     - clk_fab
+     - east
+     - One spectral bin, imaginary part in bits 31:16, real part in bits 15:0
+   * - ``spc_tuser[7:0]``
+     - out
+     - clk_fab
+     - east
+     - Bin tag, see below
+   * - ``spc_tvalid``
+     - out
+     - clk_fab
+     - east
+     - Spectrum stream valid
+   * - ``spc_tlast``
+     - out
+     - clk_fab
+     - east
+     - Last bin of a pixel
+   * - ``spc_tready``
+     - in
+     - clk_fab
+     - east
+     - Spectrum stream ready
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - clk_fab
+     - north
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - clk_fab
+     - north
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - clk_fab
+     - north
+     - Interrupt, level, active high
+   * - ``clk_ref``
+     - in
+     -
+     - south
+     - 120 MHz reference clock
+   * - ``clk_fab``
+     - in
+     -
+     - south
+     - 100 MHz fabric clock, asynchronous to ``clk_ref``
+   * - ``clk_scan``
+     - in
+     -
+     - south
+     - 25 MHz scan shift clock
+   * - ``rst_ref_n``
+     - in
+     - async
+     - south
+     - Core reset, active low
+   * - ``rst_fab_n``
+     - in
+     - clk_fab
+     - south
+     - Fabric reset (AHB ``HRESETn``), active low
+   * - ``test_mode``
+     - in
+     - static
+     - south
+     - Selects ``clk_scan`` for every scan flop and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - clk_scan
+     - south
+     - Scan shift enable, also holds every unit and memory clock gate open
+   * - ``scan_in[7:0]``
+     - in
+     - clk_scan
+     - south
+     - Scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - clk_scan
+     - south
+     - Scan chain outputs, tied low in the RTL and connected by scan insertion
+
+Tile format
+-----------
+
+A tile is exactly 1,155 beats of 64 bits. ``frm_tlast`` is high on beat 1154
+and on no other beat. Fields of 16 bits are packed with pixel 0 in bits 15:0,
+pixel 1 in bits 31:16, pixel 2 in bits 47:32 and pixel 3 in bits 63:48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Beat
+     - Content
+   * - 0
+     - Header. Bits 7:0 hold the format code, which must be ``8'h5A``. Bit 8 is
+       the band (0 or 1). Bits 31:16 hold the tile sequence number. Bits 63:32
+       and 15:9 are reserved and ignored.
+   * - 1
+     - Nonlinearity coefficient ``a2`` of each pixel, signed, in units of
+       2^-15 (see the plan, Nonlinearity correction).
+   * - 2
+     - Off-axis factor ``c`` of each pixel, unsigned, 1.15 fixed point
+       (``16'h8000`` is 1.0).
+   * - 3 to 514
+     - Calibration. Beat ``3 + 128 p + j`` holds bin ``j`` of pixel ``p``:
+       offset real part in bits 15:0, offset imaginary part in bits 31:16,
+       gain real part in bits 47:32 and gain imaginary part in bits 63:48, all
+       signed. Gain is 1.15 fixed point.
+   * - 515 to 642
+     - Laser-fringe positions. Beat ``515 + q`` holds positions ``4q`` to
+       ``4q + 3``, position ``4q`` in bits 15:0. A position is an unsigned
+       sample index with 9 integer and 7 fraction bits.
+   * - 643 to 1154
+     - Frames. Beat ``643 + n`` holds sample ``n`` of each pixel, signed, as
+       four 16-bit fields in pixel order.
+
+A tile is malformed when its header has another format code, when
+``frm_tlast`` arrives before beat 1154, or when beat 1154 arrives without
+``frm_tlast``. A malformed tile is dropped whole: no spectrum is produced for
+it, ``DROP_COUNT`` is incremented and ``IRQ_STATUS.DROP`` is set. After a beat
+1154 without ``frm_tlast``, every following beat up to and including the next
+``frm_tlast`` belongs to the dropped tile. Positions must be non-decreasing
+within a tile. A tile whose positions decrease is processed, but its spectra
+are not specified.
+
+Spectrum stream
+---------------
+
+Each pixel leaves as 128 beats, bins ``j = 0`` to 127 in order, with
+``spc_tlast`` on bin 127. Pixels leave in tile order and, within a tile, in
+pixel order 0 to 3. ``spc_tdata`` holds the calibrated bin ``S[j]`` (see the
+plan, Spectral stage), real part in bits 15:0 and imaginary part in bits 31:16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``spc_tuser``
+     - Meaning
+   * - 1:0
+     - Pixel index within its tile
+   * - 2
+     - Band, from the tile header
+   * - 3
+     - Abort. Set only on a beat that ends a pixel cut short by a reset. That
+       beat carries ``spc_tlast`` = 1 and ``spc_tdata`` = 0.
+   * - 7:4
+     - Bits 3:0 of the tile sequence number
+
+The stream follows AXI4-Stream. Once ``spc_tvalid`` is high, ``spc_tdata``,
+``spc_tuser`` and ``spc_tlast`` are held until ``spc_tready`` takes the beat,
+through any reset of either domain.
+
+Register map
+------------
+
+The AHB-Lite port decodes ``ahb_haddr[15:0]``. Only word transfers
+(``ahb_hsize`` = 2) at word-aligned addresses are accepted. Every other
+transfer, and any access to an unmapped address, gets the two-cycle ERROR
+response. ``ahb_hburst`` and ``ahb_hprot`` are ignored. Registers have no wait
+states. Twiddle window accesses are held with ``ahb_hreadyout`` low until the
+core answers (at most 12 ``clk_fab`` cycles at low rate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x1F90_0100
+     - Block identifier and revision
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0x0000_0000
+     - Bit 0 ``RUN``: ingest accepts tiles. Bit 1 ``RATE_LOW``: 1 selects the
+       low rate. Bit 2 ``TW_HOLD``: 1 asks the FFT to stop after its current
+       pixel, so the twiddle window can open.
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - 0x0000_0002
+     - Bit 0 ``TW_OPEN``: the FFT has stopped and is idle, the twiddle window is
+       open. Bit 1 ``CORE_RESET``: the core is held in reset. Bit 2
+       ``RATE_IS_LOW``: ``clk_core`` runs from the low-rate source.
+   * - 0x000C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0x0000_0000
+     - Bit 0 ``DROP``: a malformed tile was dropped. Bit 1 ``TILE``: a tile
+       finished its last spectrum.
+   * - 0x0010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000_0000
+     - Same bits as ``IRQ_STATUS``. ``irq`` is high while any enabled status
+       bit is set.
+   * - 0x0014
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - Dropped tiles, 16 bits, saturating. Cleared by any write to ``DROP_COUNT``.
+   * - 0x0018
+     - ``TILE_COUNT``
+     - RO
+     - 0
+     - Tiles whose last spectrum left the core, 16 bits, wrapping.
+   * - 0x001C
+     - ``BAND_START``
+     - RW
+     - 0x0000_0000
+     - Bits 8:0 ``K0_BAND0`` and bits 24:16 ``K0_BAND1``: first bin index
+       ``k0`` of the wavenumber axis for each band.
+   * - 0x0400 to 0x07FC
+     - ``TWIDDLE[0:255]``
+     - RW
+     - undefined
+     - Twiddle ``W^k`` at offset ``0x400 + 4k``: real part in bits 15:0 and
+       imaginary part in bits 31:16, signed 2.14 fixed point.
+
+Configuration registers (``CTRL``, ``IRQ_ENABLE``, ``BAND_START``) are reset by
+``rst_fab_n`` only and survive a ``rst_ref_n``.
+
+The twiddle memory has no reset value. Software must load all 256 twiddles
+(``W^k`` = round(16384 cos(2 pi k / 512)) - i round(16384 sin(2 pi k / 512)))
+before the first tile. To load them, software sets ``CTRL.TW_HOLD`` and waits
+for ``STATUS.TW_OPEN``. The FFT stops at the end of its current pixel, and the
+window opens once the stop is seen in ``clk_fab``. Clearing ``TW_HOLD`` closes
+the window at once, before the FFT may restart.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Twiddle access while ``TW_OPEN`` is 0
+     - ERROR response, the twiddle memory is not touched.
+   * - Twiddle access that finds the FFT running in ``clk_core`` (the hold was
+       cleared while the access crossed)
+     - ERROR response, the twiddle memory is not touched.
+   * - Write to ``IRQ_STATUS`` in the same cycle as a new event on the same bit
+     - The event wins: the bit stays set.
+   * - Write to ``DROP_COUNT`` in the same cycle as a drop
+     - The count is cleared and the drop is lost from the count (the
+       ``DROP`` status bit is still set).
+   * - ``RATE_LOW`` written while a tile is in flight
+     - Allowed at any time. The clock switch completes within 8 cycles of the
+       slower source, and no data is lost or changed.
+   * - ``BAND_START`` written while tiles are in flight
+     - The core takes a new copy when the write has crossed into ``clk_core``.
+       A pixel whose spectral stage has started keeps the old value for all
+       its bins. Which pixel first uses the new value is not specified.
+   * - AHB access to a core resource (twiddle window) while the core is in
+       reset or being reset
+     - ERROR response.
+   * - AHB access in the first cycles after ``rst_fab_n`` rises
+     - Accepted. The data phase is held with ``ahb_hreadyout`` low until the
+       register file has left reset, then completes normally.
+
+Resets
+------
+
+``rst_ref_n`` resets the clock unit and the core datapath (every tile, pixel
+and FIFO in flight). ``rst_fab_n`` resets the register file, both stream
+interfaces and, through the same path, the core datapath. Configuration
+registers survive ``rst_ref_n``. Each reset must be held low for at least
+300 ns (the minimum length derived in the plan). ``rst_fab_n`` is the AHB
+``HRESETn`` and must be released synchronously to ``clk_fab``. ``rst_ref_n``
+may be asserted and released at any time. ``clk_ref`` and ``clk_fab`` must run
+during every reset.
+
+While the core is in reset, and while it is being taken into or out of reset,
+``frm_tready`` is low and ``STATUS.CORE_RESET`` is 1. A pixel that was leaving
+on the spectrum stream when the core reset began is ended by one abort beat
+after its last delivered bin. A beat that was already offered stays offered
+until it is taken. After the core has left reset, ``frm_tready`` rises within
+8 ``clk_fab`` cycles, provided that ``CTRL.RUN`` is 1.

@@ -1,0 +1,502 @@
+Stangeria-IFP plan
+==================
+
+Stangeria-IFP is the frame processor of a geostationary infrared sounder. It
+takes tiles of four detector pixels, resamples each pixel's interferogram onto
+a uniform path-difference grid, corrects detector nonlinearity, transforms it
+with a 512-point FFT and calibrates 128 bins of the spectrum. The block is
+implemented flat on IHP SG13G2, about 33,000 cells and ten SRAM macros, and
+closes at 120 MHz. What is seen at the ports and registers is given in the
+interface document. This page is the specification of the inside: units,
+arithmetic, clocks, resets, floorplan and constraints.
+
+Data path
+---------
+
+.. code-block:: text
+
+   frm_* --> stream_in --> ingest --> CT0/CT1, POS, CAL0/CAL1, tile contexts
+   (clk_fab)  (FIFO)                      |
+                                          v
+             resampler --> nonlin --> fft (FFT0..3, TW) --> spectral --> stream_out --> spc_*
+                                                                  ^           (FIFO)   (clk_fab)
+                                                             CAL0/CAL1
+
+All units between the two FIFOs run on ``clk_core``. Every unit passes data
+with a valid and ready handshake, so a stalled spectrum stream backs up through
+every stage and nothing is lost.
+
+Hierarchy
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_clocks``
+     - ``ifp_clock_unit``
+     - Divider, glitch-free mux, test clock muxes
+   * - ``u_resets``
+     - ``ifp_reset_ctrl``
+     - Reset synchronizers and the core reset handshake
+   * - ``u_ahb``
+     - ``ifp_ahb_regs``
+     - AHB-Lite slave, register file, interrupt, fabric half of the twiddle bridge
+   * - ``u_stream_in``
+     - ``ifp_stream_in``
+     - Frame stream slave and its asynchronous FIFO
+   * - ``u_ingest``
+     - ``ifp_ingest``
+     - Tile parser, means, tile contexts
+   * - ``u_sets``
+     - ``ifp_tile_sets``
+     - Buffer-set ownership, on the ungated core clock
+   * - ``u_resampler``
+     - ``ifp_resampler``
+     - Polyphase resampler, ``TAPS`` taps
+   * - ``u_nonlin``
+     - ``ifp_nonlin``
+     - Nonlinearity correction
+   * - ``u_fft``
+     - ``ifp_fft``
+     - 512-point FFT, bank-pair control, load and unload ports
+   * - ``u_spectral``
+     - ``ifp_spectral``
+     - Axis rescaling, exponent and calibration
+   * - ``u_stream_out``
+     - ``ifp_stream_out``
+     - Asynchronous FIFO and spectrum stream master
+   * - ``u_twiddle``
+     - ``ifp_twiddle_bridge``
+     - Core half of the twiddle bridge, twiddle memory port arbitration
+   * - ``u_ct0``, ``u_ct1``
+     - ``ifp_sram_1p_512x64``
+     - Corner-turn buffers
+   * - ``u_pos``
+     - ``ifp_sram_2p_512x32``
+     - Laser-fringe positions
+   * - ``u_fft0`` to ``u_fft3``
+     - ``ifp_sram_2p_256x32``
+     - FFT banks
+   * - ``u_tw``
+     - ``ifp_sram_1p_256x32``
+     - Twiddles
+   * - ``u_cal0``, ``u_cal1``
+     - ``ifp_sram_1p_512x64``
+     - Calibration banks
+
+Each SRAM wrapper holds the macro (instance ``u_macro``) and one clock gate per
+port, enabled by that port's memory enable, and one read register per read
+port. The wrapper ties every BIST input low, ``A_DLY`` and ``B_DLY`` high, and
+the bit masks high. A port's inputs (enable, write enable, address, data) come
+from registers through at most a two-input select between its users. Read
+data is registered inside the wrapper at the macro's pins with no logic
+between, on the ungated core clock, and the register holds its value until the
+next read. A read presented in cycle 0 is taken by the macro at edge 1 and
+appears at the wrapper's read register output after edge 2, so it is usable in
+cycle 2.
+
+Throughput
+~~~~~~~~~~
+
+The FFT sets the rate. It does 9 passes of 256 butterflies at one butterfly a
+cycle, and a pass starts only after the previous pass's last write. With the
+loop latency ``L`` = 7 cycles of the FFT section below, a pass takes 263 cycles
+and a pixel 2,367. The pair swap costs at most 8 cycles, so a pixel leaves the
+FFT every 2,375 cycles in steady state, against the budget of 2,400. Every
+other unit needs less than 700 cycles a pixel: the resampler reads about 520
+corner-turn words, the FFT load takes 512 cycles, and the spectral stage
+reads 256 bins.
+
+Buffer sets
+-----------
+
+A tile owns one of two buffer sets, ``s`` = 0 or 1: corner-turn buffer
+``CTs``, half ``s`` of POS (rows ``256 s`` to ``256 s + 255``), calibration bank
+``CALs`` and tile context ``s``. The context holds the header band and sequence
+number, and ``a2``, ``c`` and the mean of each pixel.
+
+``u_sets`` keeps the state of each set on the ungated core clock, so that no
+request or release is lost while a unit's clock is stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Entered when
+   * - ``FREE``
+     - Reset, a drop by ingest, or the spectral stage's release after the last
+       calibration read of pixel 3
+   * - ``FILLING``
+     - Ingest takes the set at a header beat. Sets are taken in turn, 0 then 1
+   * - ``READY``
+     - Ingest has written the last frame of a well-formed tile
+   * - ``ACTIVE``
+     - The resampler starts pixel 0 of the tile. The set stays ``ACTIVE``
+       until the spectral stage releases it
+
+Ingest waits at a header beat until the next set in turn is ``FREE``. The
+resampler takes sets in the same order. A set is released only after the
+spectral stage's last calibration read of the tile, because CAL and ``c`` are
+used until then.
+
+Units
+-----
+
+stream_in
+~~~~~~~~~
+
+``ifp_stream_in`` holds an asynchronous FIFO of 8 entries of 65 bits (data and
+``tlast``) with Gray-coded pointers and two-register synchronizers. Its write
+side is the frame stream slave on ``clk_fab``. ``frm_tready`` is registered. It
+is high when the FIFO has room and the core is neither in reset nor being
+reset (``core_hold`` low, see Resets), and ``CTRL.RUN`` is 1. Its read side
+presents ``in_valid``, ``in_data[63:0]`` and ``in_last`` to ingest and takes
+``in_ready``.
+
+ingest
+~~~~~~
+
+``ifp_ingest`` counts beats 0 to 1154 of each tile and writes:
+
+- beat 0: checks the format code, takes the next set (waits while it is not
+  ``FREE``), stores band and sequence number;
+- beats 1 and 2: ``a2`` and ``c`` of the four pixels into the context;
+- beat ``3 + a`` (``a`` = 0 to 511): CAL word at address ``a``, unchanged;
+- beat ``515 + q``: positions ``4q .. 4q+3`` as two POS words, row
+  ``256 s + 2q`` holds positions ``4q`` (bits 15:0) and ``4q+1`` (bits 31:16),
+  row ``256 s + 2q + 1`` holds ``4q+2`` and ``4q+3``. POS takes one write a
+  cycle, so this beat takes two cycles;
+- beat ``643 + n``: CT word at address ``n``, unchanged, and adds each sample
+  into its pixel's 25-bit sum.
+
+After beat 1154 with ``tlast``, each pixel mean is ``m = sum >>> 9``
+(arithmetic shift, so rounded toward minus infinity), stored as 16 bits in the
+context, and the set becomes ``READY``. A malformed tile returns its set to
+``FREE`` and raises a drop event. Ingest keeps two contexts, one per set.
+
+resampler
+~~~~~~~~~
+
+``ifp_resampler`` produces ``y[k]``, ``k`` = 0 to 511, for each pixel ``p`` of a
+``READY`` set in pixel order. For output ``k`` it reads position ``P = pos[k]``
+and splits it into the integer index ``i = P[15:7]`` and the phase
+``ph = P[6:2]``. With ``T`` = ``TAPS`` and ``o = (T - 1) / 2`` (integer
+division), the taps read samples ``x[clamp(i - o + t)]`` for ``t`` = 0 to
+``T - 1``, where ``clamp`` limits an index to 0 to 511 and ``x[n]`` is field
+``p`` of CT word ``n``:
+
+.. code-block:: text
+
+   acc  = sum over t of h[ph][t] * x[clamp(i - o + t)]      (signed, exact)
+   y[k] = sat16((acc + 8192) >>> 14)
+
+``sat16`` limits to -32768 to 32767. The coefficients are Lagrange
+interpolation weights at the fraction ``f = ph / 32``:
+
+.. code-block:: text
+
+   h[ph][t] = round_half_away(16384 * prod over u != t of (f - (u - o)) / (t - u))
+
+They are constants of the RTL for each ``TAPS`` from 2 to 6, written by the
+reference model's generator. The resampler keeps a window of recent samples
+in registers and reads each CT word of the pixel at most once, because
+positions do not decrease.
+
+nonlin
+~~~~~~
+
+For each sample ``x = y[k]`` of pixel ``p``, with ``m`` the pixel mean and
+``a2`` its coefficient from the tile context:
+
+.. code-block:: text
+
+   d    = x - m                 (17 bits)
+   s    = x + m                 (17 bits, equal to d + 2m)
+   q    = (d * s) >>> 15        (19 bits)
+   corr = (a2 * q) >>> 15       (20 bits)
+   z    = sat16(d - corr)
+
+This is ``z = d - a2 d (d + 2m)`` with ``a2`` in units of 2^-15 and
+the product scaled by 2^-15.
+
+fft
+~~~
+
+``ifp_fft`` computes a 512-point decimation-in-frequency radix-2 FFT in place
+in one bank pair while the other pair is unloaded by the spectral stage and
+then loaded with the next pixel.
+
+Address mapping. A point at address ``a`` (9 bits) lies in bank
+``parity(a)`` (the XOR of all 9 bits) of its pair, at row ``a[8:1]``. Pair 0 is
+``u_fft0`` (parity 0) and ``u_fft1`` (parity 1), pair 1 is ``u_fft2`` and
+``u_fft3``. The two operands of every butterfly differ in one address bit, so
+they lie in different banks. Port A of each bank reads and port B writes. A
+word holds the real part in bits 15:0 and the imaginary part in bits 31:16.
+
+Load. Resampled sample ``i`` (``z`` from nonlin) is written, with imaginary part
+0, to address ``(i + 256) mod 512``. This puts zero path difference, at sample
+256 of the uniform grid, at FFT index 0, so the spectrum of a symmetric
+interferogram is real and the bins do not alternate in sign. While it loads,
+the FFT records whether any loaded value lies outside -8192 to 8191.
+
+Passes. Pass ``s`` = 0 to 8 has span ``h = 256 >> s``. For every ``a`` with bit
+``(8 - s)`` clear, it takes ``A`` at ``a`` and ``B`` at ``a + h``, and with
+``j = a mod h`` and twiddle ``W = TW[(j << s) mod 256]``:
+
+.. code-block:: text
+
+   A' = sat16((((A + B) << 14) + r) >>> (14 + e_s))        real and imaginary
+   D  = A - B                                             (17 bits each part)
+   B'.re = sat16((D.re*W.re - D.im*W.im + r) >>> (14 + e_s))
+   B'.im = sat16((D.re*W.im + D.im*W.re + r) >>> (14 + e_s))
+   r  = 1 << (13 + e_s)
+
+``e_s`` is 1 when the load (for pass 0) or pass ``s - 1`` produced any value
+outside -8192 to 8191 in either part, and 0 otherwise. The pixel's exponent is
+``e = e_0 + ... + e_8`` (0 to 9). The order of butterflies within a pass is
+free, since it changes no result. After pass 8, bin ``k`` lies at address
+``bitrev9(k)``.
+
+Loop. A butterfly's read address is registered in cycle 0, the banks take it
+at edge 1, the read registers take the data at edge 2, the difference and sum
+are registered at edge 3, the partial products at edge 4, the sums of
+products at edge 5, the rounded and saturated results in the write registers
+at edge 6, and the banks write at edge 7. The loop latency ``L`` is 7 cycles.
+The first read of a pass is issued in the cycle after the previous pass's last
+write.
+
+Twiddles. ``TW`` holds ``W^k`` for ``k`` = 0 to 255 as loaded over AHB (see the
+interface). The FFT reads it in the same cycle as the banks.
+
+Unload port. The spectral stage reads bin ``k`` of the pair that holds the
+previous pixel. The FFT maps ``k`` to address ``bitrev9(k)`` and bank
+``parity(k)``, and returns the word two cycles later. The FFT passes the
+pixel's exponent, set, pixel index and band with the pair.
+
+Stop. While ``TW_HOLD`` (synchronized into ``clk_core``) is 1, the FFT does not
+start a new pixel. ``fft_idle`` is 1 when it has stopped and no pass is in
+flight. The twiddle bridge may access ``TW`` only while ``fft_idle`` is 1.
+
+spectral
+~~~~~~~~
+
+For bins ``j`` = 0 to 127 of pixel ``p``, with ``k0`` the ``BAND_START`` field of
+the tile's band, ``c`` the pixel's off-axis factor and ``e`` its FFT exponent:
+
+.. code-block:: text
+
+   u  = (k0 + j) * c                         (unsigned, 25 bits, 15 fraction bits)
+   k  = u >> 15,  f = (u >> 8) & 127
+   if k > 510: k = 510, f = 127
+   Y  = X[k] + (((X[k+1] - X[k]) * f + 64) >>> 7)     real and imaginary
+   V  = Y << e                                          (25 bits)
+   Dc = V - (O << 8)                                    (26 bits, O = offset[p][j])
+   P.re = Dc.re*G.re - Dc.im*G.im,  P.im = Dc.re*G.im + Dc.im*G.re   (G = gain[p][j])
+   S  = sat16((P + (1 << 22)) >>> 23)                   real and imaginary
+
+``X[k]`` is FFT bin ``k`` read through the unload port. Offset and gain come
+from CAL word ``128 p + j`` of the tile's bank. The spectral stage releases the
+set after the CAL read of bin 127 of pixel 3, and releases the FFT pair after
+the bank read of bin 127 of each pixel.
+
+Linear interpolation between bins is a known simplification. It weights
+sample ``n`` of the FFT input by ``(1 - f) + f e^(-i 2 pi n / 512)``, whose
+magnitude is 1 at ``n`` = 0 and falls to ``|1 - 2f|`` at ``n`` = 256. Because the
+load puts zero path difference at FFT index 0, the strong centre of the
+interferogram sees the full weight, and the loss falls on the ends of the
+interferogram, where the signal is small.
+
+stream_out
+~~~~~~~~~~
+
+``ifp_stream_out`` holds an asynchronous FIFO of 8 entries of 41 bits (data,
+``tuser``, ``tlast``). Its read side drives the spectrum stream from an output
+register. The abort beat is made on the fabric side, so it needs no core.
+
+Arithmetic notation
+~~~~~~~~~~~~~~~~~~~
+
+``>>>`` is an arithmetic shift right (rounding toward minus infinity), ``sat16``
+limits to the signed 16-bit range, and every product is exact in as many bits
+as it needs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 15 40
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - ``clk_ref``
+     - port
+     - 8.333 ns
+     - Reference, 120 MHz
+   * - ``clk_half``
+     - ``u_clocks/u_half_buf`` output
+     - 16.667 ns
+     - Divide by 2, 50% duty cycle
+   * - ``clk_core``
+     - ``u_clocks/u_combine`` output
+     - 8.333 or 16.667 ns
+     - ``clk_ref`` in mode ``full``, ``clk_half`` in mode ``low``
+   * - ``clk_fab``
+     - port
+     - 10.0 ns
+     - Asynchronous to ``clk_ref``
+   * - ``clk_scan``
+     - port
+     - 40.0 ns
+     - Mode ``shift`` only
+
+Clock unit
+~~~~~~~~~~
+
+The divider is one toggle register on ``clk_ref`` (``u_clocks/u_divider``),
+followed by a buffer (``u_clocks/u_half_buf``) on which ``clk_half`` is
+defined. It is reset synchronously, so a reset never shortens a pulse.
+
+The glitch-free mux gates each source with a latch-based clock gate
+(``u_clocks/u_gate_ref``, ``u_clocks/u_gate_half``, sg13g2_lgcp_1) and combines
+the two gated clocks in ``u_clocks/u_combine``, a NAND2 of the two inverted
+gated clocks. Each gate's enable comes from a two-register synchronizer on its
+own source clock:
+
+.. code-block:: text
+
+   want_ref  = not RATE_LOW or core reset requested
+   en_ref   <= sync_ref (want_ref and not en_half_seen)       on clk_ref
+   en_half  <= sync_half(not want_ref and not en_ref_seen)    on clk_half
+
+where ``en_half_seen`` is ``en_half`` synchronized into ``clk_ref`` and
+``en_ref_seen`` is ``en_ref`` synchronized into ``clk_half``. A source is enabled
+only after the other gate is seen closed, so every ``clk_core`` pulse is at
+least half a ``clk_ref`` period long, less the distortion of the path.
+
+Ahead of the clock trees, ``u_clocks/u_tmux_core`` and ``u_clocks/u_tmux_fab``
+select ``clk_scan`` when ``test_mode`` is 1. Each is three NAND2 gates and an
+inverter, so rising and falling delays cancel in pairs. Every cell on these
+paths is instantiated by hand inside a small wrapper, so the constraints can
+name its pins.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every unit on ``clk_core`` has one clock gate at the root of its subtree, and
+every SRAM port has its own gate in its wrapper. All are sg13g2_slgcp_1 behind
+``ifp_clock_gate``, with ``SCE`` on ``scan_en``. The unit enables are registered
+on the ungated core clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Gate
+     - Enable terms
+   * - ``u_cg_ingest``
+     - FIFO not empty, ingest busy, a set release, core flush
+   * - ``u_cg_resampler``
+     - a set ``READY``, resampler busy, core flush
+   * - ``u_cg_nonlin``
+     - resampler output valid, nonlin busy, core flush
+   * - ``u_cg_fft``
+     - nonlin output valid, FFT busy (load, pass or unload pending), a pair
+       release, ``TW_HOLD`` changed, core flush
+   * - ``u_cg_spectral``
+     - FFT pair ready for unload, spectral busy, core flush
+   * - ``u_cg_stream_out``
+     - spectral output valid, FIFO not empty, core flush
+
+A unit's ``ready`` output is ANDed with its registered gate enable, so no
+transfer completes on an edge that the unit does not see.
+
+Resets
+------
+
+``rst_ref_n`` and ``rst_fab_n`` are each released through a two-register
+synchronizer. In test mode every synchronizer is bypassed and resets come from
+the pins.
+
+Fabric reset. ``rst_fab_n`` resets the register file and both stream halves on
+``clk_fab`` through its synchronizer. The AHB address-phase registers and
+``ahb_hreadyout`` are reset by the pin itself, so that an access in the first
+cycle after release is captured and held until the register file has left
+reset.
+
+Core reset handshake. ``rst_ref_n`` is first seen on ``clk_fab`` through a
+two-register synchronizer. The fabric side then raises ``core_hold``: it closes
+the frame stream (``frm_tready`` low), stops reading the spectrum FIFO, ends a
+cut pixel with the abort beat, and answers AHB accesses to core resources
+with ERROR. One cycle later it raises ``core_reset_req``, which asserts the core
+reset asynchronously. A fabric reset raises ``core_reset_req`` too. The core
+reset is released through a two-register synchronizer on ``clk_core`` after
+``core_reset_req`` falls, and the core reports that it is out of reset through
+a synchronizer back to ``clk_fab``. Only then does ``core_hold`` fall and the
+ports reopen. The FIFO halves on the fabric side are cleared while
+``core_hold`` is high, so no stale word can be read after the reset.
+
+Minimum length. A reset must last long enough for the fabric synchronizer
+(3 ``clk_fab`` cycles), the request (1 cycle) and the clock unit's synchronous
+reset and switch to ``clk_ref`` (8 cycles of ``clk_half``). That is 30 ns plus
+133 ns, which we round up to a minimum of 300 ns for both resets.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Signal
+     - Scheme
+     - Between
+   * - Frame FIFO pointers
+     - Gray, 2 registers
+     - ``clk_fab`` and ``clk_core``
+   * - Frame FIFO words
+     - held data
+     - qualified by the synchronized write pointer
+   * - Spectrum FIFO pointers
+     - Gray, 2 registers
+     - ``clk_core`` and ``clk_fab``
+   * - Spectrum FIFO words
+     - held data
+     - qualified by the synchronized write pointer
+   * - ``RUN``, ``TW_HOLD``
+     - 2 registers
+     - ``clk_fab`` to ``clk_core``
+   * - ``RATE_LOW``
+     - 2 registers in each source domain
+     - ``clk_fab`` to ``clk_ref`` and ``clk_half``
+   * - ``BAND_START``
+     - held data, toggle request
+     - ``clk_fab`` to ``clk_core``
+   * - Twiddle request (address, data, write)
+     - held data, toggle request
+     - ``clk_fab`` to ``clk_core``
+   * - Twiddle answer (read data, error)
+     - held data, toggle answer
+     - ``clk_core`` to ``clk_fab``
+   * - ``fft_idle``, core out of reset, rate in use
+     - 2 registers
+     - ``clk_core`` to ``clk_fab``
+   * - Drop and tile events
+     - toggle, 2 registers
+     - ``clk_core`` to ``clk_fab``
+   * - ``rst_ref_n``
+     - 2 registers
+     - pin to ``clk_fab``, ``clk_ref`` and ``clk_half``
+   * - ``core_reset_req``
+     - reset synchronizer
+     - ``clk_fab`` to ``clk_core``
+
+Every crossing path is bounded in the constraints by a maximum delay of one
+``clk_ref`` period (8.333 ns).
