@@ -290,7 +290,7 @@ the tile's band, ``c`` the pixel's off-axis factor and ``e`` its FFT exponent:
 
 .. code-block:: text
 
-   u  = (k0 + j) * c                         (unsigned, 25 bits, 15 fraction bits)
+   u  = (k0 + j) * c                         (unsigned, 26 bits, 15 fraction bits)
    k  = u >> 15,  f = (u >> 8) & 127
    if k > 510: k = 510, f = 127
    Y  = X[k] + (((X[k+1] - X[k]) * f + 64) >>> 7)     real and imaginary

@@ -1,0 +1,195 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it. A second set of cases was
+raised later on the same plan. Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. Bench
+runs are named by their plusargs (``test=workload``). A "planned" entry names a
+check that does not run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The twiddle macro clocked from the FFT's gated branch sees no edge while
+       twiddles are loaded over AHB, because the FFT is stopped. CT and CAL are
+       read by a second unit outside the writer's busy window, and those reads
+       see no edge either.
+     - Serious
+     - Every macro port has its own clock gate in its wrapper, enabled by the
+       port's memory enable, which is the OR of all its users' requests.
+     - ``test=workload`` (bit-exact after the twiddle load over AHB),
+       ``test=regs`` (twiddle read-back)
+   * - R2
+     - With one tile context, tile t+1's header and calibration overwrite
+       tile t's while its last two pixels are still in the nonlinearity and
+       spectral stages.
+     - Serious
+     - Two buffer sets (CT, POS half, CAL bank, context) on one ping-pong bit.
+       A set is released after the spectral stage's last calibration read of
+       its tile, and ingest takes a set only when it is free.
+     - ``test=workload``: back-to-back tiles whose coefficients, calibration
+       and means all differ, bit-exact, frame stream never stalled by the bench
+   * - R3
+     - Halving in all nine FFT passes leaves about six bits of signal for a
+       centre burst of 16,000 LSB.
+     - Serious
+     - Block floating point. A pass halves only when the previous pass's
+       results need it, and the exponent travels with the pixel.
+     - Model test of the signal-to-noise ratio against fixed halving;
+       ``test=workload`` bit-exact
+   * - R4
+     - Linear interpolation between bins changes the line shape with bin and
+       pixel.
+     - Minor
+     - Kept as a known property. The second-review case S1 corrects where the
+       loss falls.
+     - Model test against the analytic spectrum
+   * - R5
+     - A unit gate enabled only by the unit's own work never opens for its
+       first input, because the valid is held behind the closed gate.
+     - Minor
+     - Gate enable is the unit's own pending work or the upstream valid, from a
+       register on the ungated clock.
+     - ``test=workload`` (tiles after a long idle window)
+   * - R6
+     - A core reset reaching the fabric halves asynchronously drops
+       ``spc_tvalid`` before ``spc_tready``, loses a ``tlast``, and ends an AHB
+       access with reset data.
+     - Serious
+     - The fabric side sees the core reset only through its own synchronizer.
+       An offered beat is held until taken, a cut pixel ends with an abort
+       beat, and core resources answer ERROR during the reset.
+     - ``test=reset_ref`` (``spc_tready`` low and an AHB access in flight at the
+       reset, an access in the first cycle after it)
+   * - R7
+     - Clock gates without a test enable stay closed in shift and break the
+       chains.
+     - Serious
+     - Every gate after the test clock muxes is sg13g2_slgcp_1 with ``SCE`` on
+       ``scan_en``.
+     - CI floorplan and scan check (every gate's test enable on ``scan_en``);
+       gate-level scan shift (planned)
+   * - R8
+     - Holding ``scan_en`` by case analysis in every mode leaves the scan
+       enable network untimed.
+     - Serious
+     - Mode ``shift`` holds only ``test_mode``, and ``scan_en`` has an input
+       delay on ``clk_scan``.
+     - Sign-off timing in ``shift`` (constrained, slack)
+   * - R9
+     - A twiddle write just after the enable is cleared reaches the macro while
+       the FFT already reads it.
+     - Serious
+     - The window opens on an FFT-stopped status synchronized back to
+       ``clk_fab``, and the core half answers ERROR when it finds the FFT
+       running.
+     - ``test=regs`` (the hold cleared against a twiddle write in every phase)
+   * - R10
+     - An asynchronous reset of the divider cuts a ``clk_half`` pulse below the
+       macros' minimum pulse width.
+     - Minor
+     - The divider and the mux enables are reset synchronously, and a core
+       reset first requests ``clk_ref`` through the handshake.
+     - ``test=rate_reset`` (reset at low rate in every ``clk_ref`` phase)
+   * - R11
+     - Case analysis on the rate-select register cannot pass its
+       synchronizers, so both sources stay live at the mux.
+     - Minor
+     - Case analysis on the unselected source gate's output, ``clk_core``
+       defined at the combining gate with one master per mode.
+     - Sign-off timing in ``full`` and ``low`` (sdc, constrained, clocks)
+   * - R12
+     - With an OR2 and a MUX2 the full-rate low phase is about 4.06 ns at the
+       sinks, under the 4.1 ns target.
+     - Serious
+     - NAND2-based combining gate and test muxes, a minimum pulse width of
+       4.1 ns on ``clk_core`` in the constraints, and a duty-cycle tolerance
+       for ``clk_ref`` in the integration notes.
+     - Sign-off pulse-width slack in every mode and corner; gate-level run of
+       2,000 rate switches (planned)
+   * - R13
+     - CT0, POS and CAL0 do not fit in the north row with usable channels, and
+       ten SRAMs with 40 um channels have failed global route on this kit.
+     - Serious
+     - Corner macros only in the north and south rows, POS below the north
+       pocket, TW below the FFT block, 40 um halos.
+     - Global route with no overflow (planned); CI floorplan check of halos,
+       orientation and pin sides
+   * - R14
+     - A macro turned by 90 degrees has its Metal4 supply bars parallel to the
+       Metal5 stripes, so nothing joins them.
+     - Minor
+     - Every macro is R0 or MX.
+     - CI floorplan check; sign-off macros and grid
+   * - R15
+     - The unit estimates added up to 32,000 cells, not 33,000.
+     - Minor
+     - Estimates corrected for the second buffer set and block floating point.
+     - Cell count at the first synthesis, in the run table
+   * - R16
+     - POS, not the 512x64 macros, has the slowest read at the slow corner.
+     - Minor
+     - Every SRAM output is registered at the macro's pins.
+     - Placed timing report of the SRAM read paths in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Loading samples in order puts the centre burst at FFT index 256.
+       Interpolating halfway between bins then weights it by
+       ``|cos(pi n / 512)|``, which is 0 at ``n`` = 256, so a flat spectrum
+       interpolated at bin 100.5 comes out as 0. The model followed the same
+       plan and could not see it.
+     - Serious
+     - Resampled sample ``i`` is loaded at FFT index ``(i + 256) mod 512``, so
+       zero path difference sits at index 0 and the loss falls on the ends of
+       the interferogram.
+     - Model test against the analytic spectrum at a half-bin fraction;
+       ``test=tone``
+   * - S2
+     - A set release arriving while ingest's clock is stopped is lost, so after
+       two tiles and an idle dwell both sets look busy and the frame stream
+       hangs.
+     - Serious
+     - Set ownership is kept in ``u_sets`` on the ungated core clock, and set
+       releases and flushes are terms of ingest's gate enable.
+     - ``test=workload`` (two tiles, a long idle window, then more tiles)
+   * - S3
+     - The core reset acts before the fabric side closes its ports, so beats
+       are accepted into a core in reset, and a reset write pointer that
+       crosses ahead of the reset can expose a stale spectrum word without
+       the abort flag.
+     - Serious
+     - The fabric side sees ``rst_ref_n`` first, closes the ports, stops the
+       FIFO reads and only then requests the core reset. Its FIFO halves are
+       cleared while the ports are closed, and the ports reopen after the
+       core has left reset.
+     - ``test=reset_ref``, ``test=reset_both``
+   * - S4
+     - An AHB access in the first cycle after ``rst_fab_n`` rises finds the
+       register file still in reset and completes OKAY without effect.
+     - Serious
+     - The address-phase registers and ``ahb_hreadyout`` are reset by the pin,
+       and the data phase is held until the register file has left reset.
+     - ``test=reset_fab``
