@@ -200,7 +200,14 @@ plan, Spectral stage), real part in bits 15:0 and imaginary part in bits 31:16.
 
 The stream follows AXI4-Stream. Once ``spc_tvalid`` is high, ``spc_tdata``,
 ``spc_tuser`` and ``spc_tlast`` are held until ``spc_tready`` takes the beat,
-through any reset of either domain.
+through any core reset. ``rst_fab_n`` is the stream's ``ARESETn`` and clears
+``spc_tvalid``, with no abort beat.
+
+A pixel is cut by a core reset when the last beat that reached the output
+register is not its ``tlast`` beat. The abort beat follows that beat, even if
+the reset has already ended, and carries its ``spc_tuser`` bits 7:4 and 2:0. A
+pixel none of whose beats reached the output register is dropped without an
+abort beat.
 
 Register map
 ------------
@@ -313,7 +320,15 @@ Requests that meet
        its bins. Which pixel first uses the new value is not specified.
    * - AHB access to a core resource (twiddle window) while the core is in
        reset or being reset
-     - ERROR response.
+     - ERROR response. A twiddle write that was already on its way to the
+       core when the reset began may or may not have been written.
+   * - Read right after a write to the same register
+     - The read returns the new value.
+   * - Write to ``ID``, ``STATUS`` or ``TILE_COUNT``
+     - OKAY, ignored.
+   * - Drop or tile event within about 3 ``clk_fab`` cycles before a core
+       reset
+     - May be lost from ``DROP_COUNT``, ``TILE_COUNT`` and ``IRQ_STATUS``.
    * - AHB access in the first cycles after ``rst_fab_n`` rises
      - Accepted. The data phase is held with ``ahb_hreadyout`` low until the
        register file has left reset, then completes normally.
@@ -331,7 +346,10 @@ may be asserted and released at any time. ``clk_ref`` and ``clk_fab`` must run
 during every reset.
 
 While the core is in reset, and while it is being taken into or out of reset,
-``frm_tready`` is low and ``STATUS.CORE_RESET`` is 1. A pixel that was leaving
+``frm_tready`` is low and ``STATUS.CORE_RESET`` is 1. ``frm_tready`` is
+registered, so it falls on the first ``clk_fab`` edge after the fabric side has
+seen ``rst_ref_n``. A beat taken on that edge belongs to the tile in flight,
+which the reset flushes. A pixel that was leaving
 on the spectrum stream when the core reset began is ended by one abort beat
 after its last delivered bin. A beat that was already offered stays offered
 until it is taken. After the core has left reset, ``frm_tready`` rises within

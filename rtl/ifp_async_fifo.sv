@@ -1,0 +1,108 @@
+// Asynchronous FIFO between two clock domains. The words are held in registers
+// on the write clock and read through a multiplexer on the read clock, under
+// the write pointer as seen through a synchronizer, so a word is never read
+// before it has been stable for two read clock edges. Each half has its own
+// asynchronous reset and a synchronous clear that returns its pointer to zero.
+module ifp_async_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 8
+) (
+  input  logic                     wr_clk,
+  input  logic                     wr_rst_n,
+  input  logic                     wr_clear,
+  input  logic                     wr_push,
+  input  logic [WIDTH-1:0]         wr_data,
+  output logic [$clog2(DEPTH):0]   wr_level,
+
+  input  logic                     rd_clk,
+  input  logic                     rd_rst_n,
+  input  logic                     rd_clear,
+  input  logic                     rd_pop,
+  output logic                     rd_valid,
+  output logic [WIDTH-1:0]         rd_data
+);
+
+  localparam int ADDR = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] words [DEPTH];
+
+  logic [ADDR:0]    wr_count;
+  logic [ADDR:0]    wr_count_next;
+  logic [ADDR:0]    wr_gray;
+  logic [ADDR:0]    rd_gray_seen;
+
+  logic [ADDR:0]    rd_count;
+  logic [ADDR:0]    rd_count_next;
+  logic [ADDR:0]    rd_gray;
+  logic [ADDR:0]    wr_gray_seen;
+
+  function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] count);
+    return count ^ (count >> 1);
+  endfunction
+
+  function automatic logic [ADDR:0] from_gray(input logic [ADDR:0] gray);
+    logic [ADDR:0] count;
+    for (int i = 0; i <= ADDR; i++) begin
+      count[i] = ^(gray >> i);
+    end
+    return count;
+  endfunction
+
+  // write half
+  assign wr_count_next = wr_count + 1'b1;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_count <= '0;
+      wr_gray  <= '0;
+    end else if (wr_clear) begin
+      wr_count <= '0;
+      wr_gray  <= '0;
+    end else if (wr_push) begin
+      wr_count <= wr_count_next;
+      wr_gray  <= to_gray(wr_count_next);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) begin
+      words[wr_count[ADDR-1:0]] <= wr_data;
+    end
+  end
+
+  ifp_sync #(.WIDTH(ADDR + 1)) u_rd_pointer_sync (
+    .clk  (wr_clk),
+    .rst_n(wr_rst_n),
+    .d    (rd_gray),
+    .q    (rd_gray_seen)
+  );
+
+  assign wr_level = wr_count - from_gray(rd_gray_seen);
+
+  // read half
+  assign rd_count_next = rd_count + 1'b1;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_count <= '0;
+      rd_gray  <= '0;
+    end else if (rd_clear) begin
+      rd_count <= '0;
+      rd_gray  <= '0;
+    end else if (rd_pop) begin
+      rd_count <= rd_count_next;
+      rd_gray  <= to_gray(rd_count_next);
+    end
+  end
+
+  ifp_sync #(.WIDTH(ADDR + 1)) u_wr_pointer_sync (
+    .clk  (rd_clk),
+    .rst_n(rd_rst_n),
+    .d    (wr_gray),
+    .q    (wr_gray_seen)
+  );
+
+  assign rd_valid = !rd_clear && rd_gray != wr_gray_seen;
+  assign rd_data  = words[rd_count[ADDR-1:0]];
+
+endmodule
