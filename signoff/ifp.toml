@@ -2,9 +2,9 @@ include = "signoff/ifp.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/ifp/synth/ifp.v"
-def = "build/ifp/route/final.def"
-gds = "build/ifp/route/final.gds"
+synth = "build/flow/synth/ifp.v"
+def = "build/flow/results/ihp-sg13g2/ifp/base/3_5_place_dp.def"
+gds = "build/flow/results/ihp-sg13g2/ifp/base/6_final.gds"
 
 [[mode]]
 name = "full"
@@ -35,3 +35,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Port budgets that the specification leaves to the implementation
+[[timing.port]]
+name = "rst_fab_n"
+modes = ["full", "low"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["full", "low"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk_fab flops to clk_core flops"

@@ -1,0 +1,54 @@
+// Corner-turn and calibration memory, 512 x 64, one port
+module ifp_sram_1p_512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        men,
+  input  logic        wen,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic        macro_clk;
+  logic [63:0] dout;
+
+  ifp_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (men),
+    .scan_en  (scan_en),
+    .gated_clk(macro_clk)
+  );
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK      (macro_clk),
+    .A_MEN      (men),
+    .A_WEN      (wen),
+    .A_REN      (!wen),
+    .A_ADDR     (addr),
+    .A_DIN      (wdata),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR('0),
+    .A_BIST_DIN ('0),
+    .A_BIST_BM  ('0)
+  );
+
+  // read register
+  ifp_sram_read_register #(
+    .WIDTH(64)
+  ) u_read (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .read (men && !wen),
+    .dout (dout),
+    .rdata(rdata)
+  );
+
+endmodule
