@@ -1,0 +1,56 @@
+# Flow settings of ifp, by stage
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+export FLOW_DIR
+
+export DESIGN_NAME = ifp
+export DESIGN_NICKNAME = ifp
+export PLATFORM = ihp-sg13g2
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+        RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Synthesis
+# The netlist comes from the project's own synthesis step, and the flow reads
+# the constraints of mode full with the scan enable left free.
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/ifp.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ifp_flow.sdc
+
+# Corners, SRAM views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# Floorplan
+# Outline, macro places and pin places come from flow/floorplan.py.
+FLOORPLAN_OUT = $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_OUT)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
+export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/post_macro_place.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/post_tapcell.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
