@@ -1,0 +1,1 @@
+tests/four_state/ifp_four_state_tb.sv

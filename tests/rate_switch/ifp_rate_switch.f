@@ -1,0 +1,1 @@
+tests/rate_switch/ifp_rate_switch_tb.sv

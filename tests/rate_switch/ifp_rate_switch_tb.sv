@@ -1,0 +1,227 @@
+`timescale 1ns / 1ps
+
+// Random-phase rate switches and resets of the clock unit, with the shortest clk_core pulse
+module ifp_rate_switch_tb;
+
+  localparam real PULSE_LIMIT_NS     = 4.1;
+  localparam real REF_HIGH_NS        = 4.167;
+  localparam real REF_LOW_NS         = 4.166;
+  localparam real FAB_HALF_NS        = 5.0;
+  localparam real SCAN_HALF_NS       = 20.0;
+  localparam real RESET_MIN_NS       = 300.0;
+  localparam real SYNC_CLOCK_TO_Q_NS = 0.35;
+
+  // A switch takes at most 8 clk_half cycles, so a longer stop of clk_core
+  // outside a reset is a fault of the handshake.
+  localparam real STOP_LIMIT_NS = 8 * 2.0 * (REF_HIGH_NS + REF_LOW_NS);
+
+  // A high phase longer than that of clk_half, with some room for distortion,
+  // means that both source gates were open at once.
+  localparam real OVERLAP_LIMIT_NS = REF_HIGH_NS + REF_LOW_NS + 0.25;
+
+  // One request in this many also starts a reset
+  localparam int RESET_ONE_IN = 20;
+
+  logic clk_ref = 1'b0;
+  logic clk_fab = 1'b0;
+  logic clk_scan = 1'b0;
+  logic test_mode = 1'b0;
+  logic rst_ref_n = 1'b0;
+  logic half_request = 1'b0;
+  logic clock_reset;
+  wire  clk_core;
+  wire  clk_fab_root;
+  wire  rate_is_low;
+
+  ifp_clock_unit dut (
+    .clk_ref     (clk_ref),
+    .clk_fab     (clk_fab),
+    .clk_scan    (clk_scan),
+    .test_mode   (test_mode),
+    .clock_reset (clock_reset),
+    .half_request(half_request),
+    .clk_core    (clk_core),
+    .clk_fab_root(clk_fab_root),
+    .rate_is_low (rate_is_low)
+  );
+
+  // clocks
+  always begin
+    #(REF_LOW_NS) clk_ref = 1'b1;
+    #(REF_HIGH_NS) clk_ref = 1'b0;
+  end
+
+  always #(FAB_HALF_NS) clk_fab = !clk_fab;
+  always #(SCAN_HALF_NS) clk_scan = !clk_scan;
+
+  // clock reset synchronizer of the reset controller, with a register's delay
+  logic [1:0] reset_stages = 2'b00;
+
+  always @(posedge clk_ref) begin
+    reset_stages <= {reset_stages[0], rst_ref_n};
+  end
+
+  assign #(SYNC_CLOCK_TO_Q_NS) clock_reset = !reset_stages[1];
+
+  // pulse measurement at the unit's output
+  bit      measuring = 1'b0;
+  realtime last_rise = -1.0;
+  realtime last_fall = -1.0;
+  realtime min_high = 1.0e9;
+  realtime min_low = 1.0e9;
+  realtime min_high_at = 0.0;
+  realtime min_low_at = 0.0;
+  realtime max_stop = 0.0;
+  realtime max_stop_at = 0.0;
+  realtime max_high = 0.0;
+  realtime max_high_at = 0.0;
+  realtime first_high = 0.0;
+  realtime first_low = 0.0;
+  int      unknown_edges = 0;
+  int      short_pulses = 0;
+  int      stop_faults = 0;
+  int      overlaps = 0;
+
+  always @(clk_core) begin
+    if (measuring) begin
+      if (clk_core === 1'b1) begin
+        if (last_fall >= 0.0) begin
+          if ($realtime - last_fall < min_low) begin
+            min_low = $realtime - last_fall;
+            min_low_at = last_fall;
+          end
+          if ($realtime - last_fall < PULSE_LIMIT_NS) short_pulses++;
+          if (first_low == 0.0) first_low = $realtime - last_fall;
+          if ($realtime - last_fall > max_stop) begin
+            max_stop = $realtime - last_fall;
+            max_stop_at = last_fall;
+          end
+        end
+        last_rise = $realtime;
+      end else if (clk_core === 1'b0) begin
+        if (last_rise >= 0.0) begin
+          if ($realtime - last_rise < min_high) begin
+            min_high = $realtime - last_rise;
+            min_high_at = last_rise;
+          end
+          if ($realtime - last_rise < PULSE_LIMIT_NS) short_pulses++;
+          if (first_high == 0.0) first_high = $realtime - last_rise;
+          if ($realtime - last_rise > max_high) begin
+            max_high = $realtime - last_rise;
+            max_high_at = last_rise;
+          end
+          if ($realtime - last_rise > OVERLAP_LIMIT_NS) begin
+            overlaps++;
+            if (overlaps <= 10) $display("%.3f ns: both source gates open, high phase %.3f ns", last_rise, $realtime - last_rise);
+          end
+        end
+        last_fall = $realtime;
+      end else begin
+        unknown_edges++;
+        if (unknown_edges <= 10) $display("%.3f ns: clk_core is %b", $realtime, clk_core);
+      end
+    end
+  end
+
+  // A stop of clk_core is only judged outside resets, because a reset may
+  // begin in the middle of a switch.
+  realtime reset_quiet_from = 0.0;
+  bit      in_reset = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (measuring && !in_reset && last_fall >= 0.0 && last_fall > reset_quiet_from
+        && $realtime - last_fall > STOP_LIMIT_NS) begin
+      stop_faults++;
+      if (stop_faults <= 10) $display("%.3f ns: clk_core stopped for %.3f ns", $realtime, $realtime - last_fall);
+    end
+  end
+
+  // switches seen at the unit
+  int low_entries = 0;
+  int low_exits = 0;
+
+  always @(rate_is_low) begin
+    if (measuring && rate_is_low === 1'b1) low_entries++;
+    if (measuring && rate_is_low === 1'b0) low_exits++;
+  end
+
+  // stimulus
+  int switches = 2000;
+  int resets = 0;
+  string delays = "none";
+
+  function automatic real random_ns(input real low_ns, input real high_ns);
+    return low_ns + (high_ns - low_ns) * $urandom_range(0, 1000000) / 1000000.0;
+  endfunction
+
+  // Request intervals mix aborted switches, switches that just complete and
+  // long steady stretches.
+  function automatic real request_interval();
+    int pick = $urandom_range(0, 9);
+    if (pick < 3) return random_ns(0.001, 40.0);
+    if (pick < 7) return random_ns(40.0, 200.0);
+    return random_ns(200.0, 1000.0);
+  endfunction
+
+  task automatic reset_pulse();
+    in_reset = 1'b1;
+    #(random_ns(0.001, 8.333));
+    rst_ref_n = 1'b0;
+    #(random_ns(RESET_MIN_NS, 2.0 * RESET_MIN_NS));
+    rst_ref_n = 1'b1;
+    #(STOP_LIMIT_NS);
+    reset_quiet_from = $realtime;
+    in_reset = 1'b0;
+  endtask
+
+  initial begin
+    void'($value$plusargs("switches=%d", switches));
+    void'($value$plusargs("delays=%s", delays));
+    if (delays == "none") begin
+      $display("rate-switch: zero delay, no cell or wire delays are annotated");
+    end else begin
+      $display("rate-switch: delays of the %s corner annotated", delays);
+    end
+
+    // power-up reset from unknown state
+    #(random_ns(RESET_MIN_NS, RESET_MIN_NS + 8.333));
+    rst_ref_n = 1'b1;
+    @(negedge clock_reset);
+    repeat (8) @(posedge clk_ref);
+    reset_quiet_from = $realtime;
+    measuring = 1'b1;
+
+    for (int request = 0; request < switches; request++) begin
+      #(request_interval());
+      half_request = !half_request;
+      if (!in_reset && $urandom_range(0, RESET_ONE_IN - 1) == 0) begin
+        resets++;
+        fork
+          reset_pulse();
+        join_none
+      end
+    end
+    wait (!in_reset);
+    #(STOP_LIMIT_NS);
+    measuring = 1'b0;
+
+    $display("requests %0d, resets %0d, low rate entered %0d times and left %0d times",
+             switches, resets, low_entries, low_exits);
+    $display("full rate before the first switch: high phase %.3f ns, low phase %.3f ns", first_high, first_low);
+    $display("shortest high phase %.3f ns at %.3f ns, shortest low phase %.3f ns at %.3f ns",
+             min_high, min_high_at, min_low, min_low_at);
+    $display("longest high phase %.3f ns at %.3f ns, longest low phase %.3f ns at %.3f ns",
+             max_high, max_high_at, max_stop, max_stop_at);
+    $display("FIGURE min_clk_core_pulse_ns %.3f", min_high < min_low ? min_high : min_low);
+    if (short_pulses == 0 && unknown_edges == 0 && stop_faults == 0 && overlaps == 0
+        && low_entries > switches / 10 && low_exits > switches / 10) begin
+      $display("RATE-SWITCH PASS (%s)", delays);
+    end else begin
+      $display("RATE-SWITCH FAIL (%s): %0d pulses under %.1f ns, %0d unknown edges, %0d stops, %0d overlaps of the source gates, %0d switches done",
+               delays, short_pulses, PULSE_LIMIT_NS, unknown_edges, stop_faults, overlaps, low_entries + low_exits);
+      $error("rate switch check failed");
+    end
+    $finish;
+  end
+
+endmodule
