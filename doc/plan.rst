@@ -139,8 +139,11 @@ request or release is lost while a unit's clock is stopped.
      - The resampler starts pixel 0 of the tile. The set stays ``ACTIVE``
        until the spectral stage releases it
 
-Ingest waits at a header beat until the next set in turn is ``FREE``. The
-resampler takes sets in the same order. A set is released only after the
+Ingest waits at a header beat until the next set in turn is ``FREE``. Its
+turn advances on a commit only, so a dropped tile leaves its set to the next
+tile. A header with a bad format code, or one that carries ``tlast``, takes no
+set at all. The resampler takes sets in the same order, and its turn advances
+when it starts a tile. A set is released only after the
 spectral stage's last calibration read of the tile, because CAL and ``c`` are
 used until then.
 
@@ -174,6 +177,13 @@ ingest
 - beat ``643 + n``: CT word at address ``n``, unchanged, and adds each sample
   into its pixel's 25-bit sum.
 
+A position beat writes its first row in a stall cycle and its second row when
+the beat is accepted. A tile with an early ``tlast`` is dropped on that beat.
+A tile whose beat 1154 has no ``tlast`` is dropped at beat 1154, and ingest then
+discards every beat through the next ``tlast``, which counts as one drop. A
+dropped tile's beats may already have been written into its set, which is
+harmless because the set returns to ``FREE`` and is written again.
+
 After beat 1154 with ``tlast``, each pixel mean is ``m = sum >>> 9``
 (arithmetic shift, so rounded toward minus infinity), stored as 16 bits in the
 context, and the set becomes ``READY``. A malformed tile returns its set to
@@ -203,9 +213,17 @@ interpolation weights at the fraction ``f = ph / 32``:
    h[ph][t] = round_half_away(16384 * prod over u != t of (f - (u - o)) / (t - u))
 
 They are constants of the RTL for each ``TAPS`` from 2 to 6, written by the
-reference model's generator. The resampler keeps a window of recent samples
-in registers and reads each CT word of the pixel at most once, because
-positions do not decrease.
+reference model's generator. Position bits 1:0 are not used.
+
+The resampler works on one pixel at a time. It reads POS rows ``256 s`` to
+``256 s + 255`` and CT words from 0 upward, with up to four words fetched
+ahead, and keeps a window of recent samples in registers, so each CT word is
+read once per pixel. A position lower than the window's start is taken with
+the current window, which does not move back. The multiply-accumulate has four
+register stages after the window, and a stalled output stalls the window and
+all stages together. A pixel takes 521 to 525 cycles on a smooth position grid
+and about 1,000 in the worst case (every position at 511), and the drain
+between pixels costs about 12 cycles.
 
 nonlin
 ~~~~~~
@@ -222,7 +240,9 @@ For each sample ``x = y[k]`` of pixel ``p``, with ``m`` the pixel mean and
    z    = sat16(d - corr)
 
 This is ``z = d - a2 d (d + 2m)`` with ``a2`` in units of 2^-15 and
-the product scaled by 2^-15.
+the product scaled by 2^-15. The unit has four register stages (difference
+and sum, ``d * s``, ``a2 * q``, subtract and saturate) that stall together, and
+takes one sample a cycle.
 
 fft
 ~~~
@@ -262,13 +282,29 @@ outside -8192 to 8191 in either part, and 0 otherwise. The pixel's exponent is
 free, since it changes no result. After pass 8, bin ``k`` lies at address
 ``bitrev9(k)``.
 
+The sum ``A + B`` needs no saturation. With ``e_s`` = 0 both operands lie
+within -8192 to 8191, and with ``e_s`` = 1 the sum is halved, so it always fits.
+
 Loop. A butterfly's read address is registered in cycle 0, the banks take it
 at edge 1, the read registers take the data at edge 2, the difference and sum
 are registered at edge 3, the partial products at edge 4, the sums of
 products at edge 5, the rounded and saturated results in the write registers
 at edge 6, and the banks write at edge 7. The loop latency ``L`` is 7 cycles.
-The first read of a pass is issued in the cycle after the previous pass's last
-write.
+The first read of a pass reaches the banks two edges after the previous
+pass's last write, so a pass takes 263 cycles. The pass's ``e_s`` is fixed when
+the previous pass ends, from the peak flags up to and including its last
+write. A new pixel starts at the same point, so the pair swap costs no
+cycles and a pixel takes 2,367 cycles.
+
+Port A of each bank is a two-input select between the FFT's own registers and
+the unload request straight from the spectral stage's registers, switched to
+the unload side while the pair holds a finished pixel. This is what returns
+unload data two cycles after the request. An unload read enables both banks
+of the pair, and the word is selected by pair and ``parity(k)``, registered
+twice. Port B and the twiddle address are plain registers.
+
+Load. A pixel ends on ``nl_last``, and its set and pixel index are taken on
+that beat. A pixel must have exactly 512 samples.
 
 Twiddles. ``TW`` holds ``W^k`` for ``k`` = 0 to 255 as loaded over AHB (see the
 interface). The FFT reads it in the same cycle as the banks.
@@ -279,8 +315,12 @@ previous pixel. The FFT maps ``k`` to address ``bitrev9(k)`` and bank
 pixel's exponent, set, pixel index and band with the pair.
 
 Stop. While ``TW_HOLD`` (synchronized into ``clk_core``) is 1, the FFT does not
-start a new pixel. ``fft_idle`` is 1 when it has stopped and no pass is in
-flight. The twiddle bridge may access ``TW`` only while ``fft_idle`` is 1.
+start a new pixel. ``fft_idle`` is a register, ``TW_HOLD`` and no pass in
+flight, and rises one cycle after the pixel's last bank write. A new pixel
+starts only when ``TW_HOLD`` and ``fft_idle`` are both low, so the FFT reads no
+twiddle for two cycles after any cycle with ``fft_idle`` high. The twiddle
+bridge takes a request only when ``fft_idle`` and ``TW_HOLD`` are both high in
+``clk_core``, and answers any other request with an error.
 
 spectral
 ~~~~~~~~
@@ -300,9 +340,21 @@ the tile's band, ``c`` the pixel's off-axis factor and ``e`` its FFT exponent:
    S  = sat16((P + (1 << 22)) >>> 23)                   real and imaginary
 
 ``X[k]`` is FFT bin ``k`` read through the unload port. Offset and gain come
-from CAL word ``128 p + j`` of the tile's bank. The spectral stage releases the
-set after the CAL read of bin 127 of pixel 3, and releases the FFT pair after
-the bank read of bin 127 of each pixel.
+from CAL word ``128 p + j`` of the tile's bank. ``u`` is kept exact, because
+``k0 + j`` reaches 638 and ``c`` reaches 2, and the clamp acts on the exact
+value. The real and imaginary parts take turns through one datapath, so a bin
+takes two cycles, and the two unload reads of a bin (``X[k]`` then ``X[k+1]``)
+are on consecutive cycles. A pixel takes 277 cycles without back-pressure.
+``k0``, ``c``, band, sequence number, exponent, set and pixel are taken when a
+pixel starts and hold for all its bins. Because SRAM reads cannot be stalled,
+a bin is issued only when the six-entry output queue has room for every bin
+in flight.
+
+The spectral stage releases the FFT pair with a one-cycle pulse while the last
+unload word is on the port, two cycles after the last read. It releases the
+set with a one-cycle pulse while the CAL word of bin 127 of pixel 3 is at the
+wrapper's read register. Unity gain is ``G = 0x7FFF``, since 1.15 fixed point
+cannot hold 1.0.
 
 Linear interpolation between bins is a known simplification. It weights
 sample ``n`` of the FFT input by ``(1 - f) + f e^(-i 2 pi n / 512)``, whose
@@ -416,7 +468,13 @@ on the ungated core clock:
      - spectral output valid, FIFO not empty, core flush
 
 A unit's ``ready`` output is ANDed with its registered gate enable, so no
-transfer completes on an edge that the unit does not see.
+transfer completes on an edge that the unit does not see. Every valid, pulse
+and memory request from a gated unit to another unit is ANDed with the
+sender's enable too. The enable registers reset to 1, so every gate is open
+while the core is in reset, which is what flushes a unit. The FFT's
+"``TW_HOLD`` changed" term is ``TW_HOLD != fft_idle`` in ``clk_core``. The tile
+event counted by ``TILE_COUNT`` is the last bin of pixel 3 taken by
+stream_out.
 
 Resets
 ------
@@ -432,21 +490,44 @@ cycle after release is captured and held until the register file has left
 reset.
 
 Core reset handshake. ``rst_ref_n`` is first seen on ``clk_fab`` through a
-two-register synchronizer. The fabric side then raises ``core_hold``: it closes
-the frame stream (``frm_tready`` low), stops reading the spectrum FIFO, ends a
-cut pixel with the abort beat, and answers AHB accesses to core resources
-with ERROR. One cycle later it raises ``core_reset_req``, which asserts the core
-reset asynchronously. A fabric reset raises ``core_reset_req`` too. The core
-reset is released through a two-register synchronizer on ``clk_core`` after
-``core_reset_req`` falls, and the core reports that it is out of reset through
-a synchronizer back to ``clk_fab``. Only then does ``core_hold`` fall and the
-ports reopen. The FIFO halves on the fabric side are cleared while
-``core_hold`` is high, so no stale word can be read after the reset.
+two-register synchronizer (``ref_seen``, high while the pin is high). The
+fabric side then raises ``core_hold``: it closes the frame stream
+(``frm_tready`` low), stops reading the spectrum FIFO, ends a cut pixel with
+the abort beat, and answers AHB accesses to core resources with ERROR. One
+cycle later it raises ``core_reset_req``, which asserts the core reset
+asynchronously. The core reset is released through a two-register
+synchronizer on ``clk_core`` after ``core_reset_req`` falls, and the core
+reports that it is running through a synchronizer back to ``clk_fab``
+(``core_running``). Only then does ``core_hold`` fall and the ports reopen:
+
+.. code-block:: text
+
+   core_hold      <= not ref_seen or core_reset_req or not core_running
+   core_reset_req <= (core_hold and not ref_seen) or (core_reset_req and core_running)
+
+``core_reset_req`` resets to 1 on a fabric reset, so a fabric reset resets the
+core too. The request stays high until the core is seen in reset, so even a
+short pulse on ``rst_ref_n`` resets the core completely. The FIFO halves on the
+fabric side are cleared while ``core_hold`` is high, so no stale word can be
+read after the reset. ``RUN`` acts on the fabric side only (``frm_tready``), so
+it does not cross into the core.
+
+Clock unit reset. ``u_resets`` synchronizes ``rst_ref_n`` on ``clk_ref`` into
+``clock_reset``. The divider stops one ``clk_ref`` cycle after ``clock_reset``
+rises, and the ``clk_half`` registers of the mux are cleared one cycle later by
+a ``clk_ref`` register, while ``clk_half`` is held low. They are released one
+``clk_ref`` cycle before the divider restarts, so the clear never meets a
+``clk_half`` edge. The constraints time this clear as a recovery and removal
+path from ``clk_ref`` to ``clk_half``. ``clock_reset`` also requests
+``clk_ref`` at the mux. In test mode every synchronizer except the clock unit's
+own and the ``core_running`` one is bypassed.
 
 Minimum length. A reset must last long enough for the fabric synchronizer
 (3 ``clk_fab`` cycles), the request (1 cycle) and the clock unit's synchronous
 reset and switch to ``clk_ref`` (8 cycles of ``clk_half``). That is 30 ns plus
-133 ns, which we round up to a minimum of 300 ns for both resets.
+133 ns, which we round up to a minimum of 300 ns for both resets. In unit runs
+the clock unit had ``clk_ref`` selected at most 58.3 ns after ``rst_ref_n``
+fell.
 
 Crossings
 ---------
@@ -470,7 +551,7 @@ Crossings
    * - Spectrum FIFO words
      - held data
      - qualified by the synchronized write pointer
-   * - ``RUN``, ``TW_HOLD``
+   * - ``TW_HOLD``
      - 2 registers
      - ``clk_fab`` to ``clk_core``
    * - ``RATE_LOW``
@@ -500,3 +581,133 @@ Crossings
 
 Every crossing path is bounded in the constraints by a maximum delay of one
 ``clk_ref`` period (8.333 ns).
+
+Constraints
+-----------
+
+Each mode has its own file, and the three share the clock, boundary, port,
+crossing and reset files. All budgets come from the specification's targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Item
+     - ``full``
+     - ``low``
+     - ``shift``
+   * - ``clk_core``
+     - generated at ``u_clocks/u_combine``, master ``clk_ref``, 8.333 ns
+     - generated at ``u_clocks/u_combine``, master ``clk_half``, 16.667 ns
+     - not defined, ``clk_scan`` reaches every scan flop
+   * - Case analysis
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``u_gate_half`` output = 0
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``u_gate_ref`` output = 0
+     - ``test_mode`` = 1 only
+   * - Setup uncertainty
+     - 3% of each period
+     - 3% of each period
+     - 3% of each period (1.2 ns on ``clk_scan``)
+   * - Ports
+     - frame 4.5 ns, spectrum 4.0 ns, AHB 5.5 ns in and 5.0 ns out,
+       ``rst_fab_n`` 5.5 ns, scan outputs 1.0 ns on ``clk_core``
+     - as ``full``
+     - every port 10 ns in and out on ``clk_scan``
+   * - Crossings
+     - ``clk_fab`` to and from the ``clk_ref`` family bounded at 8.333 ns,
+       no hold check
+     - as ``full``
+     - ``clk_scan`` into ``clk_ref`` and ``clk_half`` bounded at 8.333 ns
+
+Every clock has a hold uncertainty of 50 ps, and cells and nets get 5%
+derates, early and late. ``clk_core`` has a minimum pulse width of 4.1 ns in
+every mode that defines it. Every port is driven by sg13g2_buf_4 and loaded
+with 20 fF, and every budget counts from the mean clock arrival at the
+registers (0 ns minimum delays). ``rst_ref_n`` is asynchronous, bounded at one
+``clk_ref`` period and not checked for hold. In ``shift`` the functional input
+of each test clock mux is disabled, because the timer's clock network does not
+follow the constant on the mux select. The layout flow uses a variant of
+``full`` with ``scan_en`` left free, so that shift paths get hold repair too.
+
+Floorplan
+---------
+
+The core is sized from the measured cell area. At the first synthesis the
+standard cells took 0.502 mm² and the ten macros 1.186 mm². Scan flops are
+counted flop by flop (sg13g2_sdfrbpq_1 for each flop), and the clock tree and
+repair add 18% on this kit. At 53% utilization that gives a core of
+2298.72 x 1523.34 um and a die of 2318.88 x 1546.02 um (1.50 to 1), on the
+site and row grids. The outline is fixed from the first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pin edge faces
+   * - ``u_ct0``
+     - north-west corner
+     - R0
+     - ingest and resampler logic, south
+   * - ``u_ct1``
+     - south-west corner
+     - MX
+     - north
+   * - ``u_cal0``
+     - north-east corner
+     - R0
+     - spectral logic, south
+   * - ``u_cal1``
+     - south-east corner
+     - MX
+     - north
+   * - ``u_pos``
+     - below the north pocket
+     - R0
+     - resampler, south
+   * - ``u_fft0``, ``u_fft1``
+     - north row of the FFT block
+     - R0
+     - the FFT channel, south
+   * - ``u_fft2``, ``u_fft3``
+     - south row of the FFT block
+     - MX
+     - the FFT channel, north
+   * - ``u_tw``
+     - below the gap between ``u_fft2`` and ``u_fft3``
+     - MX
+     - north, through the gap
+
+Every macro has a 40 um halo, so the channels between macros are at least
+80 um wide. The FFT channel is 200 um, and a 100 um band south of TW holds the
+clock unit and the south pins. Each SRAM's read registers are kept in a 30 um
+strip in front of its pin edge, just outside the halo. TW's strip sits in the
+FFT channel above the gap, because the rows next to TW are inside halos.
+
+Pins are placed at up to 10.08 um pitch, centred between the corner macros:
+the frame stream on the west edge and the spectrum stream on the east edge on
+Metal3, the AHB port and ``irq`` on the north edge and the clocks, resets and
+test ports on the south edge on Metal4. ``clk_ref`` is the middle pin of the
+south edge. The pin order is given in the flow's pin file.
+
+The power grid has Metal1 rails, TopMetal1 stripes running north and south
+(4 um wide at 60 um pitch), which are the block's power pins, and Metal5
+stripes running east and west over every SRAM (2 um at 10 um pitch), which
+join each macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars on Metal4. Signals
+route on Metal1 to Metal5. TopMetal2 is left to the chip.
+
+Scan
+----
+
+Every flop outside the clock unit is swapped for sg13g2_sdfrbpq_1 after the
+floorplan and stitched into eight chains of about equal length by location
+after the first global placement. The chains take the ``clk_fab`` flops first
+and then the ``clk_core`` flops, with one lockup latch where a chain passes
+from one to the other. The two stages of every synchronizer stay next to each
+other in a chain, and no chain is cut after a first stage. The clock unit's
+registers and the two flops of ``u_resets`` that are clocked straight from
+``clk_ref`` stay plain and out of the chains. Synthesis ties the test enable
+of the clock gates it infers to 0, and scan insertion connects every gate's
+test enable to ``scan_en``.
