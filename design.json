@@ -67,6 +67,7 @@
   "bench": {
     "top": "ifp_tb",
     "files": [
+      "tb/ifp_tb_protocol.sv",
       "tb/ifp_tb.sv"
     ],
     "inc": [],
@@ -76,7 +77,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_ref",
+      "+test=reset_fab",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2",
+      "+test=regs",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=rate_reset"
     ]
   },
   "spec": "doc/plan.rst",
