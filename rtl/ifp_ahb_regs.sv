@@ -70,6 +70,15 @@ module ifp_ahb_regs (
   // switch (8 clk_half cycles) and three clk_half edges of the core capture.
   localparam logic [4:0] K0_GAP = 5'd24;
 
+  // After TW_HOLD rises, TW_OPEN stays low until an fft_idle sampled under the
+  // new hold can have come back, because a stale 1 from before a short clear
+  // would open the window while the FFT restarts. The trip is at most about
+  // 265 ns: the hold crossing (8.3 ns), five clk_core edges at low rate for the
+  // synchronizer with one missed edge, the FFT gate enable and fft_idle
+  // (83.3 ns), a clock switch of 8 clk_half cycles (133.3 ns), the fft_idle
+  // crossing (8.3 ns) and three clk_fab edges of its synchronizer.
+  localparam logic [4:0] TW_ROUND_TRIP = 5'd28;
+
   typedef enum logic [2:0] {
     PHASE_READY,
     PHASE_HOLD,
@@ -125,6 +134,9 @@ module ifp_ahb_regs (
   logic [17:0] band_start;
   logic [17:0] band_start_next;
   logic        tw_open_next;
+  logic        tw_hold_rise;
+  logic        tw_restart;
+  logic [4:0]  tw_wait;
 
   // crossings
   logic        fft_idle_seen;
@@ -290,7 +302,7 @@ module ifp_ahb_regs (
   // register file
   assign ctrl_next       = write_strobe[STROBE_CTRL] ? ahb_hwdata[2:0] : ctrl;
   assign irq_enable_next = write_strobe[STROBE_IRQ_ENABLE] ? ahb_hwdata[1:0] : irq_enable;
-  assign tw_open_next    = ctrl_next[2] && fft_idle_seen && !core_hold;
+  assign tw_open_next    = ctrl_next[2] && ctrl[2] && tw_wait == '0 && fft_idle_seen && !core_hold;
 
   // An event in the same cycle as a clearing write keeps its bit set.
   always_comb begin
@@ -332,6 +344,22 @@ module ifp_ahb_regs (
       tile_count <= tile_count_next;
       band_start <= band_start_next;
       irq        <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  // twiddle window wait
+  // A rate change during the wait adds a clock switch to the trip, so it
+  // starts the wait again.
+  assign tw_hold_rise = ctrl_next[2] && !ctrl[2];
+  assign tw_restart   = tw_hold_rise || (tw_wait != '0 && ctrl_next[1] != ctrl[1]);
+
+  always_ff @(posedge clk_fab or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      tw_wait <= '0;
+    end else if (tw_restart) begin
+      tw_wait <= TW_ROUND_TRIP;
+    end else if (tw_wait != '0) begin
+      tw_wait <= tw_wait - 1'b1;
     end
   end
 

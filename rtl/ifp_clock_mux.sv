@@ -27,7 +27,10 @@ module ifp_clock_mux (
     .B(select_test)
   );
 
-  sg13g2_nand2_1 u_cell (
+  // The output stage has double drive. The single-drive NAND2 falls about
+  // 50 ps slower than it rises under the root load at the slow corner, which
+  // alone stretched the high phase by most of the distortion budget.
+  sg13g2_nand2_2 u_cell (
     .Y(clk_out),
     .A(func_n),
     .B(test_n)

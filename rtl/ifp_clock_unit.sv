@@ -1,8 +1,9 @@
 // Clock unit: the clk_half divider, the glitch-free mux that makes clk_core
-// and the test clock muxes ahead of both clock trees. Each mux source has a
-// latch gate whose enable is registered on that source and rises only after
-// the other enable is seen low through a synchronizer. A reset requests
-// clk_ref, stops the divider and clears the clk_half side while it is stopped.
+// and the test clock muxes ahead of both clock trees. The clk_ref side alone
+// decides which source runs. It grants clk_half only after its own gate has
+// closed, and it opens that gate again only once a withdrawn grant has had
+// time to pass the clk_half synchronizer and come back as half_seen. A reset
+// requests clk_ref, stops the divider and clears the clk_half side meanwhile.
 module ifp_clock_unit (
   input  logic clk_ref,
   input  logic clk_fab,
@@ -15,41 +16,39 @@ module ifp_clock_unit (
   output logic rate_is_low
 );
 
-  logic divided;
-  logic clk_half;
-  logic stop_divider;
-  logic half_clear_n;
-  logic half_request_ref;
-  logic half_seen;
-  logic enable_ref;
-  logic half_request_half;
-  logic ref_seen;
-  logic enable_half;
-  logic gated_ref;
-  logic gated_half;
-  logic clk_mux;
+  // A withdrawn grant reaches enable_half within 4 clk_ref cycles (two
+  // clk_half edges, of which the first may miss it) and half_seen 2 cycles
+  // later. enable_ref may therefore rise on the 7th edge after the withdrawal,
+  // when grant_half and its last 6 values are all low.
+  localparam int RELEASE_CYCLES = 6;
+
+  logic                      divided;
+  logic                      clk_half;
+  logic                      half_clear_n;
+  logic                      half_request_ref;
+  logic                      half_seen;
+  logic                      want_half;
+  logic                      keep_grant;
+  logic                      grant_half;
+  logic [RELEASE_CYCLES-1:0] grant_history;
+  logic                      enable_ref;
+  logic                      enable_half;
+  logic                      gated_ref;
+  logic                      gated_half;
+  logic                      clk_mux;
 
   // divider
   ifp_clock_divider u_divider (
-    .clk    (clk_ref),
-    .stop   (stop_divider),
-    .divided(divided)
+    .clk            (clk_ref),
+    .reset          (clock_reset),
+    .divided        (divided),
+    .divided_clear_n(half_clear_n)
   );
 
   ifp_clock_buffer u_half_buf (
     .clk_in (divided),
     .clk_out(clk_half)
   );
-
-  // reset sequence
-  // The divider stops one cycle after clock_reset rises, and the clk_half
-  // registers are cleared one cycle later, while clk_half is held low. They
-  // are released one clk_ref cycle before the divider restarts, so their
-  // clear never meets a clk_half edge.
-  always_ff @(posedge clk_ref) begin
-    stop_divider <= clock_reset;
-    half_clear_n <= !(clock_reset && stop_divider);
-  end
 
   // clk_ref side
   ifp_sync u_request_ref (
@@ -66,8 +65,17 @@ module ifp_clock_unit (
     .q    (half_seen)
   );
 
+  assign want_half = half_request_ref && !clock_reset;
+
+  // A grant is kept for a whole round trip and until clk_half is seen
+  // running, so requests that turn back in the middle of a switch cannot
+  // chain several stops of clk_core.
+  assign keep_grant = grant_half && !(half_seen && &grant_history) && !clock_reset;
+
   always_ff @(posedge clk_ref) begin
-    enable_ref <= (!half_request_ref || clock_reset) && !half_seen;
+    grant_half    <= (want_half && !enable_ref) || keep_grant;
+    enable_ref    <= !want_half && !grant_half && (enable_ref || (grant_history == '0 && !half_seen));
+    grant_history <= {grant_history[RELEASE_CYCLES-2:0], grant_half};
   end
 
   // clk_half side
@@ -77,27 +85,9 @@ module ifp_clock_unit (
   ) u_request_half (
     .clk  (clk_half),
     .rst_n(half_clear_n),
-    .d    (half_request),
-    .q    (half_request_half)
+    .d    (grant_half),
+    .q    (enable_half)
   );
-
-  ifp_sync #(
-    .WIDTH      (1),
-    .RESET_VALUE(1'b1)
-  ) u_ref_seen (
-    .clk  (clk_half),
-    .rst_n(half_clear_n),
-    .d    (enable_ref),
-    .q    (ref_seen)
-  );
-
-  always_ff @(posedge clk_half or negedge half_clear_n) begin
-    if (!half_clear_n) begin
-      enable_half <= 1'b0;
-    end else begin
-      enable_half <= half_request_half && !ref_seen;
-    end
-  end
 
   assign rate_is_low = enable_half;
 

@@ -44,11 +44,12 @@ module ifp_sram_1p_256x32 (
   ifp_sram_read_register #(
     .WIDTH(32)
   ) u_read (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .read (men && !wen),
-    .dout (dout),
-    .rdata(rdata)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .read   (men && !wen),
+    .dout   (dout),
+    .rdata  (rdata)
   );
 
 endmodule

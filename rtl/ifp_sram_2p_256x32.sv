@@ -88,11 +88,12 @@ module ifp_sram_2p_256x32 #(
     ifp_sram_read_register #(
       .WIDTH(32)
     ) u_read (
-      .clk  (clk),
-      .rst_n(rst_n),
-      .read (a_men && a_ren),
-      .dout (a_dout),
-      .rdata(a_rdata)
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .scan_en(scan_en),
+      .read   (a_men && a_ren),
+      .dout   (a_dout),
+      .rdata  (a_rdata)
     );
   end else begin : g_write_a
     assign a_rdata = '0;
@@ -102,11 +103,12 @@ module ifp_sram_2p_256x32 #(
     ifp_sram_read_register #(
       .WIDTH(32)
     ) u_read (
-      .clk  (clk),
-      .rst_n(rst_n),
-      .read (b_men && b_ren),
-      .dout (b_dout),
-      .rdata(b_rdata)
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .scan_en(scan_en),
+      .read   (b_men && b_ren),
+      .dout   (b_dout),
+      .rdata  (b_rdata)
     );
   end else begin : g_write_b
     assign b_rdata = '0;
