@@ -289,7 +289,9 @@ The twiddle memory has no reset value. Software must load all 256 twiddles
 (``W^k`` = round(16384 cos(2 pi k / 512)) - i round(16384 sin(2 pi k / 512)))
 before the first tile. To load them, software sets ``CTRL.TW_HOLD`` and waits
 for ``STATUS.TW_OPEN``. The FFT stops at the end of its current pixel, and the
-window opens once the stop is seen in ``clk_fab``. Clearing ``TW_HOLD`` closes
+window opens once the stop is seen in ``clk_fab``, at the earliest
+28 ``clk_fab`` cycles after ``TW_HOLD`` was set (the wait starts again when
+``RATE_LOW`` changes during it). Clearing ``TW_HOLD`` closes
 the window at once, before the FFT may restart.
 
 Requests that meet

@@ -94,8 +94,9 @@ port. The wrapper ties every BIST input low, ``A_DLY`` and ``B_DLY`` high, and
 the bit masks high. A port's inputs (enable, write enable, address, data) come
 from registers through at most a two-input select between its users. Read
 data is registered inside the wrapper at the macro's pins with no logic
-between, on the ungated core clock, and the register holds its value until the
-next read. A read presented in cycle 0 is taken by the macro at edge 1 and
+between. The read register has its own clock gate on the ungated core clock,
+enabled by a read-pending flag, so it loads only two edges after a read and
+holds its value until the next read. A read presented in cycle 0 is taken by the macro at edge 1 and
 appears at the wrapper's read register output after edge 2, so it is usable in
 cycle 2.
 
@@ -419,31 +420,63 @@ defined. It is reset synchronously, so a reset never shortens a pulse.
 The glitch-free mux gates each source with a latch-based clock gate
 (``u_clocks/u_gate_ref``, ``u_clocks/u_gate_half``, sg13g2_lgcp_1) and combines
 the two gated clocks in ``u_clocks/u_combine``, a NAND2 of the two inverted
-gated clocks. Each gate's enable comes from a two-register synchronizer on its
-own source clock:
+gated clocks. The ``clk_ref`` side alone decides which source runs, because
+``clk_half`` is derived from ``clk_ref`` and every latency between the two is a
+fixed number of cycles:
 
 .. code-block:: text
 
-   want_ref  = not RATE_LOW or core reset requested
-   en_ref   <= sync_ref (want_ref and not en_half_seen)       on clk_ref
-   en_half  <= sync_half(not want_ref and not en_ref_seen)    on clk_half
+   want_half    = RATE_LOW (synchronized on clk_ref) and not clock_reset
+   grant_half  <= (want_half and not en_ref) or keep_grant        on clk_ref
+   en_ref      <= not want_half and not grant_half
+                  and (en_ref or (grant_half low for 6 cycles and not half_seen))
+   en_half     <= grant_half through two registers                on clk_half
+   half_seen   <= en_half through two registers                   on clk_ref
 
-where ``en_half_seen`` is ``en_half`` synchronized into ``clk_ref`` and
-``en_ref_seen`` is ``en_ref`` synchronized into ``clk_half``. A source is enabled
-only after the other gate is seen closed, so every ``clk_core`` pulse is at
-least half a ``clk_ref`` period long, less the distortion of the path.
+A grant is given only after ``en_ref`` has been low for a cycle, so the
+``clk_ref`` gate is closed. A withdrawn grant reaches ``en_half`` within
+4 ``clk_ref`` cycles and ``half_seen`` 2 cycles later, so ``en_ref`` may rise on
+the seventh edge after the withdrawal. Once given, a grant is kept for at least
+seven cycles and until ``half_seen`` is 1 (``keep_grant``), so a request that
+turns back in the middle of a switch cannot chain two stops of ``clk_core``.
+Every ``clk_core`` pulse is therefore at least half a ``clk_ref`` period long,
+less the distortion of the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Switch, after the request is seen on ``clk_ref``
+     - ``clk_ref`` cycles
+     - slower-source cycles
+   * - to ``clk_half``
+     - at most 8
+     - 4
+   * - to ``clk_ref``
+     - at most 9
+     - 4.5
+   * - a request that reverses a switch in progress
+     - at most 15
+     - 7.5
+
+Outside a reset ``clk_core`` stops for at most 10 ``clk_ref`` periods during a
+switch. ``STATUS.RATE_IS_LOW`` is ``en_half``.
 
 Ahead of the clock trees, ``u_clocks/u_tmux_core`` and ``u_clocks/u_tmux_fab``
 select ``clk_scan`` when ``test_mode`` is 1. Each is three NAND2 gates and an
-inverter, so rising and falling delays cancel in pairs. Every cell on these
+inverter, so rising and falling delays cancel in pairs. The output NAND2 is
+sg13g2_nand2_2, because with the _1 size its slower fall under the tree's load
+gave 37 ps of distortion in the clock unit alone, against 6.5 ps with the _2
+size (rate switch run, slow corner, 20 fF load). Every cell on these
 paths is instantiated by hand inside a small wrapper, so the constraints can
 name its pins.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Every unit on ``clk_core`` has one clock gate at the root of its subtree, and
-every SRAM port has its own gate in its wrapper. All are sg13g2_slgcp_1 behind
+Every unit on ``clk_core`` has one clock gate at the root of its subtree,
+every SRAM port has its own gate in its wrapper, and so has every SRAM read
+register. All are sg13g2_slgcp_1 behind
 ``ifp_clock_gate``, with ``SCE`` on ``scan_en``. The unit enables are registered
 on the ungated core clock:
 
@@ -555,8 +588,11 @@ Crossings
      - 2 registers
      - ``clk_fab`` to ``clk_core``
    * - ``RATE_LOW``
-     - 2 registers in each source domain
-     - ``clk_fab`` to ``clk_ref`` and ``clk_half``
+     - 2 registers
+     - ``clk_fab`` to ``clk_ref``
+   * - ``grant_half``, ``en_half``
+     - 2 registers each
+     - ``clk_ref`` to ``clk_half`` and back (related clocks)
    * - ``BAND_START``
      - held data, toggle request
      - ``clk_fab`` to ``clk_core``
