@@ -1,0 +1,1 @@
+tests/scan_shift/ifp_scan_shift_tb.sv
