@@ -1,5 +1,5 @@
-# Project checks outside the sign-off command: four-state reset simulation and
-# the rate switch pulse run
+# Project checks outside the sign-off command: four-state reset simulation,
+# the rate switch pulse run, the scan shift and the idle power ratio
 
 SIM_EXE ?= poppy
 SYNTH_EXE ?= gatesyn
@@ -11,8 +11,21 @@ CHECKS_THREADS ?= 4
 CHECKS_RTL_DIR ?= rtl
 FOUR_STATE_SEEDS ?= 1 2 3
 RATE_SWITCH_SEED ?= 1
+SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+SCAN_STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/ifp/base/3_1_place_gp_skip_io.log
 
-.PHONY: four-state rate-switch
+# Power ratio inputs: the final netlist and SPEF replace the placed ones once
+# the layout is routed
+POWER_NETLIST ?= $(FLOW_RESULTS)/3_place.v
+POWER_SDC ?= $(FLOW_RESULTS)/3_place.sdc
+POWER_SPEF ?=
+POWER_CORNER ?= slow
+POWER_SEED ?= 1
+POWER_LIMIT_PCT = 15
+POWER_CORNER_NAME = $(if $(filter slow,$(POWER_CORNER)),slow_1p08V_125C,typ_1p20V_25C)
+POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: four-state rate-switch scan-shift power-ratio
 
 # Four-state reset check on the RTL and the synthesized netlist
 four-state:
@@ -23,3 +36,23 @@ four-state:
 rate-switch:
 	SIM_EXE=$(SIM_EXE) SYNTH_EXE=$(SYNTH_EXE) PNR_EXE=$(PNR_EXE) \
 	  tools/rate_switch.sh $(CHECKS_WORK)/rate_switch $(CHECKS_RTL_DIR) $(RATE_SWITCH_SEED) $(CHECKS_THREADS)
+
+# Scan shift through every chain of the stitched netlist
+scan-shift:
+	SIM_EXE=$(SIM_EXE) PYTHON=$(PYTHON) \
+	  tools/scan_shift.sh $(CHECKS_WORK)/scan_shift $(SCAN_NETLIST) $(SCAN_STITCH_LOG) $(CHECKS_THREADS)
+
+# Idle to full-load power ratio of the standard cells, with activity from
+# zero-delay runs of the workload on the netlist
+power-ratio:
+	test "$(POWER_CORNER)" = slow -o "$(POWER_CORNER)" = typ
+	SIM_EXE=$(SIM_EXE) PYTHON=$(PYTHON) \
+	  tools/power_activity.sh $(CHECKS_WORK)/power_ratio $(POWER_NETLIST) $(CHECKS_RTL_DIR) $(CHECKS_THREADS) $(POWER_SEED)
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_SDC) POWER_SPEF="$(POWER_SPEF)" \
+	  POWER_LIBERTY=$(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(POWER_CORNER_NAME).lib \
+	  POWER_MACRO_LIBS="$(foreach sram,$(SRAMS),$(POWER_KIT)/sg13g2_sram/lib/$(sram)_$(POWER_CORNER_NAME).lib)" \
+	  POWER_BUSY=$(CHECKS_WORK)/power_ratio/busy.saif POWER_IDLE=$(CHECKS_WORK)/power_ratio/idle.saif \
+	  POWER_SCOPE=ifp_tb/dut POWER_LIMIT_PCT=$(POWER_LIMIT_PCT) \
+	  sta -no_init -exit scripts/power_ratio.tcl 2>&1 | tee $(CHECKS_WORK)/power_ratio/power.log \
+	  | grep -E "^(power ratio|FIGURE|POWER-RATIO|Error)"
+	grep -q "^POWER-RATIO PASS" $(CHECKS_WORK)/power_ratio/power.log
