@@ -85,7 +85,8 @@
       "+test=regs",
       "+test=backpressure",
       "+test=malformed",
-      "+test=rate_reset"
+      "+test=rate_reset",
+      "+test=grids"
     ]
   },
   "spec": "doc/plan.rst",

@@ -57,3 +57,8 @@ output_ns = [0.0, 10.0]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from clk_fab flops to clk_core flops"
+
+[[coverage.exclude]]
+module = "ifp_ahb_regs"
+text = ["default: begin"]
+reason = "the data phase state resets to its ready code and every transition names one of its five codes, so the other three codes of the 3-bit register never occur"

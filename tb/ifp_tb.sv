@@ -52,6 +52,17 @@ module ifp_tb;
   localparam int FLAW_SHORT  = 2;
   localparam int FLAW_LONG   = 3;
 
+  // A flat tile keeps the case's header and calibration, puts a constant
+  // level on each pixel and takes its positions from one of these grids
+  localparam int GRID_CASE = 0;
+  localparam int GRID_HALF = 1;
+  localparam int GRID_LOW  = 2;
+  localparam int GRID_HIGH = 3;
+  localparam int GRID_STEP = 4;
+  localparam int TAPS      = 4;
+
+  localparam logic [63:0] FLAT_LEVELS = {16'h1234, 16'h8000, 16'h7FFF, 16'h0000};
+
   localparam int SINK_READY  = 0;
   localparam int SINK_HOLD   = 1;
   localparam int SINK_RANDOM = 2;
@@ -377,6 +388,7 @@ module ifp_tb;
     int tile;
     int flaw;
     int length;
+    int grid;
   } send_item_t;
 
   typedef struct {
@@ -407,6 +419,17 @@ module ifp_tb;
     return item.flaw == FLAW_NONE && tile_good[item.case_id][item.tile];
   endfunction
 
+  // Non-decreasing grids that the case files do not reach: the last output
+  // half way up the frame, every output at either clamp, and a jump
+  function automatic logic [15:0] grid_position(input int grid, input int k);
+    case (grid)
+      GRID_HALF: return 16'(64 * k + 3);
+      GRID_LOW:  return 16'h0000;
+      GRID_HIGH: return 16'hFFFF;
+      default:   return k < 256 ? 16'h0001 : 16'hFF80;
+    endcase
+  endfunction
+
   function automatic logic [64:0] item_beat(input send_item_t item, input int index);
     logic [64:0] beat;
     int first;
@@ -414,6 +437,10 @@ module ifp_tb;
     // a long tile repeats frame beats after beat 1154
     if (index >= tile_length[item.case_id][item.tile]) beat = case_beat(item.case_id, first + 643 + index % 512);
     else beat = case_beat(item.case_id, first + index);
+    if (item.grid != GRID_CASE && index >= 515 && index < 643) begin
+      for (int i = 0; i < 4; i++) beat[16 * i +: 16] = grid_position(item.grid, 4 * (index - 515) + i);
+    end
+    if (item.grid != GRID_CASE && index >= 643 && index < TILE_BEATS) beat[63:0] = FLAT_LEVELS;
     if (item.flaw == FLAW_FORMAT && index == 0) beat[7:0] = beat[7:0] ^ 8'hFF;
     if (item.flaw == FLAW_SHORT || item.flaw == FLAW_LONG) beat[64] = (index == item.length - 1);
     return beat;
@@ -425,6 +452,17 @@ module ifp_tb;
     item.tile = tile;
     item.flaw = flaw;
     item.length = (flaw == FLAW_SHORT || flaw == FLAW_LONG) ? length : tile_length[case_id][tile];
+    item.grid = GRID_CASE;
+    send_queue.push_back(item);
+  endtask
+
+  task automatic send_flat_tile(input int case_id, input int tile, input int grid);
+    send_item_t item;
+    item.case_id = case_id;
+    item.tile = tile;
+    item.flaw = FLAW_NONE;
+    item.length = tile_length[case_id][tile];
+    item.grid = grid;
     send_queue.push_back(item);
   endtask
 
@@ -432,12 +470,65 @@ module ifp_tb;
     for (int t = 0; t < case_tiles[case_id]; t++) send_tile(case_id, t);
   endtask
 
+  // A constant level leaves the resampler unchanged and nonlin subtracts it
+  // as the mean, so the FFT sees zeros and each bin is the calibration of
+  // nothing: S = sat16((-(O << 8) * G + 2^22) >>> 23).
+  function automatic logic [15:0] sat16(input longint value);
+    if (value > 32767) return 16'h7FFF;
+    if (value < -32768) return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  function automatic logic [40:0] flat_bin(input int case_id, input int tile, input int bin);
+    logic [64:0] header;
+    logic [64:0] calibration;
+    longint offset_re;
+    longint offset_im;
+    longint gain_re;
+    longint gain_im;
+    longint real_part;
+    longint imaginary_part;
+    int pixel;
+    pixel = bin / PIXEL_BINS;
+    header = case_beat(case_id, tile_first[case_id][tile]);
+    calibration = case_beat(case_id, tile_first[case_id][tile] + 3 + bin);
+    offset_re = -(longint'(signed'(calibration[15:0])) <<< 8);
+    offset_im = -(longint'(signed'(calibration[31:16])) <<< 8);
+    gain_re = longint'(signed'(calibration[47:32]));
+    gain_im = longint'(signed'(calibration[63:48]));
+    real_part = (offset_re * gain_re - offset_im * gain_im + (64'sd1 <<< 22)) >>> 23;
+    imaginary_part = (offset_re * gain_im + offset_im * gain_re + (64'sd1 <<< 22)) >>> 23;
+    return {bin % PIXEL_BINS == PIXEL_BINS - 1, header[19:16], 1'b0, header[8], 2'(pixel),
+            sat16(imaginary_part), sat16(real_part)};
+  endfunction
+
+  // The flat tiles rest on the rounded weights of every phase adding up to
+  // exactly 16384
+  task automatic check_weights();
+    real fraction;
+    real weight;
+    int total;
+    for (int phase = 0; phase < 32; phase++) begin
+      fraction = phase / 32.0;
+      total = 0;
+      for (int t = 0; t < TAPS; t++) begin
+        weight = 16384.0;
+        for (int u = 0; u < TAPS; u++) begin
+          if (u != t) weight = weight * (fraction - (u - (TAPS - 1) / 2)) / (t - u);
+        end
+        total += weight < 0.0 ? -$rtoi(-weight + 0.5) : $rtoi(weight + 0.5);
+      end
+      if (total != 16384) fail($sformatf("bench: resampler weights of phase %0d add up to %0d", phase, total));
+    end
+  endtask
+
   task automatic push_expected(input send_item_t item);
     expected_t entry;
     int first;
     first = tile_bin_first[item.case_id][item.tile];
     for (int j = 0; j < TILE_BINS; j++) begin
-      entry.value = case_bin(item.case_id, first + j);
+      if (item.grid != GRID_CASE) entry.value = flat_bin(item.case_id, item.tile, j);
+      else entry.value = case_bin(item.case_id, first + j);
       entry.case_id = item.case_id;
       entry.tile = item.tile;
       entry.bin = j;
@@ -1017,6 +1108,36 @@ module ifp_tb;
   // Resets
   longint ref_release_cycle = 0;
 
+  // Reset at a set point after the next AHB address phase is taken. This
+  // runs as a process of its own rather than a fork and join in the test,
+  // because Verilator's split functions lose the join's state once line
+  // coverage makes a test process long.
+  bit inject_armed = 1'b0;
+  int inject_cycles = 0;
+  real inject_delay_ns = 0.0;
+  bit inject_fab = 1'b0;
+  realtime inject_time = 0.0;
+
+  task automatic arm_reset(input int cycles, input real delay_ns, input bit fab);
+    inject_cycles = cycles;
+    inject_delay_ns = delay_ns;
+    inject_fab = fab;
+    inject_armed = 1'b1;
+  endtask
+
+  initial begin : reset_injector
+    forever begin
+      wait (inject_armed);
+      @ahb_address_taken;
+      wait_cycles(inject_cycles);
+      #(inject_delay_ns);
+      rst_ref_n = 1'b0;
+      if (inject_fab) rst_fab_n = 1'b0;
+      inject_time = $realtime;
+      inject_armed = 1'b0;
+    end
+  end
+
   task automatic release_ref_reset();
     rst_ref_n = 1'b1;
     ref_release_cycle = ref_cycles + 1;
@@ -1170,6 +1291,7 @@ module ifp_tb;
     logic [31:0] data;
     realtime hold_ns;
     realtime reset_start;
+    int refused;
     start_up(CASE_WORKLOAD);
     reg_write(REG_IRQ_ENABLE, IRQ_DROP);
 
@@ -1182,16 +1304,10 @@ module ifp_tb;
     // Reset while a twiddle read waits for the core
     k = $urandom_range(TWIDDLES - 1);
     hold_ns = random_ns(RESET_MIN_NS, 600.0);
-    fork
-      tw_access(k, 1'b0, 32'h0, flight, 1'b1);
-      begin
-        @ahb_address_taken;
-        wait_cycles($urandom_range(1, 8));
-        #(random_ns(0.0, FAB_PERIOD_NS));
-        rst_ref_n = 1'b0;
-        reset_start = $realtime;
-      end
-    join
+    arm_reset($urandom_range(1, 8), random_ns(0.0, FAB_PERIOD_NS), 1'b0);
+    tw_access(k, 1'b0, 32'h0, flight, 1'b1);
+    wait (!inject_armed);
+    reset_start = inject_time;
     if (flight.aborted) fail("twiddle read cut by rst_ref_n");
     if (!flight.error && flight.data !== twiddle_now[k])
       fail($sformatf("twiddle read in flight at the reset returned %08h, expected %08h", flight.data, twiddle_now[k]));
@@ -1247,6 +1363,41 @@ module ifp_tb;
     reg_expect(REG_DROP_COUNT, COUNT_MASK, drops_expected);
     reg_expect(REG_IRQ_STATUS, IRQ_DROP, drops_expected > 0 ? IRQ_DROP : 32'h0);
     if (irq !== (drops_expected > 0)) fail("irq does not follow IRQ_STATUS.DROP");
+
+    // Twiddle accesses that meet the start of a core reset, with rst_ref_n
+    // falling zero to five cycles ahead of the address phase. From four
+    // cycles on the fabric side has seen the reset and must refuse.
+    refused = 0;
+    for (int i = 0; i < 12; i++) begin
+      open_twiddle_window();
+      k = $urandom_range(TWIDDLES - 1);
+      tw_check(k);
+      ahb_acquire();
+      #(random_ns(0.0, FAB_PERIOD_NS - 0.5));
+      rst_ref_n = 1'b0;
+      reset_start = $realtime;
+      @(negedge clk_fab);
+      wait_cycles(i / 2);
+      ahb_locked(REG_TWIDDLE + 16'(4 * k), i % 2 == 1, HSIZE_WORD, twiddle[k], result, 1'b1);
+      ahb_busy = 1'b0;
+      if (result.aborted) fail("twiddle access cut by rst_ref_n");
+      refused += int'(result.error);
+      if (i / 2 >= 4 && !result.error)
+        fail($sformatf("twiddle %s %0d cycles after rst_ref_n fell got OKAY", access_name(i % 2 == 1), i / 2));
+      if (!result.error && i % 2 == 0 && result.data !== twiddle_now[k])
+        fail($sformatf("twiddle read at the start of a reset returned %08h, expected %08h", result.data, twiddle_now[k]));
+      while ($realtime < reset_start + RESET_MIN_NS) @(negedge clk_fab);
+      release_ref_reset();
+      wait_core_ready("reset_ref, twiddle sweep");
+      wait_status(STATUS_TW_OPEN, STATUS_TW_OPEN, 20000.0, "twiddle window did not reopen in the sweep");
+      tw_check($urandom_range(TWIDDLES - 1));
+      tw_check(k);
+      close_reset_window("reset_ref, twiddle sweep");
+    end
+    wait_status(STATUS_TW_OPEN, STATUS_TW_OPEN, 200000.0, "twiddle window did not reopen after the sweep");
+    tw_check(k);
+    ctrl_update(32'h0, CTRL_TW_HOLD);
+    $display("reset_ref: %0d of 12 twiddle accesses at the start of a reset refused", refused);
     $display("reset_ref: %0d beats checked, %0d abort beat, %0d drops", beats_checked, aborts_seen, drops_expected);
   endtask
 
@@ -1360,16 +1511,9 @@ module ifp_tb;
     for (int i = 0; i < 4; i++) begin
       open_twiddle_window();
       k = $urandom_range(TWIDDLES - 1);
-      fork
-        tw_access(k, 1'b1, twiddle[k], result, 1'b1);
-        begin
-          @ahb_address_taken;
-          wait_cycles(i);
-          #(FAB_PERIOD_NS / 2.0 + random_ns(0.0, FAB_PERIOD_NS));
-          rst_ref_n = 1'b0;
-          rst_fab_n = 1'b0;
-        end
-      join
+      arm_reset(i, FAB_PERIOD_NS / 2.0 + random_ns(0.0, FAB_PERIOD_NS), 1'b1);
+      tw_access(k, 1'b1, twiddle[k], result, 1'b1);
+      wait (!inject_armed);
       wait (!rst_fab_n);
       #(RESET_MIN_NS - 1.0);
       release_ref_reset();
@@ -1649,6 +1793,7 @@ module ifp_tb;
       reg_write(REG_DROP_COUNT, 32'h0);
       drops_expected = 0;
       #(random_ns(RESET_MIN_NS, 400.0));
+      reg_expect(REG_STATUS, STATUS_RATE_IS_LOW, 32'h0);
       release_ref_reset();
       wait_core_ready("rate_reset");
       wait_status(STATUS_RATE_IS_LOW, STATUS_RATE_IS_LOW, 2000.0, "low rate not restored after rst_ref_n");
@@ -1659,7 +1804,54 @@ module ifp_tb;
     end
     send_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD));
     wait_drained("rate_reset, traffic after the resets");
+
+    // Rate requests turned back within a switch, from each rate, with tiles
+    // in flight
+    for (int t = 0; t < 2; t++) send_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD));
+    for (int i = 0; i < 16; i++) begin
+      if (i == 8) set_rate(1'b0);
+      reverse_rate(i % 8);
+      #(random_ns(0.0, 2000.0));
+    end
+    wait_drained("rate_reset, traffic under turned-back requests");
     $display("rate_reset: %0d resets at low rate, %0d beats checked", resets_seen, beats_checked);
+  endtask
+
+  // CTRL.RATE_LOW flipped and restored gap cycles later. A request that
+  // reverses a switch in progress settles within 15 clk_ref cycles once it
+  // is seen on clk_ref, so 400 ns after the second write the old rate must
+  // be back for good.
+  task automatic reverse_rate(input int gap);
+    ahb_result_t first;
+    ahb_result_t second;
+    logic [31:0] want;
+    want = ctrl_value[1] ? STATUS_RATE_IS_LOW : 32'h0;
+    ahb_pair(REG_CTRL, 1'b1, ctrl_value ^ CTRL_RATE_LOW, REG_CTRL, 1'b1, ctrl_value, gap, first, second);
+    if (first.error || second.error) fail("CTRL write for a turned-back rate request got ERROR");
+    #400.0;
+    for (int i = 0; i < 4; i++) reg_expect(REG_STATUS, STATUS_RATE_IS_LOW, want);
+  endtask
+
+  // Flat tiles on the bench's own position grids, between tiles of the case,
+  // at both rates and under back-pressure
+  task automatic test_grids();
+    start_up(CASE_WORKLOAD);
+    check_weights();
+    send_flat_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD), GRID_HALF);
+    send_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD));
+    send_flat_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD), GRID_LOW);
+    send_flat_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD), GRID_HIGH);
+    wait_drained("grids, full rate");
+    set_rate(1'b1);
+    sink_mode = SINK_RANDOM;
+    frame_gap_percent = 20;
+    send_flat_tile(CASE_WORKLOAD, case_tiles[CASE_WORKLOAD] - 1, GRID_STEP);
+    send_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD));
+    send_flat_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD), GRID_HALF);
+    wait_drained("grids, low rate");
+    sink_mode = SINK_READY;
+    check_counts(7, 0);
+    $display("grids: %0d beats checked", beats_checked);
   endtask
 
   // Each test is a process of its own, which keeps the simulator's code for
@@ -1715,6 +1907,12 @@ module ifp_tb;
     test_done = 1'b1;
   end
 
+  initial begin : run_grids
+    wait (test_id == 9);
+    test_grids();
+    test_done = 1'b1;
+  end
+
   // Main
   real watchdog_ns;
 
@@ -1749,6 +1947,7 @@ module ifp_tb;
       "backpressure": test_id = 6;
       "malformed":    test_id = 7;
       "rate_reset":   test_id = 8;
+      "grids":        test_id = 9;
       default:        fail({"unknown test ", test_name});
     endcase
     wait (test_done);
