@@ -244,6 +244,7 @@ module ifp #(
 
   // register file
   ifp_ahb_regs u_ahb (
+    .scan_en      (scan_en),
     .clk_fab      (clk_fab_root),
     .rst_fab_pin_n(rst_fab_n),
     .fab_rst_n    (fab_rst_n),
@@ -281,6 +282,7 @@ module ifp #(
   );
 
   ifp_core_sync u_core_sync (
+    .scan_en      (scan_en),
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .tw_hold      (tw_hold),
@@ -380,6 +382,7 @@ module ifp #(
 
   // frame stream
   ifp_stream_in u_stream_in (
+    .scan_en   (scan_en),
     .clk_fab   (clk_fab_root),
     .fab_rst_n (fab_rst_n),
     .core_hold (core_hold),
@@ -685,6 +688,7 @@ module ifp #(
 
   // twiddles
   ifp_twiddle_bridge u_twiddle (
+    .scan_en      (scan_en),
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .tw_hold      (tw_hold_core),
@@ -811,6 +815,7 @@ module ifp #(
 
   // spectrum stream
   ifp_stream_out u_stream_out (
+    .scan_en   (scan_en),
     .clk_core  (stream_out_clk),
     .core_rst_n(core_rst_n),
     .so_valid  (stream_out_so_valid),

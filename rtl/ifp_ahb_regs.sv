@@ -6,6 +6,8 @@
 // state are reset by the pin, so that an access in the first cycle after reset
 // is taken and held until the register file has left its synchronized reset.
 module ifp_ahb_regs (
+  input  logic        scan_en,
+
   input  logic        clk_fab,
   input  logic        rst_fab_pin_n,
   input  logic        fab_rst_n,
@@ -114,7 +116,6 @@ module ifp_ahb_regs (
 
   logic [4:0]  write_strobe;
   logic [4:0]  write_strobe_next;
-  logic        load_read;
   logic [31:0] read_value;
   logic        tw_answered;
   logic        hreadyout_next;
@@ -153,6 +154,18 @@ module ifp_ahb_regs (
   logic [4:0]  k0_wait;
   logic        k0_send;
 
+  // gated clocks of registers that load only on events
+  logic        held_clk;
+  logic        read_clk;
+  logic        band_clk;
+  logic        drop_clk;
+  logic        tile_clk;
+  logic        k0_clk;
+  logic        tw_address_clk;
+  logic        tw_data_clk;
+  logic        load_read;
+  logic        tw_data_load;
+
   // address phase decode
   assign request   = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign live_word = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'b00;
@@ -176,13 +189,20 @@ module ifp_ahb_regs (
 
   assign tw_answered = tw_ack_seen == tw_req_toggle;
 
-  always_ff @(posedge clk_fab or negedge rst_fab_pin_n) begin
+  ifp_clock_gate u_held_gate (
+    .clk      (clk_fab),
+    .enable   (take_live),
+    .scan_en  (scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_fab_pin_n) begin
     if (!rst_fab_pin_n) begin
       held_reg   <= 1'b0;
       held_tw    <= 1'b0;
       held_write <= 1'b0;
       held_index <= '0;
-    end else if (take_live) begin
+    end else begin
       held_reg   <= live_reg;
       held_tw    <= live_tw;
       held_write <= ahb_hwrite;
@@ -275,27 +295,40 @@ module ifp_ahb_regs (
     endcase
   end
 
-  // No register read has a side effect, so we load the read data on every edge
-  // in PHASE_READY and keep the bus inputs off the enable of ahb_hrdata.
-  assign load_read = phase == PHASE_READY || take_held;
-
   always_ff @(posedge clk_fab or negedge rst_fab_pin_n) begin
     if (!rst_fab_pin_n) begin
       phase         <= PHASE_READY;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
-      ahb_hrdata    <= '0;
       write_strobe  <= '0;
     end else begin
       phase         <= phase_next;
       ahb_hreadyout <= hreadyout_next;
       ahb_hresp     <= hresp_next;
       write_strobe  <= write_strobe_next;
-      if (load_read) begin
-        ahb_hrdata <= read_value;
-      end else if (phase == PHASE_TW_WAIT && tw_answered) begin
-        ahb_hrdata <= tw_ack_rdata;
-      end
+    end
+  end
+
+  // read data
+  // No register read has a side effect, so we load the read data at the start
+  // of every access, writes and errors included. The gate enable then needs
+  // the request alone and not the address decode, which comes late from the bus.
+  assign load_read = take_live || take_held || (phase == PHASE_TW_WAIT && tw_answered);
+
+  ifp_clock_gate u_read_gate (
+    .clk      (clk_fab),
+    .enable   (load_read),
+    .scan_en  (scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_fab_pin_n) begin
+    if (!rst_fab_pin_n) begin
+      ahb_hrdata <= '0;
+    end else if (phase == PHASE_TW_WAIT) begin
+      ahb_hrdata <= tw_ack_rdata;
+    end else begin
+      ahb_hrdata <= read_value;
     end
   end
 
@@ -332,18 +365,58 @@ module ifp_ahb_regs (
       ctrl       <= '0;
       irq_status <= '0;
       irq_enable <= '0;
-      drop_count <= '0;
-      tile_count <= '0;
-      band_start <= '0;
       irq        <= 1'b0;
     end else begin
       ctrl       <= ctrl_next;
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
-      drop_count <= drop_count_next;
-      tile_count <= tile_count_next;
-      band_start <= band_start_next;
       irq        <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  // counters and BAND_START, each behind its own gate
+  ifp_clock_gate u_drop_gate (
+    .clk      (clk_fab),
+    .enable   (write_strobe[STROBE_DROP_COUNT] || drop_event),
+    .scan_en  (scan_en),
+    .gated_clk(drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count_next;
+    end
+  end
+
+  ifp_clock_gate u_tile_gate (
+    .clk      (clk_fab),
+    .enable   (tile_event),
+    .scan_en  (scan_en),
+    .gated_clk(tile_clk)
+  );
+
+  always_ff @(posedge tile_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      tile_count <= '0;
+    end else begin
+      tile_count <= tile_count_next;
+    end
+  end
+
+  ifp_clock_gate u_band_gate (
+    .clk      (clk_fab),
+    .enable   (write_strobe[STROBE_BAND_START]),
+    .scan_en  (scan_en),
+    .gated_clk(band_clk)
+  );
+
+  always_ff @(posedge band_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      band_start <= '0;
+    end else begin
+      band_start <= {ahb_hwdata[24:16], ahb_hwdata[8:0]};
     end
   end
 
@@ -421,23 +494,47 @@ module ifp_ahb_regs (
   // twiddle request
   // The request toggle rests at 0 while core_hold is high, as the core half
   // does after its reset, so no request is left half done.
+  assign tw_data_load = phase == PHASE_TW_SEND && !core_hold;
+
   always_ff @(posedge clk_fab or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       tw_req_toggle <= 1'b0;
-      tw_req_addr   <= '0;
-      tw_req_write  <= 1'b0;
-      tw_req_wdata  <= '0;
+    end else if (core_hold) begin
+      tw_req_toggle <= 1'b0;
+    end else if (tw_data_load) begin
+      tw_req_toggle <= !tw_req_toggle;
+    end
+  end
+
+  ifp_clock_gate u_tw_address_gate (
+    .clk      (clk_fab),
+    .enable   (start_tw),
+    .scan_en  (scan_en),
+    .gated_clk(tw_address_clk)
+  );
+
+  always_ff @(posedge tw_address_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      tw_req_addr  <= '0;
+      tw_req_write <= 1'b0;
     end else begin
-      if (start_tw) begin
-        tw_req_addr  <= access_index;
-        tw_req_write <= access_write;
-      end
-      if (core_hold) begin
-        tw_req_toggle <= 1'b0;
-      end else if (phase == PHASE_TW_SEND) begin
-        tw_req_toggle <= !tw_req_toggle;
-        tw_req_wdata  <= ahb_hwdata;
-      end
+      tw_req_addr  <= access_index;
+      tw_req_write <= access_write;
+    end
+  end
+
+  ifp_clock_gate u_tw_data_gate (
+    .clk      (clk_fab),
+    .enable   (tw_data_load),
+    .scan_en  (scan_en),
+    .gated_clk(tw_data_clk)
+  );
+
+  always_ff @(posedge tw_data_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      tw_req_wdata <= '0;
+    end else begin
+      tw_req_wdata <= ahb_hwdata;
     end
   end
 
@@ -451,8 +548,6 @@ module ifp_ahb_regs (
       k0_pending <= 1'b0;
       k0_wait    <= '0;
       k0_toggle  <= 1'b0;
-      k0_band0   <= '0;
-      k0_band1   <= '0;
     end else if (core_hold) begin
       k0_pending <= 1'b1;
       k0_wait    <= '0;
@@ -461,13 +556,28 @@ module ifp_ahb_regs (
       k0_pending <= write_strobe[STROBE_BAND_START];
       k0_wait    <= K0_GAP;
       k0_toggle  <= !k0_toggle;
-      k0_band0   <= band_start[8:0];
-      k0_band1   <= band_start[17:9];
     end else begin
       k0_pending <= k0_pending || write_strobe[STROBE_BAND_START];
       if (k0_wait != '0) begin
         k0_wait <= k0_wait - 1'b1;
       end
+    end
+  end
+
+  ifp_clock_gate u_k0_gate (
+    .clk      (clk_fab),
+    .enable   (k0_send),
+    .scan_en  (scan_en),
+    .gated_clk(k0_clk)
+  );
+
+  always_ff @(posedge k0_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      k0_band0 <= '0;
+      k0_band1 <= '0;
+    end else begin
+      k0_band0 <= band_start[8:0];
+      k0_band1 <= band_start[17:9];
     end
   end
 

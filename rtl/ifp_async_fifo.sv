@@ -3,10 +3,14 @@
 // the write pointer as seen through a synchronizer, so a word is never read
 // before it has been stable for two read clock edges. Each half has its own
 // asynchronous reset and a synchronous clear that returns its pointer to zero.
+// Every word and each pointer has its own clock gate, so a FIFO without
+// traffic clocks only its pointer synchronizers.
 module ifp_async_fifo #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 8
 ) (
+  input  logic                     scan_en,
+
   input  logic                     wr_clk,
   input  logic                     wr_rst_n,
   input  logic                     wr_clear,
@@ -36,6 +40,10 @@ module ifp_async_fifo #(
   logic [ADDR:0]    rd_gray;
   logic [ADDR:0]    wr_gray_seen;
 
+  logic             wr_pointer_clk;
+  logic             rd_pointer_clk;
+  logic [DEPTH-1:0] word_clk;
+
   function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] count);
     return count ^ (count >> 1);
   endfunction
@@ -51,22 +59,37 @@ module ifp_async_fifo #(
   // write half
   assign wr_count_next = wr_count + 1'b1;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  ifp_clock_gate u_wr_pointer_gate (
+    .clk      (wr_clk),
+    .enable   (wr_push || wr_clear),
+    .scan_en  (scan_en),
+    .gated_clk(wr_pointer_clk)
+  );
+
+  always_ff @(posedge wr_pointer_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_count <= '0;
       wr_gray  <= '0;
     end else if (wr_clear) begin
       wr_count <= '0;
       wr_gray  <= '0;
-    end else if (wr_push) begin
+    end else begin
       wr_count <= wr_count_next;
       wr_gray  <= to_gray(wr_count_next);
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      words[wr_count[ADDR-1:0]] <= wr_data;
+  // words, each loaded through its own gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    ifp_clock_gate u_gate (
+      .clk      (wr_clk),
+      .enable   (wr_push && wr_count[ADDR-1:0] == ADDR'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(word_clk[i])
+    );
+
+    always_ff @(posedge word_clk[i]) begin
+      words[i] <= wr_data;
     end
   end
 
@@ -82,14 +105,21 @@ module ifp_async_fifo #(
   // read half
   assign rd_count_next = rd_count + 1'b1;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  ifp_clock_gate u_rd_pointer_gate (
+    .clk      (rd_clk),
+    .enable   (rd_pop || rd_clear),
+    .scan_en  (scan_en),
+    .gated_clk(rd_pointer_clk)
+  );
+
+  always_ff @(posedge rd_pointer_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_count <= '0;
       rd_gray  <= '0;
     end else if (rd_clear) begin
       rd_count <= '0;
       rd_gray  <= '0;
-    end else if (rd_pop) begin
+    end else begin
       rd_count <= rd_count_next;
       rd_gray  <= to_gray(rd_count_next);
     end

@@ -1,5 +1,6 @@
 // Control crossings between clk_fab and the core
 module ifp_core_sync (
+  input  logic       scan_en,
   input  logic       clk,
   input  logic       rst_n,
 
@@ -20,6 +21,7 @@ module ifp_core_sync (
 
   logic k0_seen;
   logic k0_taken;
+  logic k0_clk;
 
   // twiddle hold
   ifp_sync u_hold_sync (
@@ -41,15 +43,26 @@ module ifp_core_sync (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      k0_taken      <= 1'b0;
+      k0_taken <= 1'b0;
+    end else begin
+      k0_taken <= k0_seen;
+    end
+  end
+
+  ifp_clock_gate u_k0_gate (
+    .clk      (clk),
+    .enable   (k0_seen != k0_taken),
+    .scan_en  (scan_en),
+    .gated_clk(k0_clk)
+  );
+
+  always_ff @(posedge k0_clk or negedge rst_n) begin
+    if (!rst_n) begin
       k0_band0_core <= '0;
       k0_band1_core <= '0;
     end else begin
-      k0_taken <= k0_seen;
-      if (k0_seen != k0_taken) begin
-        k0_band0_core <= k0_band0;
-        k0_band1_core <= k0_band1;
-      end
+      k0_band0_core <= k0_band0;
+      k0_band1_core <= k0_band1;
     end
   end
 

@@ -4,6 +4,8 @@
 // beat that may be taken in the current cycle. The fabric half of the FIFO is
 // cleared while core_hold is high, so no old beat survives a core reset.
 module ifp_stream_in (
+  input  logic        scan_en,
+
   input  logic        clk_fab,
   input  logic        fab_rst_n,
   input  logic        core_hold,
@@ -34,6 +36,7 @@ module ifp_stream_in (
   logic                     fifo_valid;
   logic                     fifo_pop;
   logic [64:0]              fifo_data;
+  logic                     output_clk;
 
   // fabric side
   assign push            = frm_tvalid && frm_tready;
@@ -52,6 +55,7 @@ module ifp_stream_in (
     .WIDTH(65),
     .DEPTH(DEPTH)
   ) u_fifo (
+    .scan_en (scan_en),
     .wr_clk  (clk_fab),
     .wr_rst_n(fab_rst_n),
     .wr_clear(core_hold),
@@ -72,16 +76,25 @@ module ifp_stream_in (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_valid <= 1'b0;
-      in_last  <= 1'b0;
-      in_data  <= '0;
+    end else if (!in_valid || in_ready) begin
+      in_valid <= fifo_valid;
+    end
+  end
+
+  ifp_clock_gate u_output_gate (
+    .clk      (clk_core),
+    .enable   (fifo_pop),
+    .scan_en  (scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_last <= 1'b0;
+      in_data <= '0;
     end else begin
-      if (!in_valid || in_ready) begin
-        in_valid <= fifo_valid;
-      end
-      if (fifo_pop) begin
-        in_last <= fifo_data[64];
-        in_data <= fifo_data[63:0];
-      end
+      in_last <= fifo_data[64];
+      in_data <= fifo_data[63:0];
     end
   end
 

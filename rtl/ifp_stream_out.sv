@@ -5,6 +5,8 @@
 // the pixel with one abort beat after the beat already offered has been taken.
 // A fabric reset is the stream's own reset and withdraws spc_tvalid.
 module ifp_stream_out (
+  input  logic        scan_en,
+
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        so_valid,
@@ -40,6 +42,7 @@ module ifp_stream_out (
   logic                   cut_pending;
   logic                   cut_due;
   logic                   send_abort;
+  logic                   output_clk;
 
   // core side
   assign so_ready = level < FULL;
@@ -49,6 +52,7 @@ module ifp_stream_out (
     .WIDTH(41),
     .DEPTH(DEPTH)
   ) u_fifo (
+    .scan_en (scan_en),
     .wr_clk  (clk_core),
     .wr_rst_n(core_rst_n),
     .wr_clear(1'b0),
@@ -89,21 +93,33 @@ module ifp_stream_out (
   always_ff @(posedge clk_fab or negedge fab_rst_n) begin
     if (!fab_rst_n) begin
       spc_tvalid <= 1'b0;
-      spc_tlast  <= 1'b0;
-      spc_tuser  <= '0;
-      spc_tdata  <= '0;
-    end else if (send_abort) begin
-      spc_tvalid            <= 1'b1;
-      spc_tlast             <= 1'b1;
-      spc_tuser[ABORT_BIT]  <= 1'b1;
-      spc_tdata             <= '0;
-    end else if (fifo_pop) begin
+    end else if (send_abort || fifo_pop) begin
       spc_tvalid <= 1'b1;
-      spc_tlast  <= fifo_data[40];
-      spc_tuser  <= fifo_data[39:32];
-      spc_tdata  <= fifo_data[31:0];
     end else if (output_free) begin
       spc_tvalid <= 1'b0;
+    end
+  end
+
+  ifp_clock_gate u_output_gate (
+    .clk      (clk_fab),
+    .enable   (send_abort || fifo_pop),
+    .scan_en  (scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      spc_tlast <= 1'b0;
+      spc_tuser <= '0;
+      spc_tdata <= '0;
+    end else if (send_abort) begin
+      spc_tlast            <= 1'b1;
+      spc_tuser[ABORT_BIT] <= 1'b1;
+      spc_tdata            <= '0;
+    end else begin
+      spc_tlast <= fifo_data[40];
+      spc_tuser <= fifo_data[39:32];
+      spc_tdata <= fifo_data[31:0];
     end
   end
 

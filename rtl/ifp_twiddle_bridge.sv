@@ -4,6 +4,7 @@
 // clk_core, or else answer with an error. The answer toggle is launched on the
 // edge that loads the memory's read register, which then holds the read data.
 module ifp_twiddle_bridge (
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -36,6 +37,7 @@ module ifp_twiddle_bridge (
   logic [31:0] access_wdata;
   logic        refused;
   logic [1:0]  answer_pending;
+  logic        request_clk;
 
   ifp_sync u_request_sync (
     .clk  (clk),
@@ -55,19 +57,30 @@ module ifp_twiddle_bridge (
     if (!rst_n) begin
       request_taken <= 1'b0;
       access        <= 1'b0;
-      access_write  <= 1'b0;
-      access_addr   <= '0;
-      access_wdata  <= '0;
-      refused       <= 1'b0;
     end else begin
       request_taken <= request_toggle;
       access        <= request_new && window_open;
-      if (request_new) begin
-        access_write <= tw_req_write;
-        access_addr  <= tw_req_addr;
-        access_wdata <= tw_req_wdata;
-        refused      <= !window_open;
-      end
+    end
+  end
+
+  ifp_clock_gate u_request_gate (
+    .clk      (clk),
+    .enable   (request_new),
+    .scan_en  (scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_addr  <= '0;
+      access_wdata <= '0;
+      refused      <= 1'b0;
+    end else begin
+      access_write <= tw_req_write;
+      access_addr  <= tw_req_addr;
+      access_wdata <= tw_req_wdata;
+      refused      <= !window_open;
     end
   end
 

@@ -121,8 +121,88 @@ proc window_power {name file} {
   return $cells
 }
 
+# Where the power goes
+# Each standard cell is counted under its unit (the first level of its name)
+# and under the clock that reaches its inputs, so that the sinks of each clock
+# and the tree in front of them show together. Cells that no clock reaches
+# count as logic. Top-level cells that the clock tree builder adds form a unit
+# of their own.
+proc dict_get_or {dictionary key default} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return $default
+}
+
+set std_cells [get_cells -quiet -filter "ref_name =~ sg13g2_*"]
+set clock_of [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] > 0} {
+    set cell [get_name [get_cells -of_objects $pin]]
+    set names [concat [split [dict_get_or $clock_of $cell ""] +] [lmap clock $clocks {get_name $clock}]]
+    dict set clock_of $cell [join [lsort -unique $names] +]
+  }
+}
+
+proc unit_of {name} {
+  set parts [split $name .]
+  if {[llength $parts] > 1} {
+    return [lindex $parts 0]
+  }
+  if {[regexp {^(clkbuf|clkload|clkinv|cts)} $name]} {
+    return "(clock tree)"
+  }
+  return "(top)"
+}
+
+proc print_shares {window title table total count} {
+  set rows [lsort -real -decreasing -stride 2 -index 1 [dict get $table]]
+  set shown 0
+  foreach {key value} $rows {
+    if {$shown == $count} {
+      break
+    }
+    puts [format "power ratio: %s window, %s %-28s %8.4f mW %5.1f%%" $window $title $key \
+            [expr {$value * 1e3}] [expr {$total > 0 ? 100.0 * $value / $total : 0.0}]]
+    incr shown
+  }
+}
+
+proc breakdown {window cells_power units_shown instances_shown} {
+  with_output_to_variable report {report_power -instances $::std_cells -format json -digits 9}
+  set by_unit [dict create]
+  set by_clock [dict create]
+  set by_instance [dict create]
+  set total 0.0
+  # The report escapes brackets in names, which the JSON reader refuses, so we
+  # take the two fields that we need with a pattern.
+  set entries [regexp -all -inline {"name": "([^"]*)",[^\}]*"total": ([-+.0-9eE]+)} $report]
+  if {[llength $entries] != 3 * [llength $::std_cells]} {
+    power_fail "$window window: instance power report not understood"
+  }
+  foreach {match escaped power} $entries {
+    set name [string map {\\\[ \[ \\\] \]} $escaped]
+    set total [expr {$total + $power}]
+    set unit [unit_of $name]
+    dict set by_unit $unit [expr {[dict_get_or $by_unit $unit 0.0] + $power}]
+    set clock [dict_get_or $::clock_of $name logic]
+    dict set by_clock $clock [expr {[dict_get_or $by_clock $clock 0.0] + $power}]
+    dict set by_instance $name $power
+  }
+  if {abs($total - $cells_power) > 0.01 * $cells_power} {
+    power_fail [format "%s window: the cells add up to %.4f mW, not %.4f mW" $window \
+                  [expr {$total * 1e3}] [expr {$cells_power * 1e3}]]
+  }
+  print_shares $window "clock" $by_clock $total 8
+  print_shares $window "unit " $by_unit $total $units_shown
+  print_shares $window "cell " $by_instance $total $instances_shown
+}
+
 set busy [window_power busy $::env(POWER_BUSY)]
+breakdown busy $busy 12 0
 set idle [window_power idle $::env(POWER_IDLE)]
+breakdown idle $idle 20 15
 if {$busy <= 0.0} {
   power_fail "busy window power is not positive"
 }
