@@ -216,7 +216,9 @@ The AHB-Lite port decodes ``ahb_haddr[15:0]``. Only word transfers
 (``ahb_hsize`` = 2) at word-aligned addresses are accepted. Every other
 transfer, and any access to an unmapped address, gets the two-cycle ERROR
 response. ``ahb_hburst`` and ``ahb_hprot`` are ignored. Registers have no wait
-states. Twiddle window accesses are held with ``ahb_hreadyout`` low until the
+states. ``ahb_hrdata`` is valid only in the data phase of a read and holds
+its value between accesses. Twiddle window accesses are held with
+``ahb_hreadyout`` low until the
 core answers (at most 12 ``clk_fab`` cycles at low rate).
 
 .. list-table::

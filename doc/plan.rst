@@ -500,6 +500,49 @@ on the ungated core clock:
    * - ``u_cg_stream_out``
      - spectral output valid, FIFO not empty, core flush
 
+Register banks that load only on an event have gates of their own too, each
+enabled by exactly the bank's load condition in the same cycle. Synthesis
+keeps the enable multiplexers of the registers it is told to keep, so it
+infers almost no gates, and these are written in the RTL instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_fifo.g_word[i].u_gate`` (both FIFOs)
+     - FIFO word ``i``
+     - push and write pointer ``i``
+   * - ``u_fifo.u_wr_pointer_gate``, ``u_fifo.u_rd_pointer_gate``
+     - write and read pointers
+     - push or clear, pop or clear
+   * - ``u_stream_in.u_output_gate``
+     - ``in_data``, ``in_last``
+     - FIFO pop
+   * - ``u_stream_out.u_output_gate``
+     - spectrum output register
+     - FIFO pop or abort beat
+   * - ``u_ahb.u_held_gate``, ``u_ahb.u_read_gate``
+     - held address phase, ``ahb_hrdata``
+     - access taken, access start or twiddle answer
+   * - ``u_ahb.u_drop_gate``, ``u_ahb.u_tile_gate``, ``u_ahb.u_band_gate``
+     - ``DROP_COUNT``, ``TILE_COUNT``, ``BAND_START``
+     - clearing write or event, event, write strobe
+   * - ``u_ahb.u_k0_gate``, ``u_core_sync.u_k0_gate``
+     - fabric and core copies of ``k0``
+     - send, new copy seen
+   * - ``u_ahb.u_tw_address_gate``, ``u_ahb.u_tw_data_gate``,
+       ``u_twiddle.u_request_gate``
+     - twiddle request on both sides
+     - request started, request seen
+
+The ungated part of ``clk_core`` and ``clk_fab`` is then the path from the pin
+through the clock unit and the root buffers to the gates and to about 155
+flops (synchronizers, buffer-set states, gate enables and control). In the
+routed trial these root trees took 72% of the idle standard-cell power.
+
 A unit's ``ready`` output is ANDed with its registered gate enable, so no
 transfer completes on an edge that the unit does not see. Every valid, pulse
 and memory request from a gated unit to another unit is ANDed with the
