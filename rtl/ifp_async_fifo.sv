@@ -28,7 +28,7 @@ module ifp_async_fifo #(
 
   localparam int ADDR = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] words [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] words;
 
   logic [ADDR:0]    wr_count;
   logic [ADDR:0]    wr_count_next;
