@@ -46,11 +46,38 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Sign-off extracts about 12% more capacitance than the flow's estimates,
+# which left an SRAM output over its 64 fF limit, so repairs keep 15% in hand.
+export CAP_MARGIN = 15
+
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
+# Clock tree
+# Leaves take at most 8 sinks, the fanout limit of the kit's cells. The tree
+# options that bound skew are the tool's own and stand with its invocation.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Port budgets count from the tree's mean arrival, so timing is repaired only
+# after the constraints are read again with the tree built. SDC_FILE is gone
+# by then, so the hook gets the path under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Hold into the SRAMs at the fast corner needs a margin of 0.1 ns
+export HOLD_SLACK_MARGIN = 0.1
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+
+# Fill cells without decap, because the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fillcell.tcl

@@ -1,5 +1,6 @@
 # Global routing resources
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Clock nets above the leaves take Metal4 and Metal5, the trunk's layers.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Metal2 and Metal3 carry most pin access, so we keep a larger share of them
 # free for the detailed router.

@@ -9,9 +9,9 @@ PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
 
 ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
-  OPENROAD_EXE=$(PNR_EXE)
+  OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)"
 
-.PHONY: synth floorplan place check-constraints check-floorplan picture early flow-ci
+.PHONY: synth floorplan place cts grt route finish check-constraints check-floorplan check-clock picture layout-picture early flow-ci
 
 synth: $(FLOW_WORK)/synth/ifp.v
 
@@ -24,6 +24,10 @@ floorplan: $(FLOW_WORK)/floorplan/floorplan.mk
 
 place: $(FLOW_WORK)/floorplan/floorplan.mk
 	$(ORFS) place
+
+# Clock tree, global and detailed routing, fill and GDS
+cts grt route finish: $(FLOW_WORK)/floorplan/floorplan.mk
+	$(ORFS) $@
 
 # Every mode's constraints on the placed design
 check-constraints:
@@ -50,10 +54,48 @@ check-floorplan:
 	  echo "check-floorplan: the turned macro was refused, as it must be"; \
 	fi
 
+# Insertion delay, skew and duty-cycle distortion of clk_core in each
+# functional mode at the slow and fast corners, then the same check on the
+# placed design without a tree, which it must refuse. The sign-off run's
+# parasitics are used where they are newer than the layout, else the wires
+# are extracted here.
+CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
+CLOCK_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
+CLOCK_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
+  SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)" \
+  FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)"
+
+check-clock:
+	mkdir -p $(FLOW_WORK)/clock
+	status=0; for mode in full low; do for pair in $(CLOCK_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(CLOCK_SPEF_DIR)/$${pair#*:}.spef; \
+	  [ "$$spef" -nt $(CLOCK_DEF) ] || spef=""; \
+	  $(CLOCK_CHECK) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=$(FLOW_WORK)/clock/$${mode}_$${corner}.tsv \
+	    openroad -exit flow/clock_report.tcl > $(FLOW_WORK)/clock/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep "^clock:" $(FLOW_WORK)/clock/$${mode}_$${corner}.log || tail -5 $(FLOW_WORK)/clock/$${mode}_$${corner}.log; \
+	done; done; \
+	$(CLOCK_CHECK) CLOCK_DEF=$(PLACED_DEF) CLOCK_MODE=full CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_WORK)/clock/untreed.tsv \
+	  openroad -exit flow/clock_report.tcl > $(FLOW_WORK)/clock/untreed.log 2>&1; \
+	if grep "^clock: full slow misses" $(FLOW_WORK)/clock/untreed.log; then \
+	  echo "check-clock: the placed design without a tree was refused, as it must be"; \
+	else \
+	  echo "check-clock: the placed design without a tree was not refused"; status=1; \
+	fi; exit $$status
+
 picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
-	  PICTURE_DEF=$(PLACED_DEF) PICTURE=$(FLOW_WORK)/ifp_placed.png \
+	  PICTURE_DEF=$(PLACED_DEF) PICTURE=$(FLOW_WORK)/ifp_placed.png PICTURE_WIDTH=1500 \
 	  openroad -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail $(FLOW_WORK)/picture.log; exit 1; }
+
+# Picture of the routed block for the documents, cut to 64 colours so that
+# it stays small
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
+	  PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE=$(FLOW_WORK)/ifp_routed.png PICTURE_WIDTH=1000 \
+	  openroad -exit flow/picture.tcl > $(FLOW_WORK)/layout_picture.log 2>&1 || { tail $(FLOW_WORK)/layout_picture.log; exit 1; }
+	convert $(FLOW_WORK)/ifp_routed.png -colors 64 doc/layout.png
 
 early:
 	signoff run signoff/ifp.toml --early $(PLACED_DEF)

@@ -1,4 +1,4 @@
-# Layout picture of a placed DEF
+# Layout picture of a placed or routed DEF, without the supply grid
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -6,8 +6,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/*" visible false
-save_image -width 1500 $::env(PICTURE)
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/TopMetal1 false} -display_option {Instances/Physical/* false} \
+  $::env(PICTURE)

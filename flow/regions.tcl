@@ -94,3 +94,34 @@ proc read_register_regions {halo depth} {
     puts "regions: [llength $members] read register cells of $wrapper in front of its pins"
   }
 }
+
+# The clock unit stands behind the clk_ref pin in the south band, so the
+# trunk starts at the pin and every path through the divider and the muxes
+# stays short.
+proc clock_unit_region {width height} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set pin [[lindex [[$block findBTerm clk_ref] getBPins] 0] getBBox]
+  set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set half [expr {round($width * $dbu / 2)}]
+  set box [list [expr {$centre - $half}] [$core yMin] [expr {$centre + $half}] [expr {[$core yMin] + round($height * $dbu)}]]
+
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match u_clocks.* [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {![llength $members]} {
+    error "regions: no cell of the clock unit"
+  }
+  set region [odb::dbRegion_create $block clock_unit]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region clock_unit]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "regions: [llength $members] clock unit cells behind the clk_ref pin"
+}

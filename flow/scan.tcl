@@ -211,31 +211,70 @@ proc scan_free_output {net} {
   }
 }
 
-proc scan_stitch {count} {
-  set block [scan_block]
-  set order [scan_keep_stages [scan_collect]]
+# Cut a list of flops into count pieces of about equal length. A cut is moved
+# off a first stage, so that no piece ends on one, and a first stage at the
+# very end changes places with the nearest flop before it that is no first
+# stage.
+proc scan_split {order count} {
   set total [llength $order]
-  if {$total < $count} {
-    error "scan: $total flops for $count chains"
+  if {[scan_first_stage [lindex $order end 3]]} {
+    set index [expr {$total - 2}]
+    while {$index >= 0 && [scan_first_stage [lindex $order $index 3]]} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "scan: only synchronizer first stages to chain"
+    }
+    set entry [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $entry
   }
 
-  # Cut points, moved off a first stage so that no chain ends on one
   set cuts {0}
-  for {set chain 1} {$chain < $count} {incr chain} {
-    set cut [expr {($total * $chain) / $count}]
+  for {set piece 1} {$piece < $count} {incr piece} {
+    set cut [expr {($total * $piece) / $count}]
     while {[scan_first_stage [lindex $order $cut-1 3]]} {
       incr cut
     }
     lappend cuts $cut
   }
   lappend cuts $total
-  if {[scan_first_stage [lindex $order end 3]]} {
-    error "scan: the last flop is a synchronizer's first stage"
+
+  set pieces {}
+  for {set piece 0} {$piece < $count} {incr piece} {
+    lappend pieces [lrange $order [lindex $cuts $piece] [lindex $cuts $piece+1]-1]
   }
+  return $pieces
+}
+
+# Every chain takes one share of the clk_fab flops and then one share of the
+# clk_core flops, so each chain has one lockup latch and ends on a clk_core
+# flop, against which the scan outputs are timed outside test.
+proc scan_stitch {count} {
+  set block [scan_block]
+  set order [scan_keep_stages [scan_collect]]
+  set total [llength $order]
+  if {$total < 2 * $count} {
+    error "scan: $total flops for $count chains"
+  }
+  set fabric {}
+  set core {}
+  foreach entry $order {
+    if {[lindex $entry 0] == 0} {
+      lappend fabric $entry
+    } else {
+      lappend core $entry
+    }
+  }
+  set fabric_pieces [scan_split $fabric $count]
+  set core_pieces [scan_split $core $count]
 
   set lengths {}
   for {set chain 0} {$chain < $count} {incr chain} {
-    set members [lrange $order [lindex $cuts $chain] [lindex $cuts $chain+1]-1]
+    set members [concat [lindex $fabric_pieces $chain] [lindex $core_pieces $chain]]
+    if {[scan_first_stage [lindex $members end 3]]} {
+      error "scan: chain $chain ends on a synchronizer's first stage"
+    }
     set previous [scan_net "scan_in\[$chain\]"]
     set last ""
     set lockups 0

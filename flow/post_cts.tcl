@@ -1,0 +1,37 @@
+# Constraints again, now against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Trunk rule
+# Every clock net above the leaves, from the clk_ref pin through the clock
+# unit to the unit and SRAM gates and the upper levels below them, runs at
+# double width and spacing. The global routing layers put these nets on
+# Metal4 and Metal5.
+source $::env(FLOW_DIR)/clock_nets.tcl
+create_ndr -name clock_trunk -width {Metal1:Metal5 *2} -spacing {Metal1:Metal5 *2}
+set clock_nets [clock_network_nets {clk_ref clk_fab clk_scan}]
+foreach net [dict get $clock_nets trunk] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock tree: [llength [dict get $clock_nets trunk]] trunk nets on rule clock_trunk,\
+  [llength [dict get $clock_nets leaf]] leaf nets"
+
+set over [nets_over_fanout [concat {*}[dict values $clock_nets]] 8]
+if {[llength $over]} {
+  error "clock tree: nets over the fanout limit of 8: $over"
+}
+
+# Timing repair with propagated clocks
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement
+
+set reports $::env(REPORTS_DIR)
+report_worst_slack -max > $reports/4_cts_slack.rpt
+report_tns >> $reports/4_cts_slack.rpt
+report_worst_slack -min >> $reports/4_cts_slack.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $reports/4_cts_worst.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack > $reports/4_cts_hold.rpt
+write_def $::env(RESULTS_DIR)/4_1_cts.def
