@@ -10,6 +10,12 @@ FLOW_WORK ?= $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ifp/base
 FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
+# Clock tree options of the place and route tool. The skew bound keeps the
+# tree from spending skew on timing, and the tree gets no rule of its own,
+# since the flow's hook gives the trunk one.
+PNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_COMMON = $(wildcard constraints/*.sdc)
 
