@@ -1,4 +1,4 @@
-include = "signoff/ifp.limits.toml"
+include = ["signoff/ifp.limits.toml", "signoff/ifp_power_sources.toml"]
 design = "design.json"
 
 [files]
