@@ -47,8 +47,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Sign-off extracts about 12% more capacitance than the flow's estimates,
-# which left an SRAM output over its 64 fF limit, so repairs keep 15% in hand.
+# Repairs keep 15% of each capacitance limit in hand, because sign-off
+# extracts about 12% more capacitance than the flow's estimates.
 export CAP_MARGIN = 15
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl

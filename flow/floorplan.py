@@ -28,9 +28,9 @@ SCAN_FLOP = "sg13g2_sdfrbpq_1"
 TREE_AND_REPAIR = 1.18
 
 # Channel between the FFT bank rows, and the room south of TW for the clock
-# unit and the south pins
+# unit, TW's read registers and the south pins
 FFT_CHANNEL = 200.0
-SOUTH_BAND = 100.0
+SOUTH_BAND = 140.0
 
 # Wrapper instance, macro, place and orientation. R0 puts the pin edge south,
 # MX north. Every macro stays R0 or MX, so its Metal4 supply bars run north and
@@ -45,7 +45,11 @@ MACROS = {
     "u_fft1": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "fft_north_east", "R0"),
     "u_fft2": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "fft_south_west", "MX"),
     "u_fft3": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "fft_south_east", "MX"),
-    "u_tw": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "below_fft_gap", "MX"),
+    # TW faces south. Facing north, its data pins lay under FFT2 and FFT3, and
+    # the wires through the gap to the first rows loaded them past the
+    # macro's 64 fF limit. Its read registers now sit in the south band, and
+    # the registered twiddles cross the gap instead.
+    "u_tw": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "below_fft_gap", "R0"),
 }
 
 PIN_LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal4", "south": "Metal4"}

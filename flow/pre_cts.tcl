@@ -1,8 +1,7 @@
 # Read register regions
 # These regions have put the read registers at their pins by now. They are
-# dropped before the tree, because TW's strip shares the FFT channel with
-# the strips of FFT2 and FFT3, and later legalization then left cells of
-# those groups outside their boxes. The clock unit keeps its region, which
+# dropped before the tree, because later legalization left cells of groups
+# whose strips meet outside their boxes. The clock unit keeps its region, which
 # holds the root cells behind the clk_ref pin while the tree is built.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {

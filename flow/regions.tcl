@@ -28,9 +28,7 @@ proc read_register_regions {halo depth} {
     }
 
     # A strip that runs into another macro's halo is cut short there, or,
-    # where less than a row pair of room is left, moves on past that macro,
-    # as TW's does, whose wires reach the FFT channel through the gap in the
-    # block.
+    # where less than a row pair of room is left, moves on past that macro.
     set least [expr {round(10.0 * $dbu)}]
     set moved 1
     while {$moved} {
