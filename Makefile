@@ -12,13 +12,15 @@ include tools/checks.mk
 include flow/flow.mk
 
 # Continuous integration: the function checks and the layout flow side by side
+# (mutants and coverage take eight cores, the layout six others)
 test:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model \
+	  FLOW_CORES=6 FLOW_CPUS=8-13
 
 ci-model: model-test cases-check four-state
 
 ci-function:
-	signoff run signoff/ifp.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function
+	signoff run signoff/ifp.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # The layout steps depend on each other, so they run one after another
 ci-layout:
@@ -46,6 +48,8 @@ OWN_CHECKS = four-state rate-switch scan-shift check-floorplan check-clock power
 
 signoff:
 	$(MAKE) --no-print-directory place
+	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --out signoff/ifp_power_sources.toml \
+	  --name "the layout's power grid" --check
 	$(MAKE) --no-print-directory finish
 	status=0; \
 	signoff run signoff/ifp.toml -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \

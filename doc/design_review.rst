@@ -5,8 +5,7 @@ The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it. A second set of cases was
 raised later on the same plan. Each row gives the failing case, its severity,
 the fix now in the specification, and the test or run that covers it. Bench
-runs are named by their plusargs (``test=workload``). A "planned" entry names a
-check that does not run yet.
+runs are named by their plusargs (``test=workload``).
 
 First review
 ------------
@@ -79,7 +78,7 @@ First review
      - Every gate after the test clock muxes is sg13g2_slgcp_1 with ``SCE`` on
        ``scan_en``.
      - CI floorplan and scan check (every gate's test enable on ``scan_en``);
-       gate-level scan shift (planned)
+       scan shift through all eight chains of the routed netlist
    * - R8
      - Holding ``scan_en`` by case analysis in every mode leaves the scan
        enable network untimed.
@@ -116,16 +115,17 @@ First review
      - NAND2-based combining gate and test muxes, a minimum pulse width of
        4.1 ns on ``clk_core`` in the constraints, and a duty-cycle tolerance
        for ``clk_ref`` in the integration notes.
-     - Sign-off pulse-width slack in every mode and corner; gate-level run of
-       2,000 rate switches (planned)
+     - Sign-off pulse-width slack in every mode and corner; the rate switch
+       run of 2,000 switches on the clock unit's netlist at both corners; the
+       clock check of duty-cycle distortion at the sinks
    * - R13
      - CT0, POS and CAL0 do not fit in the north row with usable channels, and
        ten SRAMs with 40 um channels have failed global route on this kit.
      - Serious
      - Corner macros only in the north and south rows, POS below the north
        pocket, TW below the FFT block, 40 um halos.
-     - Global route with no overflow (planned); CI floorplan check of halos,
-       orientation and pin sides
+     - Global and detailed routing of the full pass (no routing or DRC
+       violation); CI floorplan check of halos, orientation and pin sides
    * - R14
      - A macro turned by 90 degrees has its Metal4 supply bars parallel to the
        Metal5 stripes, so nothing joins them.
@@ -193,3 +193,51 @@ Second review
      - The address-phase registers and ``ahb_hreadyout`` are reset by the pin,
        and the data phase is held until the register file has left reset.
      - ``test=reset_fab``
+
+Found in design work
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Both sides of the glitch-free mux sampled the rate request on their own
+       clocks, so a request that turned back within a switch opened both
+       source gates at once (about 100 times in 2,000 switches).
+     - Serious
+     - The ``clk_ref`` side alone grants ``clk_half`` and reopens its own gate
+       after a counted round trip.
+     - Rate switch run (no overlap, shortest pulse 4.160 ns)
+   * - D2
+     - ``STATUS.TW_OPEN`` read 1 from a stale idle status when ``TW_HOLD`` was
+       cleared and set again within the round trip, and the next twiddle
+       access got ERROR.
+     - Minor
+     - The window opens at the earliest 28 ``clk_fab`` cycles after
+       ``TW_HOLD`` rises.
+     - ``test=regs``
+   * - D3
+     - The core reset synchronizer was cleared by a scan flop in test mode, so
+       a shifted bit cleared its stages and the chain through it lost bits.
+     - Serious
+     - In test mode the clear comes from the pin.
+     - Scan shift check
+   * - D4
+     - Synthesis kept the enable multiplexers of registers it was told to
+       keep, so the FIFO words and port registers were clocked on every edge
+       and idle power stood at 24% of full load.
+     - Serious
+     - Explicit clock gates on every bank that loads only on an event.
+     - Power ratio check
+   * - D5
+     - TW facing north left its data pins under FFT2 and FFT3, and one output
+       carried 82 fF against its 64 fF limit.
+     - Minor
+     - TW faces the south band, with its read registers at its pins.
+     - Sign-off electrical check

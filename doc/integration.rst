@@ -38,7 +38,7 @@ Views
 Outline and pins
 ----------------
 
-The die is 2318.88 um wide and 1546.02 um high (1.5 to 1). The frame stream
+The die is 2296.32 um wide and 1530.90 um high (1.5 to 1). The frame stream
 pins are on the west edge and the spectrum stream pins on the east edge, on
 Metal3. The AHB pins and ``irq`` are on the north edge, and the clock, reset and
 test pins on the south edge, on Metal4. ``clk_ref`` is the middle pin of the
@@ -72,8 +72,10 @@ Clocks
    * - ``clk_ref``
      - 120 MHz
      - Each phase at least 4.14 ns at the pin, so that ``clk_core`` keeps
-       4.1 ns at every sink with the block's 40 ps distortion budget. That is
-       a duty cycle of 49.7% to 50.3%.
+       4.1 ns at every sink with the block's 40 ps distortion budget, which is
+       a duty cycle of 49.7% to 50.3%. The routed block distorts by up to
+       65 ps at the slow corner, over that budget, so until it is met
+       ``clk_ref`` must keep each phase at least 4.165 ns at the pin.
    * - ``clk_fab``
      - 100 MHz
      - Asynchronous to ``clk_ref``
@@ -82,8 +84,9 @@ Clocks
      - Test only, held low outside test
 
 The block's clock tree starts at the ``clk_ref`` pin. Its insertion delay at
-the slow corner is at most 3.0 ns at full rate and 3.6 ns at low rate, and the
-chip tree should balance its own ``clk_ref`` sinks against those figures. Port
+the slow corner is specified at most 3.0 ns at full rate and 3.6 ns at low
+rate. The chip tree should balance its own ``clk_ref`` sinks against the
+measured figures in the run records. Port
 budgets of the streams and the AHB port count from the mean clock arrival at
 the block's port registers.
 

@@ -712,11 +712,13 @@ Floorplan
 ---------
 
 The core is sized from the measured cell area. At the first synthesis the
-standard cells took 0.502 mm² and the ten macros 1.186 mm². Scan flops are
+standard cells took 0.502 mm² and the ten macros 1.186 mm². The RTL as frozen
+synthesizes to 31,087 cells with 0.473 mm² of standard cells. Scan flops are
 counted flop by flop (sg13g2_sdfrbpq_1 for each flop), and the clock tree and
-repair add 18% on this kit. At 53% utilization that gives a core of
-2298.72 x 1523.34 um and a die of 2318.88 x 1546.02 um (1.50 to 1), on the
-site and row grids. The outline is fixed from the first full pass.
+repair add 18% on this kit, which gives 0.637 mm² expected after layout. At
+53% utilization that gives a core of 2276.16 x 1508.22 um and a die of
+2296.32 x 1530.90 um (1.50 to 1), on the site and row grids. This is the
+outline of the first full pass, and it is fixed from the frozen RTL on.
 
 .. list-table::
    :header-rows: 1
@@ -756,14 +758,17 @@ site and row grids. The outline is fixed from the first full pass.
      - the FFT channel, north
    * - ``u_tw``
      - below the gap between ``u_fft2`` and ``u_fft3``
-     - MX
-     - north, through the gap
+     - R0
+     - the south band
 
 Every macro has a 40 um halo, so the channels between macros are at least
-80 um wide. The FFT channel is 200 um, and a 100 um band south of TW holds the
-clock unit and the south pins. Each SRAM's read registers are kept in a 30 um
-strip in front of its pin edge, just outside the halo. TW's strip sits in the
-FFT channel above the gap, because the rows next to TW are inside halos.
+80 um wide. The FFT channel is 200 um, and a 140 um band south of TW holds the
+clock unit behind the ``clk_ref`` pin, TW's read registers and the south pins.
+Each SRAM's read registers are kept in a 30 um strip in front of its pin edge,
+just outside the halo, during placement. TW faces south because, facing
+north, its data pins lay under FFT2 and FFT3 and the wires through the gap to
+the first free rows loaded one output to 82 fF, against the macro's 64 fF
+limit. Its registered twiddles now cross the gap to the butterfly instead.
 
 Pins are placed at up to 10.08 um pitch, centred between the corner macros:
 the frame stream on the west edge and the spectrum stream on the east edge on
@@ -782,11 +787,49 @@ Scan
 
 Every flop outside the clock unit is swapped for sg13g2_sdfrbpq_1 after the
 floorplan and stitched into eight chains of about equal length by location
-after the first global placement. The chains take the ``clk_fab`` flops first
-and then the ``clk_core`` flops, with one lockup latch where a chain passes
-from one to the other. The two stages of every synchronizer stay next to each
+after the first global placement. Each chain takes one eighth of the
+``clk_fab`` flops and then one eighth of the ``clk_core`` flops, with one lockup
+latch (sg13g2_dllrq_1) where it passes from one to the other, so every chain
+ends on a ``clk_core`` flop, against which the scan outputs are timed outside
+test. The two stages of every synchronizer stay next to each
 other in a chain, and no chain is cut after a first stage. The clock unit's
 registers and the two flops of ``u_resets`` that are clocked straight from
 ``clk_ref`` stay plain and out of the chains. Synthesis ties the test enable
 of the clock gates it infers to 0, and scan insertion connects every gate's
 test enable to ``scan_en``.
+
+Clock trees
+-----------
+
+The clock unit is kept in a 120 x 45 um region behind the ``clk_ref`` pin. The
+pin drives the divider and the ``clk_ref`` source gate directly, and those nets
+are built by hand and kept out of the tree builder, because it otherwise
+balanced the divider against the latest ``clk_core`` sink and put 1.4 ns ahead
+of every ``clk_half`` edge (4.54 ns insertion at low rate). Every clock gate is
+moved to the centroid of its sinks before the tree is built, and an SRAM
+port gate sits just outside the halo in front of the macro's pins. Leaves take
+at most 8 sinks (the library's fanout limit), the skew bound is 0.3 ns, and
+the tree uses sg13g2_buf_8, buf_16, inv_8 and inv_16 only, because the small
+buffers rise about 45 ps slower than they fall under a full leaf load. Every
+clock net above the leaves has a double-width, double-spacing rule on Metal4
+and Metal5. The SRAM clock pins come out up to about 0.25 ns early from the tree
+itself, within the skew bound, and no deliberate skew is built.
+
+Duty-cycle distortion misses its 40 ps budget at the slow corner. Each clock
+gate (sg13g2_slgcp_1 driving its first buffer) shortens the high phase by
+about 30 ps and each tree buffer lengthens it by 5 to 9 ps, so gated and free
+sinks drift apart in opposite directions. An inverter-only tree and a
+two-pass tree were both worse. The 4.1 ns minimum pulse width on ``clk_core``
+is still met, since sign-off's pulse-width check passes at every corner.
+
+Timing budgets
+--------------
+
+The SRAM reads bind at the slow corner. POS gives data 6.56 to 6.86 ns after
+its clock and a 512x64 macro 6.42 to 6.73 ns, against a period of 8.333 ns
+less 0.25 ns of uncertainty and the scan flop's setup of about 0.34 ns, so
+every read register sits at its macro's pins with nothing between. At
+placement of the frozen RTL the worst read slack was +0.45 ns (CT0 and CAL0),
+POS had +0.67 ns and TW +1.92 ns. The FFT banks give data after about 5.4 ns
+and had at least 1.39 ns to spare. The stream and AHB port paths had at least
+2.2 ns, and the reset inputs 1.3 ns.
