@@ -48,7 +48,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -86,7 +86,8 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=rate_reset",
-      "+test=grids"
+      "+test=grids",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

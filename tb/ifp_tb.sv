@@ -69,6 +69,7 @@ module ifp_tb;
 
   // Timing rules
   localparam real FAB_PERIOD_NS = 10.0;
+  localparam real SCAN_PERIOD_NS = 40.0;
   localparam real RESET_MIN_NS = 300.0;
   localparam int CORE_CYCLE_BUDGET = 2400;
   localparam int TWIDDLE_WAIT_MAX = 12;
@@ -119,6 +120,11 @@ module ifp_tb;
   // The block is the only slave on its bus
   assign ahb_hready = ahb_hreadyout;
 
+  // The bench runs the ports on the clock of the fabric flops, which is
+  // clk_scan in test mode
+  bit scan_clocking = 1'b0;
+  wire bus_clk = scan_clocking ? clk_scan : clk_fab;
+
   ifp dut (
     .clk_ref       (clk_ref),
     .clk_fab       (clk_fab),
@@ -156,7 +162,7 @@ module ifp_tb;
   bit checks_on = 1'b0;
 
   ifp_tb_protocol protocol (
-    .clk_fab       (clk_fab),
+    .clk_bus       (bus_clk),
     .checks_on     (checks_on),
     .rst_ref_n     (rst_ref_n),
     .rst_fab_n     (rst_fab_n),
@@ -203,6 +209,11 @@ module ifp_tb;
   task automatic run_fab_clock(input real phase_ns);
     #(phase_ns);
     forever #(FAB_PERIOD_NS / 2.0) clk_fab = ~clk_fab;
+  endtask
+
+  task automatic run_scan_clock(input real phase_ns);
+    #(phase_ns);
+    forever #(SCAN_PERIOD_NS / 2.0) clk_scan = ~clk_scan;
   endtask
 
   function automatic real random_ns(input real low, input real high);
@@ -719,10 +730,10 @@ module ifp_tb;
   bit run_on = 1'b0;
   int run_off_cycles = 0;
 
-  // Stimulus is driven and outputs are sampled on the falling edge of
-  // clk_fab, halfway between the edges that the design samples on, so nothing
-  // races with its registers.
-  always @(negedge clk_fab) begin : fabric_side
+  // Stimulus is driven and outputs are sampled on the falling edge of the
+  // bus clock, halfway between the edges that the design samples on, so
+  // nothing races with its registers.
+  always @(negedge bus_clk) begin : fabric_side
     if (checks_on) begin
       watch_resets();
       if (!run_on && !window_open) begin
@@ -748,7 +759,7 @@ module ifp_tb;
   event ahb_address_taken;
 
   task automatic ahb_acquire();
-    while (ahb_busy) @(negedge clk_fab);
+    while (ahb_busy) @(negedge bus_clk);
     ahb_busy = 1'b1;
   endtask
 
@@ -771,7 +782,7 @@ module ifp_tb;
     ahb_hburst = 3'd0;
     ahb_hprot = 4'b0011;
     while (!ahb_hready) begin
-      @(negedge clk_fab);
+      @(negedge bus_clk);
       if (!rst_fab_n) begin
         ahb_idle();
         aborted = 1'b1;
@@ -788,7 +799,7 @@ module ifp_tb;
     result.error = 1'b0;
     result.aborted = 1'b0;
     result.waits = 0;
-    @(negedge clk_fab);
+    @(negedge bus_clk);
     if (!rst_fab_n) begin
       ahb_idle();
       result.aborted = 1'b1;
@@ -799,7 +810,7 @@ module ifp_tb;
     while (!ahb_hreadyout) begin
       result.waits++;
       if (result.waits > 200) fail($sformatf("AHB data phase at %04h held for 200 cycles", ahb_haddr));
-      @(negedge clk_fab);
+      @(negedge bus_clk);
       if (!rst_fab_n) begin
         ahb_idle();
         result.aborted = 1'b1;
@@ -845,14 +856,14 @@ module ifp_tb;
   initial begin : ahb_master
     forever begin
       wait (ahb_request);
-      if (!ahb_now) @(negedge clk_fab);
+      if (!ahb_now) @(negedge bus_clk);
       if (ahb_release_fab) begin
         rst_fab_n = 1'b1;
         checks_on = 1'b1;
       end
       ahb_serve_one(ahb_first, ahb_first_result);
       if (ahb_has_second) begin
-        repeat (ahb_gap) @(negedge clk_fab);
+        repeat (ahb_gap) @(negedge bus_clk);
         ahb_serve_one(ahb_second, ahb_second_result);
       end
       ahb_request = 1'b0;
@@ -1054,13 +1065,13 @@ module ifp_tb;
 
   // Waits
   task automatic wait_cycles(input int cycles);
-    repeat (cycles) @(negedge clk_fab);
+    repeat (cycles) @(negedge bus_clk);
   endtask
 
   task automatic wait_drained(input string what);
     last_progress = $realtime;
     while (send_queue.size() != 0 || frame_busy || expect_queue.size() != 0 || pixel_open) begin
-      @(negedge clk_fab);
+      @(negedge bus_clk);
       if ($realtime - last_progress > PROGRESS_TIMEOUT_NS)
         fail($sformatf("%s: no progress for %0.0f ns with %0d spectrum beats and %0d tiles outstanding",
                        what, PROGRESS_TIMEOUT_NS, expect_queue.size(), send_queue.size() + int'(frame_busy)));
@@ -1070,7 +1081,7 @@ module ifp_tb;
   task automatic wait_frames_sent();
     last_progress = $realtime;
     while (send_queue.size() != 0 || frame_busy) begin
-      @(negedge clk_fab);
+      @(negedge bus_clk);
       if ($realtime - last_progress > PROGRESS_TIMEOUT_NS) fail("frame stream stopped");
     end
   endtask
@@ -1089,7 +1100,7 @@ module ifp_tb;
     if (run_on) begin
       for (int i = 0; !frm_tready; i++) begin
         if (i > READY_AFTER_CORE_RESET + 1) fail({what, ": frm_tready low 8 cycles after STATUS.CORE_RESET fell"});
-        @(negedge clk_fab);
+        @(negedge bus_clk);
       end
     end
   endtask
@@ -1148,7 +1159,7 @@ module ifp_tb;
   task automatic release_fab_reset_with(input logic [15:0] addr, input bit write, input logic [31:0] data,
                                         output ahb_result_t result, input bit aligned = 1'b0);
     ahb_acquire();
-    if (!aligned) @(negedge clk_fab);
+    if (!aligned) @(negedge bus_clk);
     forget_registers();
     ahb_first.addr = addr;
     ahb_first.write = write;
@@ -1258,7 +1269,7 @@ module ifp_tb;
     reg_expect(REG_IRQ_STATUS, IRQ_MASK, IRQ_TILE);
 
     // Idle window with clocks running
-    @(negedge clk_fab);
+    @(negedge bus_clk);
     print_figure("idle_start_ns", longint'($realtime));
     #25000.0;
     print_figure("idle_end_ns", longint'($realtime));
@@ -1298,7 +1309,7 @@ module ifp_tb;
     // Stop the sink in the middle of a pixel
     for (int t = 0; t < 3; t++) send_tile(CASE_WORKLOAD, t % case_tiles[CASE_WORKLOAD]);
     sink_hold_after = PIXEL_BINS * $urandom_range(1, 2) + $urandom_range(1, PIXEL_BINS - 2);
-    while (sink_mode != SINK_HOLD) @(negedge clk_fab);
+    while (sink_mode != SINK_HOLD) @(negedge bus_clk);
     open_twiddle_window();
 
     // Reset while a twiddle read waits for the core
@@ -1329,12 +1340,12 @@ module ifp_tb;
     reg_write(REG_DROP_COUNT, 32'h0);
     drops_expected = 0;
     if (frm_tready) fail("frm_tready high during rst_ref_n");
-    while ($realtime < reset_start + hold_ns) @(negedge clk_fab);
+    while ($realtime < reset_start + hold_ns) @(negedge bus_clk);
 
     // Release just after a rising edge, with a twiddle write taken on the next one
     #(FAB_PERIOD_NS / 2.0 + random_ns(0.1, 4.0));
     release_ref_reset();
-    @(negedge clk_fab);
+    @(negedge bus_clk);
     k = $urandom_range(TWIDDLES - 1);
     touched.push_back(k);
     ahb_acquire();
@@ -1376,7 +1387,7 @@ module ifp_tb;
       #(random_ns(0.0, FAB_PERIOD_NS - 0.5));
       rst_ref_n = 1'b0;
       reset_start = $realtime;
-      @(negedge clk_fab);
+      @(negedge bus_clk);
       wait_cycles(i / 2);
       ahb_locked(REG_TWIDDLE + 16'(4 * k), i % 2 == 1, HSIZE_WORD, twiddle[k], result, 1'b1);
       ahb_busy = 1'b0;
@@ -1386,7 +1397,7 @@ module ifp_tb;
         fail($sformatf("twiddle %s %0d cycles after rst_ref_n fell got OKAY", access_name(i % 2 == 1), i / 2));
       if (!result.error && i % 2 == 0 && result.data !== twiddle_now[k])
         fail($sformatf("twiddle read at the start of a reset returned %08h, expected %08h", result.data, twiddle_now[k]));
-      while ($realtime < reset_start + RESET_MIN_NS) @(negedge clk_fab);
+      while ($realtime < reset_start + RESET_MIN_NS) @(negedge bus_clk);
       release_ref_reset();
       wait_core_ready("reset_ref, twiddle sweep");
       wait_status(STATUS_TW_OPEN, STATUS_TW_OPEN, 20000.0, "twiddle window did not reopen in the sweep");
@@ -1408,7 +1419,7 @@ module ifp_tb;
 
     // In the middle of a pixel on the spectrum stream
     for (int t = 0; t < 3; t++) send_tile(CASE_WORKLOAD, t % case_tiles[CASE_WORKLOAD]);
-    while (beats_taken < PIXEL_BINS + 40) @(negedge clk_fab);
+    while (beats_taken < PIXEL_BINS + 40) @(negedge bus_clk);
     wait_cycles($urandom_range(80));
     if (coin()) sink_mode = SINK_HOLD;
     #(random_ns(0.0, FAB_PERIOD_NS));
@@ -1430,7 +1441,7 @@ module ifp_tb;
 
     // In the middle of a tile on the frame stream, STATUS read first
     send_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD));
-    while (frame_index < 2) @(negedge clk_fab);
+    while (frame_index < 2) @(negedge bus_clk);
     #(random_ns(100.0, 6000.0));
     rst_fab_n = 1'b0;
     #(random_ns(RESET_MIN_NS, 500.0));
@@ -1456,7 +1467,7 @@ module ifp_tb;
     rst_fab_n = 1'b0;
     #(RESET_MIN_NS);
     release_ref_reset();
-    do @(negedge clk_fab); while ($realtime < start + RESET_MIN_NS);
+    do @(negedge bus_clk); while ($realtime < start + RESET_MIN_NS);
     release_fab_reset_with(REG_BAND_START, 1'b1, case_band_start[CASE_WORKLOAD], result, 1'b1);
     reg_expect(REG_CTRL, CTRL_MASK, 32'h0);
     wait_core_ready(what);
@@ -1481,7 +1492,7 @@ module ifp_tb;
       for (int t = 0; t < 3; t++) send_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD));
       if (i % 2 == 0) begin
         sink_hold_after = beats_taken + $urandom_range(1, 2 * PIXEL_BINS);
-        while (sink_mode != SINK_HOLD) @(negedge clk_fab);
+        while (sink_mode != SINK_HOLD) @(negedge bus_clk);
         if (coin()) sink_mode = SINK_RANDOM;
         wait_cycles($urandom_range(60));
       end else begin
@@ -1517,7 +1528,7 @@ module ifp_tb;
       wait (!rst_fab_n);
       #(RESET_MIN_NS - 1.0);
       release_ref_reset();
-      @(negedge clk_fab);
+      @(negedge bus_clk);
       release_fab_reset_with(REG_BAND_START, 1'b1, case_band_start[CASE_WORKLOAD], result);
       wait_core_ready("reset_both, twiddle sweep");
       restart_traffic("reset_both, twiddle sweep", 1'b0);
@@ -1666,7 +1677,7 @@ module ifp_tb;
     okay_count = 0;
     error_count = 0;
     for (int i = 0; i < 14; i++) begin
-      while (expect_queue.size() == 0) @(negedge clk_fab);
+      while (expect_queue.size() == 0) @(negedge bus_clk);
       open_twiddle_window();
       k = $urandom_range(TWIDDLES - 1);
       gap = i < 8 ? 0 : i - 8;
@@ -1854,6 +1865,122 @@ module ifp_tb;
     $display("grids: %0d beats checked", beats_checked);
   endtask
 
+  // In test mode the port registers run on clk_scan, so no output may move
+  // at a falling edge of clk_scan, where the bench changes the inputs. What
+  // we see a quarter period after a rising edge must hold a quarter period
+  // after the falling edge, unless a reset pin moved in between.
+  function automatic logic [77:0] port_outputs();
+    return {frm_tready, spc_tdata, spc_tuser, spc_tvalid, spc_tlast, ahb_hreadyout, ahb_hresp, ahb_hrdata, irq};
+  endfunction
+
+  longint scan_phases_checked = 0;
+
+  initial begin : scan_phase_check
+    logic [77:0] after_rise;
+    bit pins_high;
+    wait (scan_clocking);
+    forever begin
+      @(posedge clk_scan);
+      #(SCAN_PERIOD_NS / 4.0);
+      after_rise = port_outputs();
+      pins_high = rst_ref_n && rst_fab_n;
+      @(negedge clk_scan);
+      #(SCAN_PERIOD_NS / 4.0);
+      if (checks_on && pins_high && rst_ref_n && rst_fab_n) begin
+        if (port_outputs() !== after_rise)
+          fail($sformatf("outputs moved at a falling edge of clk_scan in test mode: %h, then %h",
+                         after_rise, port_outputs()));
+        scan_phases_checked++;
+      end
+    end
+  end
+
+  // Test mode with scan_en low: every scan flop on clk_scan, resets from
+  // their pins
+  task automatic test_scan_capture();
+    ahb_result_t result;
+    realtime start;
+    int k;
+    load_case(CASE_TONE);
+    load_case(CASE_WORKLOAD);
+    load_twiddle_file();
+
+    // Both resets held from their pins
+    rst_ref_n = 1'b0;
+    rst_fab_n = 1'b0;
+    start = $realtime;
+    repeat (2) @(posedge clk_scan);
+    while ($realtime < start + RESET_MIN_NS) begin
+      @(negedge bus_clk);
+      if (frm_tready !== 1'b0) fail("frm_tready high while both resets are held in test mode");
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("AHB slave not ready while rst_fab_n is held in test mode");
+    end
+
+    // Released together, with a STATUS read in the first cycle. With the
+    // synchronizers bypassed the register file is out of reset at once, so
+    // the read takes no wait state.
+    release_ref_reset();
+    release_fab_reset_with(REG_STATUS, 1'b0, 32'h0, result, 1'b1);
+    if (result.waits != 0)
+      fail($sformatf("first access after the reset pins rose in test mode held %0d cycles", result.waits));
+    if ((result.data & STATUS_MASK) !== STATUS_CORE_RESET)
+      fail($sformatf("STATUS reads %08h in the first cycle after reset in test mode, expected %08h",
+                     result.data, STATUS_CORE_RESET));
+
+    // Reset values
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(REG_CTRL, CTRL_MASK, 32'h0);
+    reg_expect(REG_IRQ_STATUS, IRQ_MASK, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, IRQ_MASK, 32'h0);
+    check_counts(0, 0);
+    reg_expect(REG_BAND_START, BAND_START_MASK, 32'h0);
+    if (irq !== 1'b0) fail("irq high after reset in test mode");
+    wait_core_ready("test_mode, power-on");
+    reg_expect(REG_STATUS, STATUS_MASK, 32'h0);
+
+    // Twiddles and the tone case
+    load_twiddles(1'b0);
+    configure(CASE_TONE, 32'h0);
+    reg_write(REG_IRQ_ENABLE, IRQ_TILE);
+    send_case(CASE_TONE);
+    wait_drained("test_mode, tone");
+    wait_cycles(20);
+    check_counts(case_tiles[CASE_TONE], 0);
+    reg_expect(REG_IRQ_STATUS, IRQ_MASK, IRQ_TILE);
+    if (irq !== 1'b1) fail("irq low with IRQ_STATUS.TILE set and enabled in test mode");
+    reg_write(REG_IRQ_STATUS, IRQ_MASK);
+
+    // rst_ref_n alone, straight from its pin. The fabric side sees it on the
+    // first rising edge, and frm_tready falls on the next.
+    reg_write(REG_BAND_START, case_band_start[CASE_WORKLOAD]);
+    @(negedge bus_clk);
+    rst_ref_n = 1'b0;
+    start = $realtime;
+    repeat (2) @(negedge bus_clk);
+    if (frm_tready) fail("frm_tready high two clk_scan cycles after rst_ref_n fell in test mode");
+    reg_expect(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET);
+    reg_expect(REG_CTRL, CTRL_MASK, ctrl_value);
+    reg_expect(REG_BAND_START, BAND_START_MASK, band_start_value);
+    reg_expect(REG_IRQ_ENABLE, IRQ_MASK, irq_enable_value);
+    k = $urandom_range(TWIDDLES - 1);
+    tw_access(k, 1'b0, 32'h0, result, 1'b1);
+    if (!result.error) fail("twiddle read during rst_ref_n got OKAY in test mode");
+    while ($realtime < start + RESET_MIN_NS) begin
+      @(negedge bus_clk);
+      if (frm_tready) fail("frm_tready high while rst_ref_n is held in test mode");
+    end
+    release_ref_reset();
+    wait_core_ready("test_mode, rst_ref_n");
+    close_reset_window("test_mode, rst_ref_n");
+
+    // A workload tile after the core reset
+    send_tile(CASE_WORKLOAD, random_tile(CASE_WORKLOAD));
+    wait_drained("test_mode, workload tile");
+    reg_expect(REG_DROP_COUNT, COUNT_MASK, 32'h0);
+    if (scan_phases_checked < 1000) fail($sformatf("only %0d clk_scan periods compared", scan_phases_checked));
+    $display("test_mode: %0d beats checked, %0d clk_scan periods compared", beats_checked, scan_phases_checked);
+  endtask
+
   // Each test is a process of its own, which keeps the simulator's code for
   // any one process small
   int test_id = 0;
@@ -1913,11 +2040,18 @@ module ifp_tb;
     test_done = 1'b1;
   end
 
+  initial begin : run_test_mode
+    wait (test_id == 10);
+    test_scan_capture();
+    test_done = 1'b1;
+  end
+
   // Main
   real watchdog_ns;
 
   initial begin : main
     real fab_phase_ns;
+    real scan_phase_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", ref_period_ns));
@@ -1927,11 +2061,20 @@ module ifp_tb;
     case (test_name)
       "workload":   watchdog_ns = 3.0e6;
       "reset_both": watchdog_ns = 2.0e6;
+      "test_mode":  watchdog_ns = 4.0e6;
       default:      watchdog_ns = 1.5e6;
     endcase
+    // test_mode is static, so it is set before the first clock edge
+    if (test_name == "test_mode") begin
+      scan_clocking = 1'b1;
+      test_mode = 1'b1;
+      scan_phase_ns = random_ns(0.0, SCAN_PERIOD_NS);
+      $display("ifp_tb: test mode, clk_scan phase %0.3f ns", scan_phase_ns);
+    end
     fork
       run_ref_clock();
       run_fab_clock(fab_phase_ns);
+      if (scan_clocking) run_scan_clock(scan_phase_ns);
       begin
         #(watchdog_ns);
         fail($sformatf("watchdog: test not finished after %0.0f ns", watchdog_ns));
@@ -1948,6 +2091,7 @@ module ifp_tb;
       "malformed":    test_id = 7;
       "rate_reset":   test_id = 8;
       "grids":        test_id = 9;
+      "test_mode":    test_id = 10;
       default:        fail({"unknown test ", test_name});
     endcase
     wait (test_done);
