@@ -4,7 +4,10 @@ Runs
 One row per run that decided something, newest last. Figures come from the
 run's own reports. WNS and TNS are setup slack at the slow corner in mode
 ``full`` unless the row says otherwise. A dash marks a figure that the stage
-does not produce.
+does not produce. Hold is the worst hold slack of the functional modes at
+the fast corner. Overflow counts gcell edges over their capacity after global
+routing, DRC counts the router's and the decks' markers, and area is the
+standard-cell area with the utilization of the core.
 
 .. list-table::
    :header-rows: 1
@@ -19,3 +22,63 @@ does not produce.
      - DRC
      - Area
      - Record
+   * - full-1
+     - 0bb3aba with uncommitted changes
+     - GDS, sign-off FAIL
+     - 0.646
+     - 0.000
+     - 0.007
+     - 0
+     - 0
+     - 633,696 um2 (52.2%)
+     - First full pass
+   * - full-2
+     - 10cc3b9 with uncommitted changes
+     - GDS, sign-off FAIL
+     - 0.790
+     - 0.000
+     - 0.015
+     - 0
+     - 0
+     - 611,596 um2 (52.4%)
+     - First full pass
+   * - full-3
+     - 4950e84 with uncommitted changes
+     - GDS, sign-off FAIL
+     - 0.716
+     - 0.000
+     - 0.019
+     - 0
+     - 0
+     - 613,115 um2 (52.4%)
+     - First full pass
+   * - final-1
+     - 71bf3fe
+     - GDS, sign-off stopped in DRC
+     - see record
+     - 0.000
+     - -0.002 (shift, fast)
+     - 0
+     - not finished
+     - see record
+     - First full pass
+   * - final-2
+     - 47a7e92
+     - GDS, sign-off FAIL (mutants only)
+     - 0.277 (worst of all modes)
+     - 0.000
+     - 0.004
+     - 0
+     - 0
+     - 617,450 um2 (52%)
+     - First full pass
+   * - final-3
+     - def1080
+     - GDS, sign-off PASS
+     - 0.722 (shift, slow: 0.277)
+     - 0.000
+     - 0.004 (shift, fast)
+     - 0
+     - 0
+     - 617,448 um2 (52.5%)
+     - First full pass
