@@ -48,8 +48,8 @@ EQUIV_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist, \
     $(KIT_LIBS)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
-.PHONY: eqcheck
-eqcheck: $(FLOW_RESULTS)/3_place.v
+.PHONY: equivalence
+equivalence: $(FLOW_RESULTS)/3_place.v
 	test -d "$(realpath $(FLOW_WORK))"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
