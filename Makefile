@@ -27,7 +27,7 @@ ci-layout:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-constraints
 	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 
 # Model and vectors

@@ -100,4 +100,4 @@ layout-picture:
 early:
 	signoff run signoff/ifp.toml --early $(PLACED_DEF)
 
-flow-ci: place check-constraints check-floorplan eqcheck early
+flow-ci: place check-constraints check-floorplan equivalence early
