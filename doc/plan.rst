@@ -415,7 +415,13 @@ Clock unit
 
 The divider is one toggle register on ``clk_ref`` (``u_clocks/u_divider``),
 followed by a buffer (``u_clocks/u_half_buf``) on which ``clk_half`` is
-defined. It is reset synchronously, so a reset never shortens a pulse.
+defined. It is reset synchronously, so a reset never shortens a pulse. An
+even division by a counter on one edge gives a 50% duty cycle, as
+"An FPGA-Based Digital Divider Design Explained" sets out in section 2.1
+(Integer divider design), and for a division by 2 the counter is the toggle
+register alone. An odd factor would need a counter on each edge, as the
+paper on an integer frequency divider with 50% duty cycle explains in its
+section I (Introduction), and the requirements ask for an even divide.
 
 The glitch-free mux gates each source with a latch-based clock gate
 (``u_clocks/u_gate_ref``, ``u_clocks/u_gate_half``, sg13g2_lgcp_1) and combines
