@@ -82,3 +82,13 @@ standard-cell area with the utilization of the core.
      - 0
      - 617,448 um2 (52.5%)
      - First full pass
+   * - final-4
+     - c9d289b
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - 0.722 (shift, slow: 0.277)
+     - 0.000
+     - 0.004 (shift, fast)
+     - 0
+     - 0
+     - 617,448 um2 (52.5%)
+     - First full pass

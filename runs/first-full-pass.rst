@@ -323,3 +323,20 @@ Static IR drop was 0.044% (0.53 mV) with the chip's straps as feed points,
 utilization 52.5%, 39,835 placed cells, 2.62 m of signal wire and no router
 violation. Hold at the fast corner in shift is thin (4 ps), on the crossings
 whose two ends share clk_scan in shift, which the flow does not repair.
+
+Final-4 ran ``make signoff`` on a clean checkout of commit c9d289b, which
+changes no design input, with the locked limits beside it. It rebuilt the
+same layout in 26 minutes and gave::
+
+   PASS  drc          3 of 3 items passed, 1297 s
+   SIGNOFF PASS ifp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its own checks passed but the clock check, which missed on duty-cycle
+distortion alone (64.5 ps in full and 45.5 ps in low at the slow corner)::
+
+   FOUR-STATE PASS: RTL and netlist without delays, seeds 1 2 3
+   RATE-SWITCH PASS: clock unit output only, cell delays of both corners, no wires or clock tree
+   SCAN-SHIFT PASS: 8 chains, clk_scan at 40 ns
+   check_layout: all passed
+   clock: full slow misses: duty-cycle distortion 64.5 ps over 40.0
+   POWER-RATIO PASS: idle at 11.03% of full load, limit 15%
