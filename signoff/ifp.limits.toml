@@ -88,3 +88,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.49
 max = 1.51
+
+# Outline at 53% utilization, fixed at RTL freeze: die 2296.32 x 1530.90 um.
+[[goal]]
+figure = "die_area_um2"
+min = 3510000
+max = 3516000
