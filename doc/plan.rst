@@ -211,10 +211,59 @@ interpolation weights at the fraction ``f = ph / 32``:
 
 .. code-block:: text
 
-   h[ph][t] = round_half_away(16384 * prod over u != t of (f - (u - o)) / (t - u))
+   w[ph][t] = 16384 * prod over u != t of (f - (u - o)) / (t - u)
+   h[ph][t] = round_half_away(w[ph][t])
+   h[ph][m] = h[ph][m] + 16384 - sum over t of h[ph][t]
 
-They are constants of the RTL for each ``TAPS`` from 2 to 6, written by the
-reference model's generator. Position bits 1:0 are not used.
+Here ``m`` is the tap with the largest ``|h[ph][t]|``, and the lowest such
+``t`` on a tie. The weights of every phase then add up to exactly 16,384, so a
+constant input comes out of the resampler unchanged at every ``TAPS``. Rounded
+one by one, the weights of some five- and six-tap phases would add up to
+16,383 or 16,385, and a level of 32767 would come out as 32765. The residual
+is 0 or 1 in magnitude for every phase from 2 to 6 taps, and no phase with a
+residual has a tie. The weights are constants of the RTL for each ``TAPS``,
+written by the reference model's generator. Position bits 1:0 are not used.
+
+The interpolation error is measured on a tone of 16,000 LSB amplitude,
+sampled and rounded to integers, against the exact value of the same tone at
+the output position. Every phase is taken at 496 positions away from the
+clamped ends, and the worst and RMS error of the 15,872 outputs are given in
+LSB. The figures come from the model test ``test_interpolation_error``
+(``make model-test``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tone (bin of 512, fraction of the sample rate)
+     - 4 taps, worst
+     - 4 taps, RMS
+     - 6 taps, worst
+     - 6 taps, RMS
+   * - 32 (1/16)
+     - 9.6
+     - 4.6
+     - 1.4
+     - 0.6
+   * - 64 (1/8)
+     - 135.3
+     - 69.0
+     - 17.9
+     - 8.6
+   * - 128 (1/4)
+     - 1,645
+     - 943
+     - 707
+     - 403
+   * - 224 (7/16)
+     - 11,316
+     - 5,759
+     - 10,239
+     - 5,190
+
+Six taps cut the error by a factor of 7 to 8 up to bin 64 and by about 2.3 at
+bin 128. Near the top of the band (bin 224) neither interpolates the tone
+usefully, because a Lagrange polynomial over four or six samples follows only
+the low part of the band.
 
 The resampler works on one pixel at a time. It reads POS rows ``256 s`` to
 ``256 s + 255`` and CT words from 0 upward, with up to four words fetched

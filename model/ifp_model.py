@@ -88,6 +88,11 @@ def resampler_coefficients(taps):
                 if u != t:
                     weight *= (fraction - (u - offset)) / (t - u)
             row.append(round_half_away(COEF_ONE * weight))
+        # Rounded one by one, five- and six-tap weights can miss unity by 1,
+        # which moves a flat input. The largest weight takes the residual, the
+        # lowest tap on a tie.
+        largest = max(range(taps), key=lambda t: (abs(row[t]), -t))
+        row[largest] += COEF_ONE - sum(row)
         table.append(row)
     return table
 

@@ -42,9 +42,9 @@ def test_coefficients_sum_to_one(taps):
     table = model.resampler_coefficients(taps)
     assert len(table) == model.PHASES
     assert all(len(row) == taps for row in table)
-    worst = max(abs(sum(row) - model.COEF_ONE) for row in table)
-    print(f"taps {taps}: largest deviation of a phase sum from 16384 is {worst}")
-    assert worst <= taps / 2
+    sums = sorted({sum(row) for row in table})
+    print(f"taps {taps}: the weights of every phase add up to {sums}")
+    assert sums == [model.COEF_ONE]
 
 
 @pytest.mark.parametrize("taps", range(2, 7))
@@ -62,6 +62,79 @@ def test_coefficients_reproduce_polynomials(taps):
             assert abs(interpolated - exact) <= bound, (degree, phase)
             worst = max(worst, abs(interpolated - exact) / max(bound, 1))
     print(f"taps {taps}: degrees 0 to {taps - 1} reproduced, worst error {float(worst):.3f} of the rounding bound")
+
+
+FLAT_LEVELS = (0, 0x1234, -1, 32767, -32768)
+EVERY_PHASE_GRID = [(k << 7) | ((k & 31) << 2) for k in range(model.POINTS)]
+FLAT_GRIDS = {"every phase": EVERY_PHASE_GRID, "low": [0] * model.POINTS, "high": [0xFFFF] * model.POINTS}
+
+
+@pytest.mark.parametrize("taps", range(2, 7))
+def test_flat_input_leaves_the_resampler_unchanged(taps):
+    for name, grid in FLAT_GRIDS.items():
+        for level in FLAT_LEVELS:
+            output = model.resample([level] * model.POINTS, grid, taps)
+            moved = sorted({value - level for value in output} - {0})
+            assert not moved, f"taps {taps}, grid {name}, level {level}: moved by {moved}"
+    print(f"taps {taps}: levels {FLAT_LEVELS} come out unchanged on the grids {', '.join(FLAT_GRIDS)}")
+
+
+def calibration_of_nothing(offset, gain):
+    # A zero spectrum leaves only the offset, scaled by the gain
+    offset_re, offset_im = -(offset[0] << 8), -(offset[1] << 8)
+    real = (offset_re * gain[0] - offset_im * gain[1] + (1 << 22)) >> 23
+    imaginary = (offset_re * gain[1] + offset_im * gain[0] + (1 << 22)) >> 23
+    return model.sat16(real), model.sat16(imaginary)
+
+
+@pytest.mark.parametrize("taps", range(2, 7))
+def test_flat_tile_through_the_chain(taps):
+    rng = np.random.default_rng(taps)
+    levels = [0x1234, -32768, 32767, 0]
+    calibration = [[tuple(int(v) for v in rng.integers(-32768, 32768, 4)) for _ in range(model.BINS)]
+                   for _ in range(model.PIXELS)]
+    samples = [[level] * model.POINTS for level in levels]
+    beats = model.tile_beats(1, 0x0042, [3000, -32768, 32767, -1], [0x8000, 0x7F00, 0x8400, 0xFFFF],
+                             calibration, EVERY_PHASE_GRID, samples)
+    tile = model.parse_stream(beats).tiles[0]
+    for pixel in range(model.PIXELS):
+        spectrum = model.process_pixel(tile, pixel, 37 | (400 << 16), taps)
+        expected = [calibration_of_nothing(offset, gain)
+                    for offset, gain in zip(tile.offsets(pixel), tile.gains(pixel))]
+        wrong = [j for j, (got, want) in enumerate(zip(spectrum, expected)) if got != want]
+        assert not wrong, f"taps {taps}, pixel {pixel} at level {levels[pixel]}: bins {wrong[:8]} differ"
+    print(f"taps {taps}: a flat tile at levels {levels} gives the calibration of nothing in every bin")
+
+
+# Interpolation error against the band-limited tone, over every phase and
+# away from the clamped ends
+TONE_AMPLITUDE = 16000
+TONE_BINS = (32, 64, 128, 224)
+
+
+def interpolation_error(taps, frequency_bin, start_phase=0.3):
+    step = 2 * math.pi * frequency_bin / model.POINTS
+    samples = [int(round(TONE_AMPLITUDE * math.cos(step * n + start_phase))) for n in range(model.POINTS)]
+    indices = range(8, model.POINTS - 8)
+    errors = []
+    for phase in range(model.PHASES):
+        output = model.resample(samples, [(i << 7) | (phase << 2) for i in indices], taps)
+        ideal = [TONE_AMPLITUDE * math.cos(step * (i + phase / model.PHASES) + start_phase) for i in indices]
+        errors.extend(y - x for y, x in zip(output, ideal))
+    errors = np.array(errors)
+    return float(np.max(np.abs(errors))), float(np.sqrt(np.mean(errors ** 2)))
+
+
+def test_interpolation_error():
+    figures = {taps: [interpolation_error(taps, b) for b in TONE_BINS] for taps in (4, 6)}
+    for taps, row in figures.items():
+        cells = ", ".join(f"bin {b}: worst {worst:.1f} rms {rms:.1f}" for b, (worst, rms) in zip(TONE_BINS, row))
+        print(f"taps {taps}, {TONE_AMPLITUDE} LSB tone, error in LSB: {cells}")
+    for (worst4, rms4), (worst6, rms6) in zip(figures[4], figures[6]):
+        assert rms6 < rms4 and worst6 < worst4
+    # The lowest tone is nearly a polynomial over six samples, so six taps
+    # leave little more than the rounding of the input and output
+    assert figures[6][0][0] < 2.0
 
 
 def test_coefficients_reject_out_of_range():
