@@ -12,7 +12,7 @@ from fractions import Fraction
 
 PHASES = 32
 COEF_ONE = 1 << 14
-TAPS = 4
+TAPS = 6
 
 POINTS = 512
 HALF = 256

@@ -1,6 +1,6 @@
 // Stangeria-IFP top level
 module ifp #(
-  parameter int TAPS = 4
+  parameter int TAPS = 6
 ) (
   input  logic [63:0] frm_tdata,
   input  logic        frm_tvalid,

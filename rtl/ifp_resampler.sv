@@ -4,7 +4,7 @@
 // word is read once. The window and the phase's coefficients then go down a
 // multiply, sum and saturate pipeline that stalls as a whole on rs_ready.
 module ifp_resampler #(
-  parameter int TAPS = 4
+  parameter int TAPS = 6
 ) (
   input  logic          clk,
   input  logic          rst_n,

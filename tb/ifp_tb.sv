@@ -59,7 +59,7 @@ module ifp_tb;
   localparam int GRID_LOW  = 2;
   localparam int GRID_HIGH = 3;
   localparam int GRID_STEP = 4;
-  localparam int TAPS      = 4;
+  localparam int TAPS      = 6;
 
   localparam logic [63:0] FLAT_LEVELS = {16'h1234, 16'h8000, 16'h7FFF, 16'h0000};
 
