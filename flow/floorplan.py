@@ -17,6 +17,9 @@ TRACK_Y = 0.42
 
 UTILIZATION = 0.53
 DIE_ASPECT = 1.5
+# The outline was derived from the cell area of the frozen RTL and is fixed
+# from then on, so later cell counts move the utilization, not the die.
+FROZEN_DIE = (2296.32, 1530.90)
 # Core margins on the site and row grids
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
@@ -123,12 +126,16 @@ def outline(cell_area, macro_area):
     b = 2.0 * (DIE_ASPECT * CORE_MARGIN_Y - CORE_MARGIN_X)
     core_height = (-b + math.sqrt(b * b + 4.0 * DIE_ASPECT * core_area)) / (2.0 * DIE_ASPECT)
     rows = round(core_height / ROW_HEIGHT)
-    core_height = round(rows * ROW_HEIGHT, 3)
-    die_height = round(core_height + 2.0 * CORE_MARGIN_Y, 3)
+    die_height = round(rows * ROW_HEIGHT + 2.0 * CORE_MARGIN_Y, 3)
     die_width = snap(DIE_ASPECT * die_height, TRACK_X)
-    core_width = snap_down(die_width - 2.0 * CORE_MARGIN_X, SITE_WIDTH)
-    core = (CORE_MARGIN_X, CORE_MARGIN_Y, round(CORE_MARGIN_X + core_width, 3), round(CORE_MARGIN_Y + core_height, 3))
-    return (die_width, die_height), core
+    return die_width, die_height
+
+
+def core_of(die):
+    """Core inside the die margins, on the site and row grids."""
+    core_width = snap_down(die[0] - 2.0 * CORE_MARGIN_X, SITE_WIDTH)
+    core_height = snap_down(die[1] - 2.0 * CORE_MARGIN_Y, ROW_HEIGHT)
+    return (CORE_MARGIN_X, CORE_MARGIN_Y, round(CORE_MARGIN_X + core_width, 3), round(CORE_MARGIN_Y + core_height, 3))
 
 
 def place_macros(core, found, sizes):
@@ -273,7 +280,9 @@ def main():
     expected_area = (cell_area + scan_growth) * TREE_AND_REPAIR
     macro_area = sum(sizes[master][0] * sizes[master][1] for master, _ in found.values())
 
-    die, core = outline(expected_area, macro_area)
+    derived = outline(expected_area, macro_area)
+    die = FROZEN_DIE
+    core = core_of(die)
     places, size = place_macros(core, found, sizes)
 
     # Pins in the committed order, every port exactly once
@@ -311,9 +320,10 @@ def main():
             pin_size = f"{PIN_WIDTH} {PIN_DEPTH}" if along_x else f"{PIN_DEPTH} {PIN_WIDTH}"
             tcl.write(f"place_pin -pin_name {{{name}}} -layer {PIN_LAYERS[edge]} "
                       f"-location {{{x:.3f} {y:.3f}}} -pin_size {{{pin_size}}} -force_to_die_boundary\n")
-    print(f"floorplan: die {die[0]:.1f} x {die[1]:.1f} um, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
+    print(f"floorplan: die {die[0]:.2f} x {die[1]:.2f} um (frozen), core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
           f"cells {cell_area / 1e6:.3f} mm2 now and {expected_area / 1e6:.3f} mm2 expected, "
-          f"utilization {(expected_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])):.3f}")
+          f"utilization {(expected_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1])):.3f}; "
+          f"these cells alone would give a die of {derived[0]:.2f} x {derived[1]:.2f} um")
 
 
 if __name__ == "__main__":
