@@ -768,12 +768,16 @@ Floorplan
 
 The core is sized from the measured cell area. At the first synthesis the
 standard cells took 0.502 mm² and the ten macros 1.186 mm². The RTL as frozen
-synthesizes to 31,087 cells with 0.473 mm² of standard cells. Scan flops are
-counted flop by flop (sg13g2_sdfrbpq_1 for each flop), and the clock tree and
-repair add 18% on this kit, which gives 0.637 mm² expected after layout. At
-53% utilization that gives a core of 2276.16 x 1508.22 um and a die of
-2296.32 x 1530.90 um (1.50 to 1), on the site and row grids. This is the
-outline of the first full pass, and it is fixed from the frozen RTL on.
+synthesized to 31,087 cells with 0.473 mm² of standard cells at four resampler
+taps. Scan flops are counted flop by flop (sg13g2_sdfrbpq_1 for each flop),
+and the clock tree and repair add 18% on this kit, which gives 0.637 mm²
+expected after layout. At 53% utilization that gives a core of
+2276.16 x 1508.22 um and a die of 2296.32 x 1530.90 um (1.50 to 1), on the
+site and row grids. This is the outline of the first full pass, and it is
+fixed from the frozen RTL on, so the floorplan generator keeps it whatever
+the cell count. Six taps bring the design to 33,011 cells with 0.496 mm² of
+standard cells, 0.666 mm² expected after layout, which fills the frozen core
+to 53.9% by the same estimate.
 
 .. list-table::
    :header-rows: 1
