@@ -92,3 +92,13 @@ standard-cell area with the utilization of the core.
      - 0
      - 617,448 um2 (52.5%)
      - First full pass
+   * - taps-6
+     - 5a02a67
+     - detailed placement
+     - 0.41
+     - 0.00
+     - -
+     - -
+     - -
+     - 612,601 um2 (53.1%)
+     - Six resampler taps

@@ -53,15 +53,15 @@ follows.
 The resampler's unit runs measured 2,478 cells at ``TAPS`` = 2, 5,867 at 4 and
 7,508 at 6. At the first synthesis ``TAPS`` = 4 left the design 5.8% over the
 planned 33,000 cells, and ``TAPS`` = 2 would have left it 4.5% under at the
-cost of linear interpolation, so we kept 4. The clock gates that idle power
-later called for replaced the enable multiplexers of the gated registers, and
-the design now synthesizes to 31,087 cells at ``TAPS`` = 4 (commit 9049bd1),
-5.8% under the plan. ``TAPS`` = 6 would bring it to about 32,700, nearest to
-33,000, by the unit figures above. It was not taken in this pass: with six
-taps the rounded weights of some phases add up to 16,383 or 16,385 instead of
-16,384, so a constant input at the rails comes out 1 LSB off, and the bench's
-flat-tile run, which expects an unchanged constant, would need another
-expectation first. The choice of ``TAPS`` therefore stays open.
+cost of linear interpolation, so we kept 4 for this pass. The clock gates that
+idle power later called for replaced the enable multiplexers of the gated
+registers, and the design then synthesized to 31,087 cells at ``TAPS`` = 4
+(commit 9049bd1), 5.8% under the plan. Six taps were held back at that point
+because their weights, rounded one by one, added up to 16,383 or 16,385 in
+some phases, so a constant input moved and the bench's flat-tile run would
+have failed. The rounding rule now gives every phase a sum of exactly 16,384,
+and ``TAPS`` is 6, at 33,011 cells. The record "Six resampler taps" gives the
+change and its figures.
 
 Placement
 ---------
