@@ -94,11 +94,11 @@ standard-cell area with the utilization of the core.
      - First full pass
    * - taps-6
      - 5a02a67
-     - detailed placement
-     - 0.41
-     - 0.00
-     - -
-     - -
-     - -
-     - 612,601 um2 (53.1%)
+     - GDS, sign-off slack and electrical only, slack FAIL
+     - 0.682 (shift, slow: -0.809)
+     - see record
+     - 0.033 (shift, fast)
+     - 3
+     - 0 (router only)
+     - 643,667 um2 (53%)
      - Six resampler taps

@@ -5,10 +5,12 @@ We took the resampler from four taps to six, the tap count that brings the
 block nearest the planned 33,000 cells. The runs below were made on commit
 5a02a67 (synthesis on 26433e5, which has the same RTL): the model tests and
 both vector checks, the sign-off command's design and bench groups,
-synthesis, placement through detailed placement, the floorplan and
-constraint checks, the early sign-off run and the equivalence job. For a
-comparison on the same scripts we also synthesized and placed the current RTL
-with ``TAPS`` set to 4 by a parameter override, in a work folder of its own.
+synthesis, placement, the floorplan and constraint checks, the early sign-off
+run and the equivalence job, then the clock tree, routing and GDS
+(``make finish``) and the sign-off command's slack and electrical groups on
+the routed layout. For a comparison on the same scripts we also took the
+current RTL with ``TAPS`` set to 4 by a parameter override through the same
+steps, in a work folder of its own.
 
 Rounding of the weights
 -----------------------
@@ -121,8 +123,8 @@ placer's, with the floorplan check's own figure in parentheses.
      - 8 of 585 to 587 flops
    * - Worst setup slack at placement
      - +0.45 ns (TW read)
-     - +0.40 ns (``rst_fab_n`` into ``u_ahb``)
-     - +0.41 ns (``rst_fab_n`` into ``u_ahb``)
+     - +0.40 ns (``rst_fab_n`` recovery into ``u_ahb``)
+     - +0.41 ns (``rst_fab_n`` recovery into ``u_ahb``)
    * - Worst setup slack into ``u_resampler``
      - not recorded
      - +1.062 ns
@@ -165,26 +167,83 @@ report:
 
 The worst six-tap product path runs from ``mul_phase[1]`` through the
 coefficient table and the multiplier of tap 2 to ``products[89]`` and arrives
-at 6.742 ns against 7.737 ns required. The sum path runs from
-``products[63]`` to ``sum[16]`` and arrives at 6.506 ns. Both leave about 1 ns of
-the 8.333 ns period before the clock tree and routing, and the block's worst
-path at placement is the recovery check from ``rst_fab_n`` into the register
-file, as in the four-tap rerun. The
-floorplan check passed (utilization, macros, halos, pins, layers, eight
-chains, 63 clock gates and 4,683 scan flops on ``scan_en``) and refused the
-copy with TW turned, every mode's constraints matched the placed design, the
-early sign-off run gave ``SIGNOFF PARTIAL`` with its three checks passed, and
-the equivalence job proved the placed netlist equal to the RTL::
+at 6.742 ns against 7.737 ns required. The sum path runs from ``products[63]``
+to ``sum[16]`` and arrives at 6.506 ns. Both leave about 1 ns of the 8.333 ns
+period before the clock tree and routing, and the block's worst path at
+placement is the recovery check from ``rst_fab_n`` into the register file, as
+in the four-tap rerun. The floorplan check passed (utilization, macros, halos,
+pins, layers, eight chains, 63 clock gates and 4,683 scan flops on
+``scan_en``) and refused the copy with TW turned, every mode's constraints
+matched the placed design, the early sign-off run gave ``SIGNOFF PARTIAL``
+with its three checks passed, and the equivalence job proved the placed
+netlist equal to the RTL::
 
    Verdict: EQUIVALENT (exit 0)
+
+Routed layout
+-------------
+
+The six-tap layout routed with no router markers and closes setup and hold in
+modes ``full`` and ``low``, but misses in ``shift`` at the slow corner. The
+sign-off command's slack and electrical groups (``--only slack,electrical``)::
+
+   PASS  electrical   28 of 28 items passed, 119 s
+   FAIL  slack        61 of 63 items passed, 119 s
+           fail recovery/shift/slow_1p08V_125C: -0.80868 ns (at least 0), rst_ref_n to u_ct1.u_read.rdata[55]$_DFF_PP0_/RESET_B; 228 of 2657 endpoints miss, by 65.98 ns in all
+           fail setup/shift/slow_1p08V_125C: -0.32479 ns (at least 0), rst_ref_n to u_resets.u_core_to_fab.stage1$_DFF_PP0_/D; 1 of 14793 endpoints miss, by 0.3248 ns in all
+
+The same groups on the four-tap rerun passed all 63 items, with +0.277 ns of
+setup in ``shift`` at the slow corner on the same kind of path and +0.004 ns
+of hold, as runs final-3 and final-4 gave. Both misses are paths from the
+``rst_ref_n`` pin, which in test mode feeds every core reset through the reset
+multiplexer and is bounded at one ``clk_ref`` period. The layout flow times
+only mode ``full``, where that multiplexer takes the synchronized reset, so
+nothing builds a tree for the pin's path in ``shift``, and repair leaves it as
+a chain of single buffers. At six taps the pin reaches the multiplexer after
+15 buffers (2.64 ns, against 1.75 ns at four taps) and the synchronizer
+``u_resets.u_core_to_fab.stage1`` after 34 more (8.32 ns, against 3.79 ns), so
+the chain, not the resampler, sets the miss. The figures behind the
+multiplexer come from a timing script on the routed DEF with the sign-off
+run's parasitics and mode ``shift`` constraints, not committed, which gives
+the sign-off command's slack on both paths. A fix needs a buffer tree for the
+reset behind the multiplexer, or the ``shift`` bound in the flow's own repair,
+and was not tried. Both items stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed figure
+     - ``TAPS`` 4, rerun
+     - ``TAPS`` 6
+   * - Setup, ``full``, slow (ns)
+     - +0.722
+     - +0.682
+   * - Setup, ``low``, slow (ns)
+     - +1.548
+     - +1.663
+   * - Setup and recovery, ``shift``, slow (ns)
+     - +0.277
+     - -0.809
+   * - Hold, worst of all modes, fast (ns)
+     - +0.004 (``shift``)
+     - +0.033 (``shift``)
+   * - Global routing overflow, congestion report total
+     - 2
+     - 3
+   * - Router markers
+     - 0
+     - 0
+   * - Standard-cell area, routed
+     - 617,447 um² (53%)
+     - 643,667 um² (53%)
 
 Not run
 -------
 
-The clock tree, routing, GDS and the full sign-off were not run at six taps,
-nor coverage, mutants, the gate-level runs, the four-state, rate-switch,
-scan-shift and power checks. Every sign-off figure in the run table and the
+DRC, LVS, IR drop and the rest of the full sign-off were not run at six
+taps, nor coverage, mutants, the gate-level runs, the four-state,
+rate-switch, scan-shift, clock and power checks. Every sign-off figure in the
 README other than the ones above is still the four-tap layout's. The grids
 run of the bench fails as described until the testbench's weight check
-follows the new rule. The per-unit script and the timing script for the
-multiply-accumulate stages are not part of the repository.
+follows the new rule. The per-unit script and the timing scripts are not
+part of the repository.
