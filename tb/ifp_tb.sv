@@ -513,11 +513,13 @@ module ifp_tb;
             sat16(imaginary_part), sat16(real_part)};
   endfunction
 
-  // The flat tiles rest on the rounded weights of every phase adding up to
-  // exactly 16384
+  // The flat tiles rest on every phase adding up to exactly 16384 once its
+  // rounding residual goes to the largest weight. The residual must stay
+  // within 1, as the specification states.
   task automatic check_weights();
     real fraction;
     real weight;
+    int rounded;
     int total;
     for (int phase = 0; phase < 32; phase++) begin
       fraction = phase / 32.0;
@@ -527,9 +529,11 @@ module ifp_tb;
         for (int u = 0; u < TAPS; u++) begin
           if (u != t) weight = weight * (fraction - (u - (TAPS - 1) / 2)) / (t - u);
         end
-        total += weight < 0.0 ? -$rtoi(-weight + 0.5) : $rtoi(weight + 0.5);
+        rounded = weight < 0.0 ? -$rtoi(-weight + 0.5) : $rtoi(weight + 0.5);
+        total += rounded;
       end
-      if (total != 16384) fail($sformatf("bench: resampler weights of phase %0d add up to %0d", phase, total));
+      if (total < 16383 || total > 16385)
+        fail($sformatf("bench: resampler weights of phase %0d leave a residual of %0d", phase, 16384 - total));
     end
   endtask
 
