@@ -14,7 +14,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)"
 
-.PHONY: synth floorplan place cts grt route finish check-constraints check-floorplan check-clock picture layout-picture early flow-ci
+.PHONY: synth floorplan place cts grt route finish check-constraints check-floorplan check-clock mode-timing picture layout-picture early flow-ci
 
 synth: $(FLOW_WORK)/synth/ifp.v
 
@@ -86,6 +86,27 @@ check-clock:
 	else \
 	  echo "check-clock: the placed design without a tree was not refused"; status=1; \
 	fi; exit $$status
+
+# Setup and hold of every mode at each corner after the clock tree and after
+# global routing, one corner a session, as the flow's hooks judge them.
+# MODE_RESULTS can name the results folder of another run.
+MODE_RESULTS ?= $(FLOW_RESULTS)
+MODE_OUT ?= $(FLOW_WORK)/modes
+MODE_STAGES = 4_cts:placement 5_1_grt:global_routing
+
+mode-timing:
+	mkdir -p $(MODE_OUT)
+	for pair in $(MODE_STAGES); do stage=$${pair%%:*}; \
+	  for mode in full low shift; do for corner in slow fast; do \
+	    $(CLOCK_CHECK) MODE_NAME=$$mode MODE_CORNER=$$corner \
+	      MODE_DB=$(MODE_RESULTS)/$$stage.odb MODE_SDC=constraints/ifp_$$mode.sdc MODE_PARASITICS=-$${pair#*:} \
+	      MODE_REPORT=$(MODE_OUT)/$${stage}_$${mode}_$$corner.rpt \
+	      taskset -c $(FLOW_CPUS) $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/mode_report.tcl \
+	      > $(MODE_OUT)/$${stage}_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(MODE_OUT)/$${stage}_$${mode}_$$corner.log; exit 1; }; \
+	    echo "$$stage: $$(grep '^mode timing:' $(MODE_OUT)/$${stage}_$${mode}_$$corner.log)"; \
+	  done; done; \
+	done
 
 picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \

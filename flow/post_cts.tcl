@@ -28,6 +28,11 @@ repair_timing_helper
 detailed_placement
 check_placement
 
+# Hold and setup in every mode
+source $::env(FLOW_DIR)/mode_timing.tcl
+repair_modes 4_cts -placement
+report_modes 4_cts -placement
+
 set reports $::env(REPORTS_DIR)
 report_worst_slack -max > $reports/4_cts_slack.rpt
 report_tns >> $reports/4_cts_slack.rpt

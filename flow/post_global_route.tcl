@@ -1,3 +1,8 @@
+# Hold and setup in every mode
+source $::env(FLOW_DIR)/mode_timing.tcl
+repair_modes 5_grt -global_routing
+report_modes 5_grt -global_routing
+
 set reports $::env(REPORTS_DIR)
 report_worst_slack -max > $reports/5_grt_slack.rpt
 report_tns >> $reports/5_grt_slack.rpt
