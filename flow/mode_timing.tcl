@@ -83,7 +83,9 @@ proc report_modes {stage parasitics} {
   foreach mode {full low shift} {
     foreach corner $::env(CORNERS) {
       set report $::env(REPORTS_DIR)/${stage}_mode_${mode}_$corner.rpt
-      set log $::env(LOG_DIR)/${stage}_mode_${mode}_$corner.log
+      # Named apart from the stage logs, which the flow's summary takes
+      # for logs of its own steps
+      set log $::env(LOG_DIR)/${stage}_mode_${mode}_$corner.txt
       file delete $report
       set ::env(MODE_NAME) $mode
       set ::env(MODE_CORNER) $corner
