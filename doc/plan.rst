@@ -760,8 +760,13 @@ with 20 fF, and every budget counts from the mean clock arrival at the
 registers (0 ns minimum delays). ``rst_ref_n`` is asynchronous, bounded at one
 ``clk_ref`` period and not checked for hold. In ``shift`` the functional input
 of each test clock mux is disabled, because the timer's clock network does not
-follow the constant on the mux select. The layout flow uses a variant of
-``full`` with ``scan_en`` left free, so that shift paths get hold repair too.
+follow the constant on the mux select. The layout flow's own steps use a
+variant of ``full`` with ``scan_en`` left free. After the clock tree and after
+global routing the flow adds the three modes, repairs hold in each of them in
+turn and then setup in all of them, so the scan enable tree and the test-mode
+reset bypass get their timing from ``shift``. Each mode is then timed at each
+corner in a session that reads only that corner's libraries, because a
+session with both corners mixes them in the latency of a generated clock.
 
 Floorplan
 ---------

@@ -102,3 +102,13 @@ standard-cell area with the utilization of the core.
      - 0 (router only)
      - 643,667 um2 (53%)
      - Six resampler taps
+   * - modes-1
+     - ae9c667
+     - GDS, sign-off slack only (PASS)
+     - 0.695 (worst of all modes)
+     - 0.000
+     - 0.028 (all modes)
+     - 0
+     - 0 (router; decks not run)
+     - 615,728 um2 (52.5%)
+     - Mode timing in the flow
