@@ -46,7 +46,9 @@ redid synthesis import, floorplan and placement first, and their results
 (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``) have the same SHA-1
 as those of run base, so both runs start from the same placement. Commit
 7a614b4, which only renames the logs of the judging sessions, followed the
-run. Then
+run, and ``make finish`` on commit 9e96b87 wrote a ``6_final.def`` with the
+same SHA-1 and the same mode tables, so the figures below hold for it too.
+Then
 ``signoff run signoff/ifp.toml --only slack -j 2 --out build/signoff/modes``
 ran under ``taskset -c 10-11``. The figures before the change come from
 ``make mode-timing`` on the results of run base.
