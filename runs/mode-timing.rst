@@ -245,8 +245,12 @@ passes after global routing run after the flow's antenna repair, so their
 buffers were only seen by the antenna check of detailed routing (0 net and
 0 pin violations). The repair session still holds both corners, so a
 generated clock can be repaired against a mixed latency there. Mode
-``low``, whose ``clk_core`` comes through the divider, needed 2 buffers, so
-the effect looks small, but it was not measured. The clock tree step now
+``low``, whose ``clk_core`` comes through the divider, needed 2 buffers. In
+a trial session on the tree of run base with both corners and all modes
+loaded, the worst hold of every mode and corner matched the one-corner
+sessions to the two decimals printed, and the worst setup or recovery of
+``low`` at the slow corner read 1.22 ns against 1.204 ns. Which endpoints
+the mixing moves was not traced. The clock tree step now
 takes 80 s and 9.7 GB (13 s and 1.3 GB before), and global routing 71 s
 (11 s before). The hooks' own slack reports (``4_cts_slack.rpt``,
 ``5_grt_slack.rpt``) now give the worst of all modes in the two-corner
