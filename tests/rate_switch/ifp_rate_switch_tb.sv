@@ -11,9 +11,19 @@ module ifp_rate_switch_tb;
   localparam real RESET_MIN_NS       = 300.0;
   localparam real SYNC_CLOCK_TO_Q_NS = 0.35;
 
-  // A switch takes at most 8 clk_half cycles, so a longer stop of clk_core
-  // outside a reset is a fault of the handshake.
-  localparam real STOP_LIMIT_NS = 8 * 2.0 * (REF_HIGH_NS + REF_LOW_NS);
+  // Outside a reset clk_core stops for at most 10 clk_ref periods in a switch
+  localparam real STOP_LIMIT_NS = 10.0 * (REF_HIGH_NS + REF_LOW_NS);
+
+  // A reset may begin in the middle of a switch, so stops are judged again
+  // only this long after it ends
+  localparam real RESET_SETTLE_NS = 8 * 2.0 * (REF_HIGH_NS + REF_LOW_NS);
+
+  // Every clk_core edge follows a clk_ref rising edge by the unit's own delay
+  // at most, which is well under a nanosecond at both corners
+  localparam real EDGE_DELAY_NS = 1.0;
+
+  // A high phase this long can only come from clk_half
+  localparam real HALF_PULSE_NS = REF_HIGH_NS + 1.0;
 
   // A high phase longer than that of clk_half, with some room for distortion,
   // means that both source gates were open at once.
@@ -63,6 +73,20 @@ module ifp_rate_switch_tb;
 
   assign #(SYNC_CLOCK_TO_Q_NS) clock_reset = !reset_stages[1];
 
+  // clk_half as the divider must make it: stopped one cycle after
+  // clock_reset rises, then toggled on every clk_ref edge
+  logic    model_stopped;
+  logic    model_half;
+  realtime ref_rise = -1.0;
+  realtime half_rise = -1.0;
+
+  always @(posedge clk_ref) begin
+    ref_rise = $realtime;
+    if (model_half === 1'b0 && !model_stopped) half_rise = $realtime;
+    model_half    <= !model_half && !model_stopped;
+    model_stopped <= clock_reset;
+  end
+
   // pulse measurement at the unit's output
   bit      measuring = 1'b0;
   realtime last_rise = -1.0;
@@ -81,6 +105,9 @@ module ifp_rate_switch_tb;
   int      short_pulses = 0;
   int      stop_faults = 0;
   int      overlaps = 0;
+  int      edge_faults = 0;
+  int      phase_faults = 0;
+  bit      rise_with_half = 1'b0;
 
   always @(clk_core) begin
     if (measuring) begin
@@ -97,6 +124,11 @@ module ifp_rate_switch_tb;
             max_stop_at = last_fall;
           end
         end
+        if (ref_rise < 0.0 || $realtime - ref_rise > EDGE_DELAY_NS) begin
+          edge_faults++;
+          if (edge_faults <= 10) $display("%.3f ns: clk_core rose %.3f ns after clk_ref", $realtime, $realtime - ref_rise);
+        end
+        rise_with_half = half_rise == ref_rise;
         last_rise = $realtime;
       end else if (clk_core === 1'b0) begin
         if (last_rise >= 0.0) begin
@@ -109,6 +141,10 @@ module ifp_rate_switch_tb;
           if ($realtime - last_rise > max_high) begin
             max_high = $realtime - last_rise;
             max_high_at = last_rise;
+          end
+          if ($realtime - last_rise > HALF_PULSE_NS && !rise_with_half) begin
+            phase_faults++;
+            if (phase_faults <= 10) $display("%.3f ns: low-rate pulse of clk_core did not start with clk_half", last_rise);
           end
           if ($realtime - last_rise > OVERLAP_LIMIT_NS) begin
             overlaps++;
@@ -128,13 +164,34 @@ module ifp_rate_switch_tb;
   realtime reset_quiet_from = 0.0;
   bit      in_reset = 1'b0;
 
+  realtime max_switch_stop = 0.0;
+
   always @(posedge clk_core) begin
-    if (measuring && !in_reset && last_fall >= 0.0 && last_fall > reset_quiet_from
-        && $realtime - last_fall > STOP_LIMIT_NS) begin
-      stop_faults++;
-      if (stop_faults <= 10) $display("%.3f ns: clk_core stopped for %.3f ns", $realtime, $realtime - last_fall);
+    if (measuring && !in_reset && last_fall >= 0.0 && last_fall > reset_quiet_from) begin
+      if ($realtime - last_fall > max_switch_stop) max_switch_stop = $realtime - last_fall;
+      if ($realtime - last_fall > STOP_LIMIT_NS) begin
+        stop_faults++;
+        if (stop_faults <= 10) $display("%.3f ns: clk_core stopped for %.3f ns", $realtime, $realtime - last_fall);
+      end
     end
   end
+
+  // Clear of the clk_half registers
+  // It must be released one clk_ref cycle before the divider restarts, so that
+  // it never meets a clk_half edge. The nets are named only in the RTL.
+  int clear_faults = 0;
+  int clear_releases = 0;
+
+`ifdef CLOCK_UNIT_RTL
+  always @(posedge dut.half_clear_n) begin
+    clear_releases++;
+    #(0.5 * REF_HIGH_NS);
+    if (measuring && dut.clk_half !== 1'b0) begin
+      clear_faults++;
+      if (clear_faults <= 10) $display("%.3f ns: clk_half register clear released with a clk_half edge", $realtime);
+    end
+  end
+`endif
 
   // switches seen at the unit
   int low_entries = 0;
@@ -169,7 +226,7 @@ module ifp_rate_switch_tb;
     rst_ref_n = 1'b0;
     #(random_ns(RESET_MIN_NS, 2.0 * RESET_MIN_NS));
     rst_ref_n = 1'b1;
-    #(STOP_LIMIT_NS);
+    #(RESET_SETTLE_NS);
     reset_quiet_from = $realtime;
     in_reset = 1'b0;
   endtask
@@ -212,13 +269,25 @@ module ifp_rate_switch_tb;
              min_high, min_high_at, min_low, min_low_at);
     $display("longest high phase %.3f ns at %.3f ns, longest low phase %.3f ns at %.3f ns",
              max_high, max_high_at, max_stop, max_stop_at);
+    $display("longest stop outside resets %.3f ns", max_switch_stop);
+`ifdef CLOCK_UNIT_RTL
+    $display("clk_half register clear released %0d times", clear_releases);
+    if (clear_releases <= resets) begin
+      clear_faults++;
+      $display("the clk_half register clear was released only %0d times in %0d resets", clear_releases, resets);
+    end
+`else
+    $display("clk_half register clear not watched, because its net is named only in the RTL");
+`endif
     $display("FIGURE min_clk_core_pulse_ns %.3f", min_high < min_low ? min_high : min_low);
     if (short_pulses == 0 && unknown_edges == 0 && stop_faults == 0 && overlaps == 0
+        && edge_faults == 0 && phase_faults == 0 && clear_faults == 0
         && low_entries > switches / 10 && low_exits > switches / 10) begin
       $display("RATE-SWITCH PASS (%s)", delays);
     end else begin
-      $display("RATE-SWITCH FAIL (%s): %0d pulses under %.1f ns, %0d unknown edges, %0d stops, %0d overlaps of the source gates, %0d switches done",
-               delays, short_pulses, PULSE_LIMIT_NS, unknown_edges, stop_faults, overlaps, low_entries + low_exits);
+      $display("RATE-SWITCH FAIL (%s): %0d pulses under %.1f ns, %0d unknown edges, %0d stops, %0d overlaps of the source gates, %0d edges late on clk_ref, %0d low-rate pulses off clk_half, %0d clears at a clk_half edge, %0d switches done",
+               delays, short_pulses, PULSE_LIMIT_NS, unknown_edges, stop_faults, overlaps, edge_faults, phase_faults, clear_faults,
+               low_entries + low_exits);
       $error("rate switch check failed");
     end
     $finish;
