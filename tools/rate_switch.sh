@@ -57,7 +57,7 @@ run() {
   timeout 120 "$sim_exe" sim --threads "$threads" --top ifp_rate_switch_tb --seed "$seed" \
     -f "$bench" "$@" $cell_models > "$log" 2>&1
   local status=$?
-  local summary="^(rate-switch|requests|full rate|shortest|longest|RATE-SWITCH|FIGURE)"
+  local summary="^(rate-switch|requests|full rate|shortest|longest|clk_half register|RATE-SWITCH|FIGURE)"
   grep -E "$summary" "$log" | grep -v "^FIGURE" | sed "s/^/[$name] /"
   if [ $status -ne 0 ] || ! grep -q "^RATE-SWITCH PASS" "$log"; then
     tail -5 "$log" | grep -Ev "$summary" | sed "s/^/[$name] /"
@@ -65,7 +65,7 @@ run() {
   fi
 }
 
-run rtl -nospecify +delays=none "$rtl_dir/ifp_clock_unit.sv" -y "$rtl_dir" +libext+.sv
+run rtl -nospecify +delays=none +define+CLOCK_UNIT_RTL "$rtl_dir/ifp_clock_unit.sv" -y "$rtl_dir" +libext+.sv
 run netlist -nospecify +delays=none "$netlist"
 for corner in slow fast; do
   run "$corner" -sdf "max:ifp_rate_switch_tb.dut=$work/ifp_clock_unit_$corner.sdf" \
