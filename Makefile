@@ -3,7 +3,7 @@ PYTHON ?= python3
 BUILD  ?= build
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: all test ci-function ci-layout model-test cases-check
+.PHONY: all test ci-function ci-layout model-test cases-check planted-mutants
 
 all: test
 
@@ -17,7 +17,7 @@ test:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model \
 	  FLOW_CORES=6 FLOW_CPUS=8-13
 
-ci-model: model-test cases-check four-state
+ci-model: model-test cases-check four-state rate-switch sram-read planted-mutants
 
 ci-function:
 	signoff run signoff/ifp.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
@@ -38,11 +38,16 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/gen_resampler_table.py --check
 
+# Mutations that the top-level bench cannot see, planted one at a time in a
+# copy of the RTL, each of which a unit check must catch
+planted-mutants:
+	scripts/plant_mutants.sh $(CHECKS_WORK)/planted_mutants $(CHECKS_THREADS)
+
 # Full rebuild to GDS, the sign-off run and the project's own checks. A
 # failing step does not stop the ones after it, and the target fails at the
 # end if any step failed.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
-OWN_CHECKS = four-state rate-switch scan-shift check-floorplan check-clock power-ratio
+OWN_CHECKS = four-state rate-switch sram-read planted-mutants scan-shift check-floorplan check-clock power-ratio
 
 .PHONY: signoff own-checks views
 
