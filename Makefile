@@ -3,7 +3,7 @@ PYTHON ?= python3
 BUILD  ?= build
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: all test ci-function ci-layout model-test cases-check planted-mutants
+.PHONY: all test ci-function ci-layout model-test cases-check planted-mutants proofs
 
 all: test
 
@@ -17,7 +17,7 @@ test:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model \
 	  FLOW_CORES=6 FLOW_CPUS=8-13
 
-ci-model: model-test cases-check four-state rate-switch sram-read planted-mutants
+ci-model: model-test cases-check four-state rate-switch sram-read planted-mutants proofs
 
 ci-function:
 	signoff run signoff/ifp.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
@@ -43,11 +43,15 @@ cases-check:
 planted-mutants:
 	scripts/plant_mutants.sh $(CHECKS_WORK)/planted_mutants $(CHECKS_THREADS)
 
+# Proof that the commit planted at a good header changes no output
+proofs:
+	scripts/prove_commit_at_header.sh $(CHECKS_WORK)/proofs/commit_at_header
+
 # Full rebuild to GDS, the sign-off run and the project's own checks. A
 # failing step does not stop the ones after it, and the target fails at the
 # end if any step failed.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
-OWN_CHECKS = four-state rate-switch sram-read planted-mutants scan-shift check-floorplan check-clock power-ratio
+OWN_CHECKS = four-state rate-switch sram-read planted-mutants proofs scan-shift check-floorplan check-clock power-ratio
 
 .PHONY: signoff own-checks views
 
