@@ -1,6 +1,6 @@
 # Project checks outside the sign-off command: four-state reset simulation,
-# the rate switch pulse run, the SRAM read registers, the scan shift and the
-# idle power ratio
+# the rate switch pulse run, the unit benches, the scan shift and the idle
+# power ratio
 
 SIM_EXE ?= poppy
 SYNTH_EXE ?= gatesyn
@@ -12,7 +12,7 @@ CHECKS_THREADS ?= 4
 CHECKS_RTL_DIR ?= rtl
 FOUR_STATE_SEEDS ?= 1 2 3
 RATE_SWITCH_SEED ?= 1
-SRAM_READ_SEED ?= 1
+UNIT_SEED ?= 1
 SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
 SCAN_STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/ifp/base/3_1_place_gp_skip_io.log
 
@@ -27,7 +27,7 @@ POWER_LIMIT_PCT = 15
 POWER_CORNER_NAME = $(if $(filter slow,$(POWER_CORNER)),slow_1p08V_125C,typ_1p20V_25C)
 POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: four-state rate-switch sram-read scan-shift power-ratio
+.PHONY: four-state rate-switch unit-benches scan-shift power-ratio
 
 # Four-state reset check on the RTL and the synthesized netlist
 four-state:
@@ -39,10 +39,10 @@ rate-switch:
 	SIM_EXE=$(SIM_EXE) SYNTH_EXE=$(SYNTH_EXE) PNR_EXE=$(PNR_EXE) \
 	  tools/rate_switch.sh $(CHECKS_WORK)/rate_switch $(CHECKS_RTL_DIR) $(RATE_SWITCH_SEED) $(CHECKS_THREADS)
 
-# Read registers of the SRAM wrappers
-sram-read:
+# Unit benches of the SRAM wrappers, the register file and the nonlinearity unit
+unit-benches:
 	SIM_EXE=$(SIM_EXE) \
-	  tools/sram_read.sh $(CHECKS_WORK)/sram_read $(CHECKS_RTL_DIR) $(SRAM_READ_SEED) $(CHECKS_THREADS)
+	  tools/unit_benches.sh $(CHECKS_WORK)/unit_benches $(CHECKS_RTL_DIR) $(UNIT_SEED) $(CHECKS_THREADS)
 
 # Scan shift through every chain of the stitched netlist
 scan-shift:
