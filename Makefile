@@ -17,7 +17,7 @@ test:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model \
 	  FLOW_CORES=6 FLOW_CPUS=8-13
 
-ci-model: model-test cases-check four-state rate-switch sram-read planted-mutants proofs
+ci-model: model-test cases-check four-state rate-switch unit-benches planted-mutants proofs
 
 ci-function:
 	signoff run signoff/ifp.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
@@ -51,7 +51,7 @@ proofs:
 # failing step does not stop the ones after it, and the target fails at the
 # end if any step failed.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
-OWN_CHECKS = four-state rate-switch sram-read planted-mutants proofs scan-shift check-floorplan check-clock power-ratio
+OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs scan-shift check-floorplan check-clock power-ratio
 
 .PHONY: signoff own-checks views
 

@@ -16,8 +16,13 @@ gate_reopen rate-switch
 half_phase rate-switch
 ref_phase rate-switch
 release_late rate-switch
-read_always sram-read
-read_on_write sram-read
+read_always unit-benches
+read_on_write unit-benches
+busy_stuck unit-benches
+copy_resent unit-benches
+copy_unqualified unit-benches
+write_unsent unit-benches
+busy_short unit-benches
 "
 
 rm -rf "$work"
@@ -62,7 +67,7 @@ while read -r name target; do
     echo "$name: $target passes, so the mutation survives"
     failed=1
   else
-    reason=$(grep -m1 -E "FAIL \(|FAIL:" "$work/$name.log")
+    reason=$(grep -m1 -E "FAIL \(|FAIL:|failed \(exit" "$work/$name.log")
     echo "$name: caught by $target: $reason"
   fi
 done <<< "$plan"
