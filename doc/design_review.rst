@@ -241,3 +241,72 @@ Found in design work
      - Minor
      - TW faces the south band, with its read registers at its pins.
      - Sign-off electrical check
+
+Found by the mutation check
+---------------------------
+
+These faults were planted by the sign-off mutation check and left the
+top-level testbench passing, because they act only at points inside the
+block that a zero-delay run at the ports cannot see. The design has none of
+them. Each row gives the fault as it would show in silicon and the unit
+check that now catches it, as the run record Surviving mutants describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The clear of the ``clk_half`` registers is released on the
+       ``clk_ref`` edge at which ``clk_half`` restarts, so the first
+       ``clk_half`` edge after a reset races the release.
+     - Serious
+     - None needed in the design, which releases one cycle earlier. The
+       rate switch run checks the release against ``clk_half``.
+     - Rate switch run (RTL); ``make planted-mutants`` (``clear_release``)
+   * - M2
+     - The ``clk_ref`` gate reopens while a ``clk_half`` grant stands, and a
+       request that turns back within two ``clk_ref`` cycles drives
+       ``clk_core`` from both sources.
+     - Serious
+     - None needed in the design. The rate switch run already flags a high
+       phase longer than a ``clk_half`` phase.
+     - Rate switch run, every corner; ``make planted-mutants``
+       (``gate_reopen``)
+   * - M3
+     - The ``clk_half`` gate on the inverted clock puts low-rate ``clk_core``
+       in antiphase with ``clk_half``.
+     - Serious
+     - None needed in the design. Every long ``clk_core`` pulse must start
+       on a rising edge of ``clk_half``, and every edge must follow a
+       ``clk_ref`` rising edge within 1 ns.
+     - Rate switch run, every corner; ``make planted-mutants``
+       (``half_phase``, ``ref_phase``)
+   * - M4
+     - An SRAM read register clocked without a read takes up a stale macro
+       output after a core reset, and its clock gate saves nothing.
+     - Minor
+     - None needed in the design. The read register clock may pulse only at
+       the second edge after a read.
+     - ``make unit-benches`` (SRAM read registers); ``make planted-mutants``
+       (``read_always``, ``read_on_write``)
+   * - M5
+     - A BAND_START copy sent on every ``clk_fab`` cycle changes while the
+       core captures it.
+     - Serious
+     - None needed in the design. The copy may change only with its toggle
+       and must stay put for 14 ``clk_fab`` cycles.
+     - ``make unit-benches`` (BAND_START copy); ``make planted-mutants``
+       (``copy_resent``)
+   * - M6
+     - A nonlinearity ``busy`` stuck at 1 keeps the unit's clock gate open
+       when idle.
+     - Minor
+     - None needed in the design. ``busy`` must be 1 exactly while a sample
+       is in flight.
+     - ``make unit-benches`` (nonlinearity busy); ``make planted-mutants``
+       (``busy_stuck``)

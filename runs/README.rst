@@ -112,3 +112,24 @@ standard-cell area with the utilization of the core.
      - 0 (router; decks not run)
      - 615,728 um2 (52.5%)
      - Mode timing in the flow
+   * - mut-1
+     - 3c4dd0c
+     - RTL, sign-off design, bench and mutants PASS (26 of 30, 16 of 20)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Surviving mutants
+   * - mut-3
+     - a59dd57
+     - RTL, sign-off design, bench and mutants PASS (26 of 30, 16 of 20);
+       unit checks catch 7 of the 8 survivors and a proof covers the eighth
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Surviving mutants
