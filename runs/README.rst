@@ -103,7 +103,7 @@ standard-cell area with the utilization of the core.
      - 643,667 um2 (53%)
      - Six resampler taps
    * - modes-1
-     - ae9c667
+     - 67ba58e
      - GDS, sign-off slack only (PASS)
      - 0.695 (worst of all modes)
      - 0.000
@@ -123,7 +123,7 @@ standard-cell area with the utilization of the core.
      - \-
      - Surviving mutants
    * - mut-3
-     - a59dd57
+     - 2e694ee
      - RTL, sign-off design, bench and mutants PASS (26 of 30, 16 of 20);
        unit checks catch 7 of the 8 survivors and a proof covers the eighth
      - \-

@@ -40,13 +40,13 @@ read. In a trial session that read all three SDCs before the scenes were
 defined, ``shift`` showed a false hold miss of 0.59 ns at a frame input,
 because its input delays had no reference pin.
 
-Run modes-1 took commit ae9c667 from the placement of run base through
+Run modes-1 took commit 67ba58e from the placement of run base through
 ``make finish`` (``FLOW_CORES=2 FLOW_CPUS=10-11``). The flow's make
 redid synthesis import, floorplan and placement first, and their results
 (``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``) have the same SHA-1
 as those of run base, so both runs start from the same placement. Commit
-7a614b4, which only renames the logs of the judging sessions, followed the
-run, and ``make finish`` on commit 9e96b87 wrote a ``6_final.def`` with the
+ca8bbe8, which only renames the logs of the judging sessions, followed the
+run, and ``make finish`` on commit ae40c83 wrote a ``6_final.def`` with the
 same SHA-1 and the same mode tables, so the figures below hold for it too.
 Then
 ``signoff run signoff/ifp.toml --only slack -j 2 --out build/signoff/modes``

@@ -124,7 +124,7 @@ whose only purpose is to see each new assertion fail once: a ``clk_ref``
 gate on the inverted clock (edge check), a release count of 12 (stop
 check), a BAND_START copy loaded without its toggle and a write that is
 never sent (copy checks), and a ``busy`` without the first stage (busy
-check). On commit a59dd57::
+check). On commit 2e694ee::
 
    rtl: rate-switch passes
    rtl: unit-benches passes
@@ -165,7 +165,7 @@ Results
 
    * - Figure
      - Before (3c4dd0c)
-     - After (a59dd57)
+     - After (2e694ee)
    * - Sign-off mutants caught, all modules
      - 26 of 30
      - 26 of 30
