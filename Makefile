@@ -47,10 +47,14 @@ planted-mutants:
 proofs:
 	scripts/prove_commit_at_header.sh $(CHECKS_WORK)/proofs/commit_at_header
 
-# Full rebuild to GDS, the sign-off run and the project's own checks. A
-# failing step does not stop the ones after it, and the target fails at the
+# Full rebuild to GDS, the sign-off run and the project's own checks. The
+# sign-off run compares the committed views with the ones built from this
+# layout, so the views are written first, from parasitics that a run of the
+# extraction alone gives; the whole run then extracts the same layout again.
+# A failing step does not stop the ones after it, and the target fails at the
 # end if any step failed.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
+SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction
 OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs scan-shift check-floorplan check-clock power-ratio
 
 .PHONY: signoff own-checks views
@@ -61,6 +65,8 @@ signoff:
 	  --name "the layout's power grid" --check
 	$(MAKE) --no-print-directory finish
 	status=0; \
+	signoff run signoff/ifp.toml --only parasitics -j $(FLOW_CORES) --out $(SIGNOFF_EXTRACTION) || status=1; \
+	$(MAKE) --no-print-directory views VIEW_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics || status=1; \
 	signoff run signoff/ifp.toml -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
@@ -73,29 +79,53 @@ own-checks: POWER_SDC = $(FLOW_RESULTS)/6_final.sdc
 own-checks: POWER_SPEF = $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef
 own-checks: SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
 
-# Hand-off views, from the routed block and the sign-off run's parasitics
+# Hand-off views of the routed block, with the parasitics of the sign-off
+# extraction. Each timing view is written in a session of its own, because
+# with several corners loaded the fast view takes the slow corner's delays.
+# The views name the last commit that changed the layout's sources.
 VIEWS = $(BUILD)/views
+VIEW_DEF = $(FLOW_RESULTS)/6_final.def
+VIEW_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C
+LAYOUT_SOURCES = rtl constraints flow tools design.json Makefile
+LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))
+LAYOUT_CHANGED = $(if $(shell git status --porcelain -- $(LAYOUT_SOURCES)),--changed)
+STAMP = $(PYTHON) flow/stamp_view.py --commit $(LAYOUT_COMMIT) $(LAYOUT_CHANGED)
 
 views:
+	test -n "$(LAYOUT_COMMIT)"
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test $(VIEW_SPEF_DIR)/$$corner.spef -nt $(VIEW_DEF) \
+	    || { echo "views: $(VIEW_SPEF_DIR)/$$corner.spef is missing or older than the layout"; exit 1; }; \
+	done
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
+	mkdir -p $(VIEWS)/raw
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/ifp.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/ifp.v
-	cp $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef $(VIEWS)/ifp_slow.spef
-	cp $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef $(VIEWS)/ifp_fast.spef
+	cp $(VIEW_SPEF_DIR)/slow_1p08V_125C.spef $(VIEWS)/ifp_slow.spef
+	cp $(VIEW_SPEF_DIR)/fast_1p32V_m40C.spef $(VIEWS)/ifp_fast.spef
 	for mode in full low shift; do cp constraints/ifp_$$mode.sdc $(VIEWS)/; done
 	cp constraints/ifp_clocks.sdc constraints/ifp_boundary.sdc constraints/ifp_ports.sdc \
 	  constraints/ifp_crossings.sdc constraints/ifp_resets.sdc constraints/ifp_scan.sdc $(VIEWS)/
 	cp flow/ifp.pins $(VIEWS)/
-	lef=$(VIEWS)/ifp.lef; for mode in full low; do for triple in $(VIEW_CORNERS); do \
+	lef=$(VIEWS)/raw/ifp.lef; for mode in full low; do for triple in $(VIEW_CORNERS); do \
 	  corner=$${triple%%:*}; rest=$${triple#*:}; cells=$${rest%%:*}; macros=$${rest#*:}; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
 	  VIEW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$$macros.lib)" \
-	  VIEW_DEF=$(FLOW_RESULTS)/6_final.def VIEW_SPEF=$(SIGNOFF_FULL)/parasitics/$$cells.spef \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS) VIEW_LEF=$$lef \
-	  $(PNR_EXE) -exit flow/views.tcl > $(VIEWS)/view_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/view_$${mode}_$$corner.log; exit 1; }; \
+	  VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_SPEF_DIR)/$$cells.spef \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS)/raw VIEW_LEF=$$lef \
+	  taskset -c $(FLOW_CPUS) $(PNR_EXE) -threads $(FLOW_CORES) -exit flow/views.tcl > $(VIEWS)/raw/view_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/raw/view_$${mode}_$$corner.log; exit 1; }; \
+	  $(STAMP) --title "Timing model of ifp, mode $$mode, $$corner corner" \
+	    $(VIEWS)/raw/ifp_$${mode}_$$corner.lib $(VIEWS)/ifp_$${mode}_$$corner.lib; \
 	  lef=""; \
 	done; done
+	$(STAMP) --title "Abstract of ifp" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
 	ls -l $(VIEWS)
+
+# The committed LEF and timing models, renewed from the views just built
+.PHONY: commit-views
+commit-views:
+	mkdir -p views
+	cp $(VIEWS)/ifp.lef $(VIEWS)/ifp_full_slow.lib $(VIEWS)/ifp_full_fast.lib \
+	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib views/
