@@ -55,7 +55,7 @@ proofs:
 # end if any step failed.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
 SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction
-OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs scan-shift check-floorplan check-clock power-ratio
+OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs scan-shift check-floorplan check-clock power-ratio check-views
 
 .PHONY: signoff own-checks views
 
@@ -129,3 +129,46 @@ commit-views:
 	mkdir -p views
 	cp $(VIEWS)/ifp.lef $(VIEWS)/ifp_full_slow.lib $(VIEWS)/ifp_full_fast.lib \
 	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib views/
+
+# View checks: each timing model in a top-level run against the flat block,
+# then on a damaged copy, which the check must refuse
+VIEW_CHECK = $(BUILD)/view_check
+VIEW_TOLERANCE_PS = 10
+OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -threads $(FLOW_CORES)
+
+.PHONY: check-views check-liberty
+
+check-views: check-liberty
+
+check-liberty:
+	rm -rf $(VIEW_CHECK)/liberty
+	status=0; for mode in full low; do for triple in $(VIEW_CORNERS); do \
+	  corner=$${triple%%:*}; rest=$${triple#*:}; cells=$${rest%%:*}; macros=$${rest#*:}; \
+	  out=$(VIEW_CHECK)/liberty/$${mode}_$$corner; mkdir -p $$out; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MODEL_LEFS="$(SRAM_LEFS)" \
+	  MODEL_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$$macros.lib)" \
+	  MODEL_DEF=$(VIEW_DEF) MODEL_SPEF=$(VIEW_SPEF_DIR)/$$cells.spef MODEL_MODE=$$mode MODEL_ROLE=flat MODEL_OUT=$$out \
+	    $(OPENROAD) -exit flow/model_timing.tcl > $$out/flat.log 2>&1 || { tail -5 $$out/flat.log; exit 1; }; \
+	  $(PYTHON) flow/model_context.py --netlist $(VIEWS)/ifp.v --folder $$out || exit 1; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) MODEL_LEFS=$(VIEWS)/ifp.lef \
+	  MODEL_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(VIEWS)/ifp_$${mode}_$$corner.lib" \
+	  MODEL_ROLE=top MODEL_OUT=$$out $(OPENROAD) -exit flow/model_timing.tcl > $$out/top.log 2>&1 \
+	    || { tail -5 $$out/top.log; exit 1; }; \
+	  $(PYTHON) flow/compare_slack.py --flat $$out/flat.tsv --model $$out/top.tsv --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	    --label "$$mode $$corner" --summary $(VIEW_CHECK)/liberty/summary.tsv > $$out/compare.txt || status=1; \
+	  grep -v ": FAIL " $$out/compare.txt; grep -m 10 ": FAIL " $$out/compare.txt; \
+	done; done; \
+	out=$(VIEW_CHECK)/liberty/damaged; mkdir -p $$out; cp $(VIEW_CHECK)/liberty/full_slow/top.* $$out/; \
+	port=$$($(PYTHON) flow/damage_view.py liberty $(VIEWS)/ifp_full_slow.lib $$out/ifp_full_slow.lib) || exit 1; \
+	PLATFORM_DIR=$(PLATFORM_DIR) MODEL_LEFS=$(VIEWS)/ifp.lef \
+	MODEL_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $$out/ifp_full_slow.lib" \
+	MODEL_ROLE=top MODEL_OUT=$$out $(OPENROAD) -exit flow/model_timing.tcl > $$out/top.log 2>&1 \
+	  || { tail -5 $$out/top.log; exit 1; }; \
+	if $(PYTHON) flow/compare_slack.py --flat $(VIEW_CHECK)/liberty/full_slow/flat.tsv --model $$out/top.tsv \
+	    --tolerance-ps $(VIEW_TOLERANCE_PS) --label damaged > $$out/compare.txt; then \
+	  echo "check-liberty: the model without the setup arc of $$port was not refused"; status=1; \
+	elif grep -qF "FAIL $$port setup: timed on one side only" $$out/compare.txt; then \
+	  echo "check-liberty: the model without the setup arc of $$port was refused, as it must be"; \
+	else \
+	  echo "check-liberty: the damaged model failed, but not at $$port"; status=1; \
+	fi; exit $$status

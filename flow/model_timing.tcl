@@ -1,0 +1,76 @@
+# Worst setup and hold slack at every port of ifp, flat or through its model
+
+set role $::env(MODEL_ROLE)
+set out $::env(MODEL_OUT)
+
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach lef $::env(MODEL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(MODEL_LIB_FILES) {
+  read_liberty $lib
+}
+
+# The flat block reads the routed layout and its parasitics, and the top
+# reads the block's abstract and model inside a netlist of its own, with the
+# constraints that the flat session wrote.
+if {$role eq "flat"} {
+  read_def $::env(MODEL_DEF)
+  read_spef $::env(MODEL_SPEF)
+  set ::clock_tree_built 1
+  read_sdc constraints/ifp_$::env(MODEL_MODE).sdc
+} else {
+  read_verilog $out/top.v
+  link_design ifp_top
+  read_sdc $out/top.sdc
+}
+set_propagated_clock [all_clocks]
+
+proc worst_slack {port side} {
+  if {[get_property $port direction] eq "input"} {
+    set ends [sta::find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set ends [sta::find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  }
+  if {![llength $ends]} {
+    return none
+  }
+  set slack [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
+  return [format %.4f [sta::time_sta_ui $slack]]
+}
+
+# Port slacks
+set table [open $out/$role.tsv w]
+foreach port [get_ports *] {
+  if {[get_property $port direction] ni {input output}} continue
+  puts $table "[get_full_name $port]\t[get_property $port direction]\t[worst_slack $port max]\t[worst_slack $port min]"
+}
+close $table
+
+# The flat session also writes its constraints as read, and the clock
+# arrival at the register that each clock's port budgets count from
+if {$role eq "flat"} {
+  write_sdc -digits 6 $out/flat.sdc
+  set references [open $out/references.txt w]
+  foreach key [array names ::clock_arrival::chosen] {
+    set pin $::clock_arrival::chosen($key)
+    set clock [lindex [split $key ,] 0]
+    puts $references "$clock [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+  }
+  close $references
+
+  # Clocks that launch the paths to each output
+  set launches [open $out/launches.txt w]
+  foreach port [get_ports -filter "direction == output" *] {
+    set clocks {}
+    foreach clock [all_clocks] {
+      if {[llength [sta::find_timing_paths -from $clock -to $port -path_delay max -group_path_count 1]]} {
+        lappend clocks [get_name $clock]
+      }
+    }
+    puts $launches "[get_full_name $port] $clocks"
+  }
+  close $launches
+}
+puts "model timing: $role done"
