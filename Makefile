@@ -131,14 +131,23 @@ commit-views:
 	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib views/
 
 # View checks: each timing model in a top-level run against the flat block,
-# then on a damaged copy, which the check must refuse
+# and the abstract against the die and the pin order. Each check is then run
+# on a damaged copy of its view, which it must refuse.
 VIEW_CHECK = $(BUILD)/view_check
 VIEW_TOLERANCE_PS = 10
 OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -threads $(FLOW_CORES)
 
-.PHONY: check-views check-liberty
+.PHONY: check-views check-liberty check-lef check-repeat
 
-check-views: check-liberty
+check-views: check-liberty check-lef check-repeat
+
+# The views written a second time from the same layout are the same
+check-repeat:
+	$(MAKE) --no-print-directory views VIEWS=$(VIEW_CHECK)/again > /dev/null
+	for view in ifp.lef ifp_full_slow.lib ifp_full_fast.lib ifp_low_slow.lib ifp_low_fast.lib; do \
+	  cmp $(VIEWS)/$$view $(VIEW_CHECK)/again/$$view || exit 1; \
+	done
+	@echo "check-repeat: the LEF and the four timing models came out the same twice"
 
 check-liberty:
 	rm -rf $(VIEW_CHECK)/liberty
@@ -172,3 +181,25 @@ check-liberty:
 	else \
 	  echo "check-liberty: the damaged model failed, but not at $$port"; status=1; \
 	fi; exit $$status
+
+check-lef:
+	mkdir -p $(VIEW_CHECK)/lef
+	PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" SHAPES_DEF=$(VIEW_DEF) \
+	  SHAPES_OUT=$(VIEW_CHECK)/lef/die.tsv $(OPENROAD) -exit flow/view_shapes.tcl > $(VIEW_CHECK)/lef/die.log 2>&1 \
+	  || { tail -5 $(VIEW_CHECK)/lef/die.log; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) SHAPES_LEF=$(VIEWS)/ifp.lef SHAPES_OUT=$(VIEW_CHECK)/lef/abstract.tsv \
+	  $(OPENROAD) -exit flow/view_shapes.tcl > $(VIEW_CHECK)/lef/abstract.log 2>&1 \
+	  || { tail -5 $(VIEW_CHECK)/lef/abstract.log; exit 1; }
+	$(PYTHON) flow/check_lef.py --lef-shapes $(VIEW_CHECK)/lef/abstract.tsv --def-shapes $(VIEW_CHECK)/lef/die.tsv --pins flow/ifp.pins
+	pin=$$($(PYTHON) flow/damage_view.py lef $(VIEWS)/ifp.lef $(VIEW_CHECK)/lef/damaged.lef) || exit 1; \
+	PLATFORM_DIR=$(PLATFORM_DIR) SHAPES_LEF=$(VIEW_CHECK)/lef/damaged.lef SHAPES_OUT=$(VIEW_CHECK)/lef/damaged.tsv \
+	  $(OPENROAD) -exit flow/view_shapes.tcl > $(VIEW_CHECK)/lef/damaged.log 2>&1 \
+	  || { tail -5 $(VIEW_CHECK)/lef/damaged.log; exit 1; }; \
+	if $(PYTHON) flow/check_lef.py --lef-shapes $(VIEW_CHECK)/lef/damaged.tsv --def-shapes $(VIEW_CHECK)/lef/die.tsv \
+	    --pins flow/ifp.pins > $(VIEW_CHECK)/lef/damaged.txt; then \
+	  echo "check-lef: the abstract with $$pin moved was not refused"; exit 1; \
+	elif grep -qF "FAIL $$pin:" $(VIEW_CHECK)/lef/damaged.txt; then \
+	  echo "check-lef: the abstract with $$pin moved was refused, as it must be"; \
+	else \
+	  echo "check-lef: the damaged abstract failed, but not at $$pin"; exit 1; \
+	fi
