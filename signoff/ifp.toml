@@ -30,6 +30,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Hand-off views, rebuilt by make views from the routed layout
+[[rebuilt]]
+committed = "views/ifp.lef"
+built = "build/views/ifp.lef"
+
+[[rebuilt]]
+committed = "views/ifp_*.lib"
+built = "build/views/ifp_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
