@@ -9,31 +9,96 @@ interface document, and the inside of the block in the plan.
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into
-``build/views/``.
+The hand-off views are written from the routed layout by ``make views`` into
+``build/views/``. ``make signoff`` builds them after the layout and before its
+sign-off run, from the parasitics of a run of the sign-off extraction alone,
+and the sign-off run then proves that the LEF and the four timing models
+committed in ``views/`` equal the ones just built (Liberty figures within 1%
+or 0.5 ps). After a change of the layout the committed copies are renewed
+with ``make commit-views``. Every view that ``make views`` writes itself
+begins with a header that names its writer and the last commit that changed
+the layout's sources.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 42 30
 
    * - View
      - Content
+     - Made by
    * - ``ifp.gds``
      - Layout, with the ten SRAM macros and the kit's cells merged
+     - The flow's final step, copied
    * - ``ifp.lef``
-     - Abstract: outline, pins, obstructions up to TopMetal1
+     - Abstract: outline, pins, obstructions on Metal1 to TopMetal1, supply
+       pins on the TopMetal1 stripes, nothing on TopMetal2
+     - The router's abstract writer (``flow/views.tcl``), committed
    * - ``ifp_full_slow.lib``, ``ifp_full_fast.lib``, ``ifp_low_slow.lib``,
        ``ifp_low_fast.lib``
-     - Timing models of the two functional modes, one corner each, each
-       written in a session of its own
+     - Timing models of the two functional modes, one corner each
+     - The router's model writer (``flow/views.tcl``), each in a session
+       of its own with one corner loaded, committed
    * - ``ifp.v``
      - Final netlist, with scan
+     - The flow's final step, copied
    * - ``ifp_slow.spef``, ``ifp_fast.spef``
-     - Extracted parasitics
-   * - ``ifp_full.sdc``, ``ifp_low.sdc``, ``ifp_shift.sdc``
+     - Parasitics at the slow corner (maximum RC) and the fast corner
+       (minimum RC)
+     - The sign-off extraction, copied
+   * - ``ifp_full.sdc``, ``ifp_low.sdc``, ``ifp_shift.sdc`` and the files
+       they source
      - The block's constraints by mode, as signed off
+     - Copied from ``constraints/``
    * - ``ifp.pins``
      - Pin order, edge by edge
+     - Copied from ``flow/``
+
+The timing models are written from the mode's own constraints without the
+ports' driving cell, so the chip's own driver is timed at the top. Their arcs
+count from the ``clk_fab`` and ``clk_ref`` pins and contain the block's clock
+tree, 5% derates included. The block's port budgets count from the clock
+arrival at a register near the mean of the port registers, so a chip that
+times the models must add that arrival to its input delays and take it off
+its output delays. For example, at the slow corner ``clk_fab`` reaches that
+register 1.605 ns late and 1.444 ns early after the pin, so the frame
+stream's 4.5 ns input budget becomes 6.105 ns for setup and 1.444 ns (from
+0 ns) for hold at the model's pin. The run record *Hand-off views* gives
+these arrivals at both corners.
+
+``make check-views`` holds the views to the layout. Each timing model is
+placed in a top-level netlist with the constraints of its mode moved to the
+model's pins, and every port's worst setup and hold slack is compared
+with the flat block's (routed DEF with the sign-off parasitics and the same
+constraints, in OpenROAD). The tolerance is 10 ps on every port. The
+abstract is read back with the die's DEF and its pins must have the DEF's
+shapes, lie on the edge and layer that the pin order gives and in its order,
+and the supply pins must cover the TopMetal1 stripes. Both checks are seen
+to refuse a damaged view in the same target, and the views are written a
+second time and compared with the first.
+
+Where the models and the flat block differ
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three differences are known, and the chip must allow for them.
+
+* The models are about 8 ps optimistic at the slow corner (2 to 3 ps at the
+  fast corner) on output setup and input hold, the checks that take the late
+  clock inside the block.
+* A model pin is a lumped capacitance, so an input whose pin net is long and
+  unbuffered (``spc_tready`` at 0.117 pF, ``frm_tvalid`` at 0.073 pF, some AHB
+  controls at about 0.05 pF) sees the chip's driver slower than the routed
+  wire does. Such an input reads up to 18 ps worse for setup and 24 ps better
+  for hold at the slow corner, and 13 ps and 14 ps at the fast corner. The
+  chip should keep 25 ps of extra hold margin on these inputs.
+* ``rst_ref_n`` is bounded by a maximum delay without clock latency, which a
+  model whose arcs count from the clock pin cannot carry. Its model slack is
+  too large by the tree's latency (1.4 ns at the slow corner), so the chip
+  must time ``rst_ref_n`` against the flat block or take it as asynchronous,
+  as it is.
+
+The constraints source the sign-off command's helper for the mean clock
+arrival (``at_mean_arrival``). A chip flow without that command must replace
+those calls by the arrivals above.
 
 Outline and pins
 ----------------
