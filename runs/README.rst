@@ -116,7 +116,7 @@ standard-cell area with the utilization of the core.
      - 3c4dd0c
      - RTL, sign-off design, bench and mutants PASS (26 of 30, 16 of 20)
    * - views-1
-     - 97bf09c, layout of 3c4dd0c
+     - 66b538a, layout of 3c4dd0c
      - Hand-off views, ``make check-views`` FAIL (timing models, 22 ports at the slow corner)
      - \-
      - \-

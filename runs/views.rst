@@ -4,7 +4,7 @@ Hand-off views
 This run built the hand-off views from the routed layout that ``make
 signoff`` built on commit 3c4dd0c, whose sign-off run gave ``SIGNOFF PASS``
 (30 checks), and checked them with ``make check-views``. The scripts that
-write and check the views are those of commit 97bf09c, which changed no
+write and check the views are those of commit 66b538a, which changed no
 layout step, so the committed views name that commit. Every step ran on two
 cores.
 
@@ -23,7 +23,7 @@ equal byte for byte.
 The router's view writer signs the first line of each file with its own name
 and build. ``make views`` puts the project's header in its place::
 
-   # Abstract of ifp, written by make views (flow/views.tcl) from the routed layout of commit 97bf09c
+   # Abstract of ifp, written by make views (flow/views.tcl) from the routed layout of commit 66b538a
 
 ``signoff run --only rebuilt`` then passed 5 of 5 items against the committed
 ``views/``.
