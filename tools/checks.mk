@@ -1,5 +1,5 @@
 # Project checks outside the sign-off command: four-state reset simulation,
-# the rate switch pulse run, the unit benches, the scan shift and the idle
+# the rate switch pulse runs, the unit benches, the scan shift and the idle
 # power ratio
 
 SIM_EXE ?= poppy
@@ -27,7 +27,13 @@ POWER_LIMIT_PCT = 15
 POWER_CORNER_NAME = $(if $(filter slow,$(POWER_CORNER)),slow_1p08V_125C,typ_1p20V_25C)
 POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: four-state rate-switch unit-benches scan-shift power-ratio
+# Rate switch inputs on the routed block
+RATE_ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
+RATE_ROUTED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+RATE_ROUTED_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
+RATE_ROUTED_THREADS ?= 1
+
+.PHONY: four-state rate-switch rate-switch-routed unit-benches scan-shift power-ratio
 
 # Four-state reset check on the RTL and the synthesized netlist
 four-state:
@@ -43,6 +49,14 @@ rate-switch:
 unit-benches:
 	SIM_EXE=$(SIM_EXE) \
 	  tools/unit_benches.sh $(CHECKS_WORK)/unit_benches $(CHECKS_RTL_DIR) $(UNIT_SEED) $(CHECKS_THREADS)
+
+# Rate switch pulse run on the routed netlist with the sign-off parasitics,
+# then on a damaged SDF, which it must refuse
+rate-switch-routed:
+	PNR_EXE=$(PNR_EXE) SIM_EXE=$(SIM_EXE) PYTHON=$(PYTHON) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ADDITIONAL_LEFS="$(SRAM_LEFS)" SRAMS="$(SRAMS)" \
+	  tools/rate_switch_routed.sh $(CHECKS_WORK)/rate_switch_routed $(RATE_ROUTED_DEF) $(RATE_ROUTED_NETLIST) \
+	  $(RATE_ROUTED_SPEF_DIR) $(RATE_SWITCH_SEED) $(RATE_ROUTED_THREADS)
 
 # Scan shift through every chain of the stitched netlist
 scan-shift:
