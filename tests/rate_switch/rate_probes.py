@@ -39,6 +39,15 @@ def read_network(path):
     return network
 
 
+def every_sink(network):
+    """Watch every sink instead of the timer's choice."""
+    chosen = [fields for fields in network["probe"] if fields[1] == "source"]
+    for name, kind, gated in network["sink"]:
+        label = "sram" if kind == "memory" else ("gated" if gated == "1" else "ungated") + "-any"
+        chosen.append([name, label, "-", name.replace("\\", "").split(".")[0].split("/")[0]])
+    network["probe"] = chosen
+
+
 def write_probes(network, path):
     if len(network["request"]) != 1:
         raise SystemExit(f"rate_probes: the clock unit takes {len(network['request'])} nets from other clocks, "
@@ -101,13 +110,17 @@ def main():
     parser.add_argument("--damaged-sdf", help="copy of the SDF with one wire delay raised")
     parser.add_argument("--units", help="list of the clock unit's registers to write")
     parser.add_argument("--netlist", help="netlist, to count the SDF wires into cells that it leaves out")
+    parser.add_argument("--every-sink", action="store_true", help="watch every sink, about 0.15 s a pin")
     parser.add_argument("--shorten", type=float, default=0.3, help="ns added to the rising wire delay")
     args = parser.parse_args()
 
     network = read_network(args.network)
+    if args.every_sink:
+        every_sink(network)
     probes, held = write_probes(network, args.probes)
     print(f"rate_probes: {probes} probes, {held} clock gate pins held high, "
           f"request {unescape(network['request'][0][0])}")
+    print(f"PROBES {probes}")
     if args.units:
         with open(args.units, "w") as out:
             for (name,) in network["unit"]:
@@ -119,8 +132,8 @@ def main():
               f"{outside[0] if outside else 'none'}")
         print(f"ABSENT {len(outside)}")
     if args.sdf and args.damaged_sdf:
-        # Any sink would do, so the first unit's earliest ungated one is taken
-        victim = next(fields for fields in network["probe"] if fields[1] == "ungated-earliest")[0]
+        # Any sink would do, so the first ungated probe is taken
+        victim = next(fields for fields in network["probe"] if fields[1].startswith("ungated-"))[0]
         shorten(args.sdf, args.damaged_sdf, victim, args.shorten)
         print(f"rate_probes: damaged SDF with the rising delay into {unescape(victim)} raised by {args.shorten} ns")
         print(f"DAMAGED {unescape(victim)}")

@@ -190,36 +190,54 @@ if {[llength $sinks] < 100 || $memories == 0} {
 # Pins to watch
 # Every SRAM clock pin, and per unit the earliest and latest register clock
 # pins behind a clock gate and without one, by the rising arrival of clk_core.
+# Arrival says little of the pulse, so per unit and kind the pins where the
+# timer's falling arrival leads or trails the rising one the most are added.
+# Those pins get the shortest high and the shortest low phase.
 set probes [list [list $root_name source - -]]
-array set first {}
-array set last {}
+array set ranked {}
+set spreads {}
 foreach sink $sinks {
   lassign $sink name class gated
-  set arrival [get_property [get_pins $name] arrival_max_rise]
-  if {$arrival eq "" || ![string is double $arrival]} {
-    error "rate-switch: no arrival of clk_core at $name"
+  set rise [get_property [get_pins $name] arrival_max_rise]
+  set fall [get_property [get_pins $name] arrival_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    error "rate-switch: no arrival of both edges of clk_core at $name"
   }
   if {$class eq "memory"} {
-    lappend probes [list $name sram $arrival -]
+    lappend probes [list $name sram $rise -]
     continue
   }
   set unit [lindex [split $name ./] 0]
   if {![string match u_* $unit]} {
     set unit top
   }
-  set key "$unit [expr {$gated ? {gated} : {ungated}}]"
-  if {![info exists first($key)] || $arrival < [lindex $first($key) 1]} {
-    set first($key) [list $name $arrival]
-  }
-  if {![info exists last($key)] || $arrival > [lindex $last($key) 1]} {
-    set last($key) [list $name $arrival]
+  lappend ranked($unit\t[expr {$gated ? {gated} : {ungated}}]) [list $name $rise [expr {$fall - $rise}]]
+  lappend spreads [list $name $rise [expr {$fall - $rise}]]
+}
+set probed {}
+foreach key [lsort [array names ranked]] {
+  lassign [split $key \t] unit kind
+  set by_arrival [lsort -real -index 1 $ranked($key)]
+  set by_spread [lsort -real -index 2 $ranked($key)]
+  foreach {pin role} [list [lindex $by_arrival 0] earliest [lindex $by_arrival end] latest \
+                        [lindex $by_spread 0] shortest-high [lindex $by_spread end] shortest-low] {
+    set name [lindex $pin 0]
+    if {[dict exists $probed $name]} continue
+    dict set probed $name 1
+    lappend probes [list $name "$kind-$role" [lindex $pin 1] $unit]
   }
 }
-foreach key [lsort [array names first]] {
-  lassign $key unit kind
-  lappend probes [list [lindex $first($key) 0] "$kind-earliest" [lindex $first($key) 1] $unit]
-  if {[lindex $last($key) 0] ne [lindex $first($key) 0]} {
-    lappend probes [list [lindex $last($key) 0] "$kind-latest" [lindex $last($key) 1] $unit]
+
+# The timer ranks pins within a few ps of each other in another order than
+# the simulator, so the 32 pins of the block at either end of the spread are
+# watched too.
+set by_spread [lsort -real -index 2 $spreads]
+foreach {role pins} [list shortest-high [lrange $by_spread 0 31] shortest-low [lrange $by_spread end-31 end]] {
+  foreach pin $pins {
+    set name [lindex $pin 0]
+    if {[dict exists $probed $name]} continue
+    dict set probed $name 1
+    lappend probes [list $name "block-$role" [lindex $pin 1] [lindex [split $name ./] 0]]
   }
 }
 
