@@ -3,6 +3,7 @@
 # parasitics at the slow and fast corners, and the same run on a damaged SDF,
 # which must fail.
 # Usage: tools/rate_switch_routed.sh WORK_DIR DEF NETLIST SPEF_DIR SEED THREADS
+# RATE_EVERY_SINK=1 watches every sink, which takes about ten minutes a corner.
 set -u
 
 work=$1
@@ -90,17 +91,18 @@ for corner in slow fast; do
   grep "^rate-switch:" "$dir/timer.log" | sed "s/^/[$corner] /"
 
   # Probes, held pins and, at the slow corner, the damaged SDF
-  damage=""
-  [ "$corner" = slow ] && damage="--damaged-sdf $dir/damaged.sdf"
+  options=""
+  [ "$corner" = slow ] && options="--damaged-sdf $dir/damaged.sdf"
+  [ -n "${RATE_EVERY_SINK:-}" ] && options="$options --every-sink"
   if ! "$python" tests/rate_switch/rate_probes.py --network "$dir/network.tsv" --probes "$dir/probes.svh" \
-       --units "$dir/units.txt" --netlist "$netlist" --sdf "$dir/ifp.sdf" $damage > "$dir/probes.log" 2>&1; then
+       --units "$dir/units.txt" --netlist "$netlist" --sdf "$dir/ifp.sdf" $options > "$dir/probes.log" 2>&1; then
     cat "$dir/probes.log"
     fail "no probes for the $corner corner"
     continue
   fi
   grep "^rate_probes:" "$dir/probes.log" | sed "s/^/[$corner] /"
   absent=$(awk '$1 == "ABSENT" {print $2}' "$dir/probes.log")
-  probes=$(grep -c "^probe" "$dir/network.tsv")
+  probes=$(awk '$1 == "PROBES" {print $2}' "$dir/probes.log")
 
   simulate "$dir" "$dir/ifp.sdf" "$switches" "$corner"
   status=$?
