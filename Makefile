@@ -55,7 +55,8 @@ proofs:
 # end if any step failed.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
 SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction
-OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs scan-shift check-floorplan check-clock power-ratio check-views
+OWN_CHECKS = four-state rate-switch rate-switch-routed unit-benches planted-mutants proofs scan-shift \
+  check-floorplan check-clock power-ratio check-views
 
 .PHONY: signoff own-checks views
 

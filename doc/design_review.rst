@@ -116,8 +116,9 @@ First review
        4.1 ns on ``clk_core`` in the constraints, and a duty-cycle tolerance
        for ``clk_ref`` in the integration notes.
      - Sign-off pulse-width slack in every mode and corner; the rate switch
-       run of 2,000 switches on the clock unit's netlist at both corners; the
-       clock check of duty-cycle distortion at the sinks
+       runs of 2,000 switches on the clock unit's netlist and on the routed
+       netlist at both corners; the clock check of duty-cycle distortion at
+       the sinks
    * - R13
      - CT0, POS and CAL0 do not fit in the north row with usable channels, and
        ten SRAMs with 40 um channels have failed global route on this kit.

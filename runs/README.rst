@@ -137,3 +137,24 @@ standard-cell area with the utilization of the core.
      - \-
      - Surviving mutants
      - Hand-off views
+   * - rate-switch-routed-1
+     - 63b7510, layout of 3c4dd0c
+     - rate switch run on the routed netlist, PASS (4.101 ns slow, 4.139 ns
+       fast)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Rate switch on the routed netlist
+   * - rate-switch-routed-2
+     - a32c5f1, layout of 3c4dd0c
+     - the same with every sink watched, PASS (4.101 ns slow, 4.138 ns fast)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Rate switch on the routed netlist
