@@ -138,7 +138,7 @@ standard-cell area with the utilization of the core.
      - Surviving mutants
      - Hand-off views
    * - rate-switch-routed-1
-     - 63b7510, layout of 3c4dd0c
+     - 0483495, layout of 3c4dd0c
      - rate switch run on the routed netlist, PASS (4.101 ns slow, 4.139 ns
        fast)
      - -
@@ -149,7 +149,7 @@ standard-cell area with the utilization of the core.
      - -
      - Rate switch on the routed netlist
    * - rate-switch-routed-2
-     - a32c5f1, layout of 3c4dd0c
+     - e2ee403, layout of 3c4dd0c
      - the same with every sink watched, PASS (4.101 ns slow, 4.138 ns fast)
      - -
      - -

@@ -6,11 +6,11 @@ gate-level run of 2,000 random-phase switches of the rate select. Until now
 the rate switch run simulated the clock unit's netlist alone, with cell
 delays and a 20 fF load in place of the tree, so it said nothing about the
 pulse at a sink. Run rate-switch-routed-1 (``make rate-switch-routed`` on
-commit 63b7510) simulates the whole routed netlist instead, with delays from
+commit 0483495) simulates the whole routed netlist instead, with delays from
 the sign-off parasitics, at the slow and fast corners. Run
 rate-switch-routed-2 was the same target with every sink watched
-(``RATE_EVERY_SINK=1``, commit a32c5f1, whose scripts are those of
-63b7510). Both took the routed layout of commit 3c4dd0c (``6_final.def``
+(``RATE_EVERY_SINK=1``, commit e2ee403, whose scripts are those of
+0483495). Both took the routed layout of commit 3c4dd0c (``6_final.def``
 and ``6_final.v``) and the parasitics that the sign-off run extracted from
 it, copied into ``build/``.
 
@@ -55,7 +55,7 @@ Pulses are measured, both phases, at these pins:
 
 That came to 157 pins at the slow corner and 154 at the fast one. A first
 version watched only the earliest and latest pins by arrival (76 pins, commit
-bd3294b) and reported 4.120 ns at the slow corner. A simulation of the same
+39b9291) and reported 4.120 ns at the slow corner. A simulation of the same
 bench with every sink watched then found 4.101 ns at
 ``u_stream_out.u_fifo.words[308]`` and ``[309]``, which the arrival had not
 picked, and the timer's spread ranks them 11th and 12th of the block. Hence
@@ -136,7 +136,7 @@ From the target's report::
      - clock unit's netlist alone, no tree or wires
      - 4.160 ns (worst of both corners)
      -
-   * - commit bd3294b, 76 pins
+   * - commit 39b9291, 76 pins
      - routed netlist, pins by arrival
      - 4.120 ns
      - 4.146 ns
@@ -158,7 +158,7 @@ distortion, the open item in ``signoff/pending``: the combining gate's output
 is already 36 ps short of the 4.167 ns high phase of ``clk_ref`` at the slow
 corner, and the clock gate ahead of the ``u_stream_out`` FIFO words and the
 tree below it take another 30 ps. A run with seed 2 gave the same figures on
-the 76 pins of commit bd3294b.
+the 76 pins of commit 39b9291.
 
 The negative run raises the rising delay of the wire into one ungated sink by
 0.3 ns in a copy of the slow SDF and runs 100 switches. It must fail with the
