@@ -114,3 +114,49 @@ reason = "the twiddle request and the BAND_START copy are held from before their
 scheme = "qualified"
 from = ["u_twiddle.tw_ack_error", "u_tw.u_read.rdata"]
 reason = "the twiddle answer is held from before its toggle flips until the register file has taken it"
+
+# Faults for the project's own checks
+[[fault]]
+name = "irq_without_reset"
+patch = "tests/faults/irq_without_reset.patch"
+command = "make four-state"
+says = "irq is unknown"
+
+[[fault]]
+name = "open_ref_gate"
+patch = "tests/faults/open_ref_gate.patch"
+build = "python3 tests/faults/tie_pin.py build/flow/results/ihp-sg13g2/ifp/base/3_place.v build/flow/results/ihp-sg13g2/ifp/base/6_final.v --instance u_clocks.u_gate_ref.u_cell --pin GATE --value 1 --count 1"
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/3_place.v", "build/flow/results/ihp-sg13g2/ifp/base/6_final.v"]
+command = "make rate-switch"
+says = "RATE-SWITCH FAIL"
+
+[[fault]]
+name = "scan_enable_stuck_low"
+build = "python3 tests/faults/tie_pin.py build/flow/results/ihp-sg13g2/ifp/base/3_place.v build/flow/results/ihp-sg13g2/ifp/base/6_final.v --instance 'u_gating.fft_en*' --pin SCE --value 0 --count 1"
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/3_place.v", "build/flow/results/ihp-sg13g2/ifp/base/6_final.v", "build/flow/logs/ihp-sg13g2/ifp/base/3_1_place_gp_skip_io.log"]
+command = "make scan-shift"
+says = "scan-shift: simulation failed"
+
+[[fault]]
+name = "swapped_stream_pins"
+build = "python3 tests/faults/swap_pins.py build/flow/results/ihp-sg13g2/ifp/base/3_5_place_dp.def 'frm_tdata[0]' 'frm_tdata[1]'"
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/3_5_place_dp.def"]
+command = "make check-floorplan"
+says = "west edge out of order"
+
+[[fault]]
+name = "slow_clock_branch"
+build = "python3 tests/faults/slow_clock_branch.py build/flow/results/ihp-sg13g2/ifp/base/6_final.def"
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/flow/results/ihp-sg13g2/ifp/base/3_5_place_dp.def", "build/signoff/full/parasitics/slow_1p08V_125C.spef", "build/signoff/full/parasitics/fast_1p32V_m40C.spef"]
+command = "make check-clock"
+says = "misses: skew"
+release = true
+
+[[fault]]
+name = "open_unit_gates"
+patch = "tests/faults/open_unit_gates.patch"
+build = "python3 tests/faults/tie_pin.py build/flow/results/ihp-sg13g2/ifp/base/3_place.v build/flow/results/ihp-sg13g2/ifp/base/6_final.v --instance 'u_gating.*_en*' --pin D --value 0 --count 6"
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/3_place.v", "build/flow/results/ihp-sg13g2/ifp/base/3_place.sdc", "build/flow/results/ihp-sg13g2/ifp/base/6_final.v"]
+command = "make power-ratio"
+says = "POWER-RATIO FAIL: idle at"
+release = true
