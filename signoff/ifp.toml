@@ -123,12 +123,12 @@ command = "make four-state"
 says = "irq is unknown"
 
 [[fault]]
-name = "open_ref_gate"
-patch = "tests/faults/open_ref_gate.patch"
-build = "python3 tests/faults/tie_pin.py build/flow/results/ihp-sg13g2/ifp/base/3_place.v build/flow/results/ihp-sg13g2/ifp/base/6_final.v --instance u_clocks.u_gate_ref.u_cell --pin GATE --value 1 --count 1"
-needs = ["build/flow/results/ihp-sg13g2/ifp/base/3_place.v", "build/flow/results/ihp-sg13g2/ifp/base/6_final.v"]
+name = "plain_half_gate"
+patch = "tests/faults/plain_half_gate.patch"
+build = "python3 tests/faults/plain_half_gate.py --netlist build/flow/results/ihp-sg13g2/ifp/base/6_final.v --def build/flow/results/ihp-sg13g2/ifp/base/6_final.def --spef build/signoff/full/parasitics/slow_1p08V_125C.spef --spef build/signoff/full/parasitics/fast_1p32V_m40C.spef --spef build/signoff/full/parasitics/typ_1p20V_25C.spef"
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.v", "build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/signoff/full/parasitics/slow_1p08V_125C.spef", "build/signoff/full/parasitics/fast_1p32V_m40C.spef", "build/signoff/full/parasitics/typ_1p20V_25C.spef"]
 command = "make rate-switch"
-says = "RATE-SWITCH FAIL"
+says = "under 4.1 ns"
 
 [[fault]]
 name = "scan_enable_stuck_low"
