@@ -126,7 +126,7 @@ says = "irq is unknown"
 name = "plain_half_gate"
 patch = "tests/faults/plain_half_gate.patch"
 build = "python3 tests/faults/plain_half_gate.py --netlist build/flow/results/ihp-sg13g2/ifp/base/6_final.v --def build/flow/results/ihp-sg13g2/ifp/base/6_final.def --spef build/signoff/full/parasitics/slow_1p08V_125C.spef --spef build/signoff/full/parasitics/fast_1p32V_m40C.spef --spef build/signoff/full/parasitics/typ_1p20V_25C.spef"
-needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.v", "build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/signoff/full/parasitics/slow_1p08V_125C.spef", "build/signoff/full/parasitics/fast_1p32V_m40C.spef", "build/signoff/full/parasitics/typ_1p20V_25C.spef"]
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.v", "build/flow/results/ihp-sg13g2/ifp/base/6_final.def"]
 command = "make rate-switch"
 says = "under 4.1 ns"
 
@@ -147,7 +147,7 @@ says = "west edge out of order"
 [[fault]]
 name = "slow_clock_branch"
 build = "python3 tests/faults/slow_clock_branch.py build/flow/results/ihp-sg13g2/ifp/base/6_final.def"
-needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/flow/results/ihp-sg13g2/ifp/base/3_5_place_dp.def", "build/signoff/full/parasitics/slow_1p08V_125C.spef", "build/signoff/full/parasitics/fast_1p32V_m40C.spef"]
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/flow/results/ihp-sg13g2/ifp/base/3_5_place_dp.def"]
 command = "make check-clock"
 says = "misses: skew"
 release = true

@@ -67,8 +67,13 @@ def main():
         rewrite(path, netlist)
     for path in args.defs:
         rewrite(path, def_file)
+    # A fault copy of the project may lack the sign-off run's parasitics, and
+    # then nothing reads them either
     for path in args.spef:
-        rewrite(path, spef)
+        if os.path.exists(path):
+            rewrite(path, spef)
+        else:
+            print(f"plain_half_gate: {path} is not in this build and was left out")
 
 
 if __name__ == "__main__":
