@@ -118,6 +118,10 @@ standard-cell area with the utilization of the core.
    * - views-1
      - 66b538a, layout of 3c4dd0c
      - Hand-off views, ``make check-views`` FAIL (timing models, 22 ports at the slow corner)
+   * - faults-1
+     - ec345e7 on the layout of 3c4dd0c
+     - Planted faults, 4 of 4 caught in sign-off, 5 of 6 with the release
+       faults (the clock check fails clean), 6 of 6 by hand
      - \-
      - \-
      - \-
@@ -158,3 +162,4 @@ standard-cell area with the utilization of the core.
      - -
      - -
      - Rate switch on the routed netlist
+     - Planted faults
