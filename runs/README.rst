@@ -119,7 +119,7 @@ standard-cell area with the utilization of the core.
      - 66b538a, layout of 3c4dd0c
      - Hand-off views, ``make check-views`` FAIL (timing models, 22 ports at the slow corner)
    * - faults-1
-     - ec345e7 on the layout of 3c4dd0c
+     - ba37e36 on the layout of 3c4dd0c
      - Planted faults, 4 of 4 caught in sign-off, 5 of 6 with the release
        faults (the clock check fails clean), 6 of 6 by hand
      - \-

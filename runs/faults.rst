@@ -13,7 +13,7 @@ the placed design without a tree of the clock check) are unchanged.
 The runs below (faults-1) used the routed layout built at commit 3c4dd0c,
 whose sign-off gave SIGNOFF PASS and whose own checks all passed but the
 clock check. The faults add no design input, so the layout is that of commit
-ec345e7 as well.
+ba37e36 as well.
 
 Faults
 ------
@@ -190,14 +190,14 @@ Sign-off runs
 -------------
 
 The clock and power checks take over a minute each on two CPUs, so their
-faults are planted only at a release. On commit ec345e7, ``signoff run
+faults are planted only at a release. On commit ba37e36, ``signoff run
 signoff/ifp.toml --only faults -j 2`` on two CPUs gave::
 
    PASS  faults       4 of 4 items passed, 24 s
            note: 2 faults are planted only at a release
 
 A release refuses ``--only`` and runs every check. The release run on
-commit fe414a2, whose rate switch fault held the clk_ref gate open and was
+commit 5a77241, whose rate switch fault held the clk_ref gate open and was
 caught, took 2,283 s on two CPUs and failed on the clock fault alone::
 
    ERROR faults       5 of 6 items passed, 230 s
@@ -205,7 +205,7 @@ caught, took 2,283 s on two CPUs and failed on the clock fault alone::
    SIGNOFF FAIL ifp (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, rebuilt, levels
 
 The power fault passed there with ``POWER-RATIO FAIL: idle at``. With the
-final faults of commit ec345e7 we ran all six in a scratch copy whose
+final faults of commit ba37e36 we ran all six in a scratch copy whose
 configuration had the two ``release`` keys removed. It took 204 s and gave
 the same result, 5 of 6, with ``plain_half_gate`` caught (``the command
 exited with 2 and printed 'under 4.1 ns'``) and the same error for the clock
