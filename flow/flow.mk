@@ -14,7 +14,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)"
 
-.PHONY: synth floorplan place cts grt route finish check-constraints check-floorplan check-clock mode-timing picture layout-picture early flow-ci
+.PHONY: synth floorplan place cts grt route finish check-constraints check-floorplan check-clock clock-trace mode-timing picture layout-picture early flow-ci
 
 synth: $(FLOW_WORK)/synth/ifp.v
 
@@ -107,6 +107,19 @@ mode-timing:
 	    echo "$$stage: $$(grep '^mode timing:' $(MODE_OUT)/$${stage}_$${mode}_$$corner.log)"; \
 	  done; done; \
 	done
+
+# The same distortion stage by stage, with the worst sink of each class
+# (ungated, one gate, two gates in series, SRAM port) and its path
+clock-trace:
+	mkdir -p $(FLOW_WORK)/trace
+	for mode in full low; do for pair in $(CLOCK_CORNERS); do \
+	  corner=$${pair%%:*}; spef=$(CLOCK_SPEF_DIR)/$${pair#*:}.spef; \
+	  [ "$$spef" -nt $(CLOCK_DEF) ] || spef=""; \
+	  $(CLOCK_CHECK) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    TRACE_DIR=$(FLOW_WORK)/trace openroad -exit flow/clock_trace.tcl > $(FLOW_WORK)/trace/$${mode}_$${corner}.log 2>&1 \
+	    || { tail -5 $(FLOW_WORK)/trace/$${mode}_$${corner}.log; exit 1; }; \
+	  grep "^trace:" $(FLOW_WORK)/trace/$${mode}_$${corner}.log; \
+	done; done
 
 picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
