@@ -145,6 +145,29 @@ standard-cell area with the utilization of the core.
      - 0483495, layout of 3c4dd0c
      - rate switch run on the routed netlist, PASS (4.101 ns slow, 4.139 ns
        fast)
+   * - duty-c-below
+     - 3c4dd0c with uncommitted changes
+     - GDS, sign-off parasitics, slack and clocks only
+     - 0.711
+     - -
+     - -0.102 (shift, slow)
+     - -
+     - 0 (router)
+     - see record
+     - Duty-cycle distortion of clk_core
+   * - duty-c-pair
+     - 3c4dd0c with uncommitted changes
+     - GDS, sign-off parasitics, slack and clocks only
+     - 0.772 (worst of all modes)
+     - -
+     - -0.020 (shift, fast)
+     - -
+     - 0 (router)
+     - see record
+     - Duty-cycle distortion of clk_core
+   * - duty-f3
+     - 3c4dd0c with uncommitted changes
+     - GDS, sign-off parasitics only
      - -
      - -
      - -
@@ -163,3 +186,6 @@ standard-cell area with the utilization of the core.
      - -
      - Rate switch on the routed netlist
      - Planted faults
+     - 0 (router)
+     - see record
+     - Duty-cycle distortion of clk_core
