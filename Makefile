@@ -135,6 +135,8 @@ commit-views:
 # and the abstract against the die and the pin order. Each check is then run
 # on a damaged copy of its view, which it must refuse.
 VIEW_CHECK = $(BUILD)/view_check
+# Ports without a long pin net agree within 8.5 ps, the residue of the
+# models' table interpolation and of the two timers' delay calculation
 VIEW_TOLERANCE_PS = 10
 OPENROAD = taskset -c $(FLOW_CPUS) openroad -no_splash -threads $(FLOW_CORES)
 

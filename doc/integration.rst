@@ -69,7 +69,11 @@ these arrivals at both corners.
 placed in a top-level netlist with the constraints of its mode moved to the
 model's pins, and every port's worst setup and hold slack is compared
 with the flat block's (routed DEF with the sign-off parasitics and the same
-constraints, in OpenROAD). The tolerance is 10 ps on every port. The
+constraints, in OpenROAD). The tolerance is 10 ps on every port. On ports
+without a long pin net the models agree within 2 ps in the median and 8.5 ps
+at worst (run record *Hand-off views*, section *Six-tap layout and the late
+clock*), which is what the tables' interpolation and the two timers' delay
+calculation leave. The
 abstract is read back with the die's DEF and its pins must have the DEF's
 shapes, lie on the edge and layer that the pin order gives and in its order,
 and the supply pins must cover the TopMetal1 stripes. Both checks are seen
@@ -81,15 +85,20 @@ Where the models and the flat block differ
 
 Three differences are known, and the chip must allow for them.
 
-* The models are about 8 ps optimistic at the slow corner (2 to 3 ps at the
-  fast corner) on output setup and input hold, the checks that take the late
-  clock inside the block.
+* The timer of the sign-off run takes the slew of a pin that case analysis
+  holds constant into the gate that it drives, and the router's timer, which
+  writes the models, does not. The sign-off timing of the flat block
+  therefore has a later late clock, and reads every input 11.6 ps worse at
+  the slow corner (3.0 ps at the fast corner) than the models do. The check
+  holds the models to the flat block with the arcs out of constant pins cut,
+  and a chip that times the models with that sign-off timer should keep
+  12 ps of extra margin on the inputs.
 * A model pin is a lumped capacitance, so an input whose pin net is long and
-  unbuffered (``spc_tready`` at 0.117 pF, ``frm_tvalid`` at 0.073 pF, some AHB
-  controls at about 0.05 pF) sees the chip's driver slower than the routed
-  wire does. Such an input reads up to 18 ps worse for setup and 24 ps better
-  for hold at the slow corner, and 13 ps and 14 ps at the fast corner. The
-  chip should keep 25 ps of extra hold margin on these inputs.
+  unbuffered (most of the frame stream data inputs at 0.06 to 0.11 pF)
+  sees the chip's driver slower than the routed wire does. Such an input
+  reads up to 29 ps worse for setup and 27 ps better for hold at the slow
+  corner (``frm_tdata[28]``), and 16 ps and 13 ps at the fast corner. The
+  chip should keep 30 ps of extra hold margin on these inputs.
 * ``rst_ref_n`` is bounded by a maximum delay without clock latency, which a
   model whose arcs count from the clock pin cannot carry. Its model slack is
   too large by the tree's latency (1.4 ns at the slow corner), so the chip

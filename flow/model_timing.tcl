@@ -41,12 +41,42 @@ proc worst_slack {port side} {
 }
 
 # Port slacks
-set table [open $out/$role.tsv w]
-foreach port [get_ports *] {
-  if {[get_property $port direction] ni {input output}} continue
-  puts $table "[get_full_name $port]\t[get_property $port direction]\t[worst_slack $port max]\t[worst_slack $port min]"
+proc write_slacks {path} {
+  set table [open $path w]
+  foreach port [get_ports *] {
+    if {[get_property $port direction] ni {input output}} continue
+    puts $table "[get_full_name $port]\t[get_property $port direction]\t[worst_slack $port max]\t[worst_slack $port min]"
+  }
+  close $table
 }
-close $table
+
+# The flat block is timed twice, first as the sign-off run times it, then with
+# every arc cut that leaves a pin held constant by case analysis. This timer
+# takes the slew of such a pin into the gate that it drives (the side inputs
+# of the clock muxes, the reset pins of flops without a reset), which makes
+# the late clock about 10 ps later at the slow corner. The router's timer,
+# which writes the models, leaves those slews out, so the models are held to
+# the second timing.
+if {$role eq "flat"} {
+  write_slacks $out/flat_signoff.tsv
+  set cut {}
+  foreach edge [sta::disabled_edges_sorted] {
+    set from [$edge from_pin]
+    set to [$edge to_pin]
+    if {[sta::pin_sim_logic_value $from] in {0 1} && [sta::pin_sim_logic_value $to] ni {0 1}} {
+      dict set cut [list [get_full_name [$from instance]] [get_name [$from port]] [get_name [$to port]]] 1
+    }
+  }
+  if {![dict size $cut]} {
+    error "no arc out of a constant pin into a live one, so the case analysis is not as expected"
+  }
+  dict for {arc _} $cut {
+    lassign $arc instance from to
+    set_disable_timing -from $from -to $to [get_cells $instance]
+  }
+  puts "model timing: [dict size $cut] arcs out of constant pins cut"
+}
+write_slacks $out/$role.tsv
 
 # The flat session also writes its constraints as read, and the clock
 # arrival at the register that each clock's port budgets count from

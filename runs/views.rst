@@ -145,3 +145,100 @@ through a copy of ``clk_core`` on the ``clk_ref`` pin. The abstract's
 antenna figures and the shapes of its obstructions were not compared with
 the layout. The whole ``make signoff`` with the new order was not run, only
 its steps one by one on the layout of commit 3c4dd0c.
+
+Six-tap layout and the late clock
+---------------------------------
+
+The views were then written from the routed six-tap layout and its sign-off
+parasitics (``make views VIEW_SPEF_DIR=build/signoff/full/parasitics``) and
+checked with ``make check-views``, on two cores. The views took 13 s and
+``check-liberty`` 2.5 minutes. With the check as it stood, the models failed
+against the flat block at every mode and corner (195 faults at full slow, 12
+at full fast), and the offset of the earlier layout had grown::
+
+   liberty check: full slow FAIL, 195 faults, tolerance 10 ps
+   full slow: FAIL ahb_haddr[0] hold: flat 0.4211 ns, model 0.4347 ns, +13.6 ps
+
+We followed ``ahb_haddr[0]`` path by path. The model's hold arc at the
+clock and data slews of the top-level run is 14.7 ps shorter than the flat
+path's capture clock, data delay and hold time added up. Derates, clock
+uncertainty and CRPR are not the cause. The router writes the delay arcs
+without derates and the top-level run applies them (2.5606 ns in the table
+times 1.05 is the 2.6887 ns that the top reports for ``ahb_hrdata[0]``),
+the check arcs carry them, uncertainty is 50 ps on both sides, and neither
+side removes common path pessimism on a port path (both report 0). At ideal
+input slews and without driving cells the flat block and the table agree
+within 2 to 5 ps.
+
+The difference is in the slews. The timer that the sign-off run and this
+check use takes the slew of a pin that case analysis holds constant into the
+gate that pin drives. ``test_mode`` reaches the ``B`` pin of the clock test
+mux through an inverter, and its driving cell raises the late slew after
+``u_clocks.u_tmux_fab.u_nand_func`` from 0.0534 to 0.0599 ns. The late clock
+at ``u_ahb.ahb_hrdata[0]`` then arrives at 1.7694 ns instead of 1.7577 ns.
+The router's timer, which writes the models, leaves that slew out and gives
+1.7586 ns. The same fault is described and fixed in OpenSTA pull request
+401, *dcalc: no slew merge for constant disabled arcs*. The flat session of
+the check now times the block twice, first as the sign-off run does
+(``flat_signoff.tsv``), then with the 2063 arcs cut that leave a constant pin
+for a live one (``flat.tsv``, which the models are held to). Most of them
+are reset pins of flops without a reset, five are the side inputs of the
+clock muxes.
+
+Model minus flat slack on the six-tap layout, mode full (mode low gives the
+same figures on every ``clk_fab`` port), as median and range in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, check
+     - Slow, as signed off
+     - Slow, constant arcs cut
+     - Fast, as signed off
+     - Fast, constant arcs cut
+   * - Inputs (123), setup
+     - +9.6 (-17.4 to +12.6)
+     - -2.1 (-29.1 to +0.9)
+     - +2.1 (-12.8 to +3.3)
+     - -0.9 (-15.8 to +0.3)
+   * - Inputs (123), hold
+     - +12.8 (+10.8 to +38.6)
+     - +1.2 (-0.9 to +27.0)
+     - +3.6 (+2.7 to +16.4)
+     - +0.5 (-0.3 to +13.4)
+   * - Outputs (86), setup
+     - -1.5 (-8.5 to -0.8)
+     - -1.5 (-8.5 to -0.8)
+     - -0.4 (-3.8 to -0.1)
+     - -0.5 (-3.8 to -0.1)
+   * - Outputs (86), hold
+     - +1.1 (-1.2 to +1.8)
+     - +1.1 (-1.2 to +1.8)
+     - +0.2 (-0.6 to +2.7)
+     - +0.2 (-0.6 to +2.7)
+
+The cut moves every input by 11.6 ps at the slow corner and 3.0 ps at the
+fast corner and no output, because it lowers the late arrival at the
+reference register (``clk_fab`` 1.7870 to 1.7754 ns at slow) that the input
+budgets count from. With the cut, 18 faults remain at full slow and 6 at full
+fast, all on frame stream data inputs, worst ``frm_tdata[28]``::
+
+   full slow: FAIL frm_tdata[28] setup: flat 4.0949 ns, model 4.0658 ns, -29.1 ps
+   full slow: FAIL frm_tdata[28] hold: flat 0.2781 ns, model 0.3051 ns, +27.0 ps
+
+These are the lumped pin capacitances. Every input that reads more than
+6.5 ps optimistic for hold at the slow corner has a pin capacitance of
+0.056 pF or more, most of the sixteen above 0.09 pF (``frm_tdata[28]``
+0.101 pF, ``frm_tdata[60]`` 0.110 pF), while the 20 inputs under 0.01 pF
+have a median of -0.5 ps. The six-tap layout has more such nets on the west
+edge than the four-tap one, and ``spc_tready`` is now within 6 ps.
+
+The tolerance stays at 10 ps. The check still refuses the model without the
+setup arc of ``ahb_hready``. ``check-lef`` and ``check-repeat`` were run
+after the change and the views were not changed by it.
+
+Not done in this run: the pin-to-first-cell wire of each input was not
+measured from the layout, so the share of the frame stream miss that an
+input buffer at the pin would remove is not known; the sign-off timing is
+compared with the models only in ``flat_signoff.tsv`` and not printed by the
+check; the scan output setup difference of -8.5 ps was not traced.
