@@ -66,9 +66,9 @@ signoff:
 	  --name "the layout's power grid" --check
 	$(MAKE) --no-print-directory finish
 	status=0; \
-	signoff run signoff/ifp.toml --only parasitics -j $(FLOW_CORES) --out $(SIGNOFF_EXTRACTION) || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run signoff/ifp.toml --only parasitics -j $(FLOW_CORES) --out $(SIGNOFF_EXTRACTION) || status=1; \
 	$(MAKE) --no-print-directory views VIEW_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics || status=1; \
-	signoff run signoff/ifp.toml -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run signoff/ifp.toml -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
