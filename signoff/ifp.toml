@@ -160,3 +160,10 @@ needs = ["build/flow/results/ihp-sg13g2/ifp/base/3_place.v", "build/flow/results
 command = "make power-ratio"
 says = "POWER-RATIO FAIL: idle at"
 release = true
+
+[[fault]]
+name = "moved_abstract_pin"
+build = "python3 flow/damage_view.py lef build/views/ifp.lef build/views/ifp.lef"
+needs = ["build/views/ifp.lef", "build/flow/results/ihp-sg13g2/ifp/base/6_final.def"]
+command = "make check-lef"
+says = "lef check: FAIL, 2 faults"
