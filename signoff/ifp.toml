@@ -166,4 +166,4 @@ name = "moved_abstract_pin"
 build = "python3 flow/damage_view.py lef build/views/ifp.lef build/views/ifp.lef"
 needs = ["build/views/ifp.lef", "build/flow/results/ihp-sg13g2/ifp/base/6_final.def"]
 command = "make check-lef"
-says = "lef check: FAIL, 2 faults"
+says = "lef check: FAIL ahb_haddr[0]"
