@@ -15,7 +15,7 @@ measures it. A negative value is a shortened high phase.
 Trace of the baseline
 ---------------------
 
-``make clock-trace`` (``flow/clock_trace.tcl``, commit 2af82c9) follows every
+``make clock-trace`` (``flow/clock_trace.tcl``, commit b356caa) follows every
 clk_core sink back to the clk_ref pin and gives each cell's rise-edge and
 fall-edge delay, its slews and its load. On the baseline with the sign-off
 parasitics it gives, by class of sink:
