@@ -311,3 +311,82 @@ check that now catches it, as the run record Surviving mutants describes.
        is in flight.
      - ``make unit-benches`` (nonlinearity busy); ``make planted-mutants``
        (``busy_stuck``)
+
+Found in closure
+----------------
+
+These cases came up while the block was taken from its first full pass to
+its closed state. Each row names the run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Six-tap Lagrange weights rounded one by one add up to 16,383 or
+       16,385 in 12 phases, so a flat input at 32767 comes out as 32765 and
+       ``TAPS`` = 6, the size nearest the planned cell count, could not be
+       taken.
+     - Minor
+     - Each phase's rounding residual goes to its largest weight, so every
+       phase of every ``TAPS`` from 2 to 6 adds up to exactly 16,384.
+       ``TAPS`` is now 6 (33,001 cells at synthesis).
+     - Model tests of the weight sums and of a flat tile at every ``TAPS``;
+       ``test=grids``; run record *Six resampler taps*
+   * - C2
+     - The floorplan generator sized the die from each netlist's cell area,
+       so the six-tap netlist would have grown the frozen outline past the
+       specification's die area.
+     - Minor
+     - The generator keeps the frozen 2296.32 x 1530.90 um die, and the cell
+       area sets only the expected utilization.
+     - Sign-off goal on the die area
+   * - C3
+     - The flow timed and repaired mode ``full`` only. Shift hold at the fast
+       corner passed by 4 ps on crossings that no step repaired, and on the
+       six-tap layout the ``rst_ref_n`` path through the test-mode reset
+       bypass missed its 8.333 ns bound by 0.809 ns, as a chain of single
+       buffers.
+     - Serious
+     - After the clock tree and after global routing the flow repairs hold
+       in each mode with that mode's constraints and then setup over every
+       mode, and times every mode at each corner in a session of its own.
+     - Run record *Mode timing in the flow*; sign-off slack
+   * - C4
+     - The 2,000-switch run simulated the clock unit's netlist alone, so it
+       did not show the pulse at a sink. On the routed netlist the shortest
+       high phase at the slow corner is 4.101 ns, at spectrum FIFO word
+       registers behind two clock gates, against the 4.1 ns limit.
+     - Serious
+     - The run now simulates the whole routed netlist with SDF from the
+       sign-off parasitics and watches the combining gate, every SRAM clock
+       pin and the earliest, latest and most distorted sinks of each unit.
+       The margin stays thin until C5 is met.
+     - ``make rate-switch-routed``; run record *Rate switch on the routed
+       netlist*
+   * - C5
+     - Duty-cycle distortion from the ``clk_ref`` pin to the sinks exceeds
+       its 40 ps budget at the slow corner. Every sg13g2_slgcp_1 gate
+       shortens the high phase by 21 to 41 ps, and the spectrum FIFO words sit
+       behind two gates in series.
+     - Serious
+     - Open. A buffer beside each gate, a tighter clock slew and buffers
+       below the gates with inverters above were tried, and none met the
+       budget in both modes without a hold miss in shift. The chip must
+       keep each ``clk_ref`` phase at least 4.165 ns at the pin.
+     - ``make check-clock`` and ``make clock-trace``; run record
+       *Duty-cycle distortion of clk_core*; listed in ``signoff/pending``
+   * - C6
+     - The timing models lump each input pin's capacitance, so inputs with a
+       long unbuffered net from the pin to their first cell read up to
+       29 ps apart from the flat block.
+     - Minor
+     - Open. An input buffer next to each such pin would cure it; the
+       integration notes give the margin the chip must keep meanwhile.
+     - ``make check-views``; run record *Hand-off views*; listed in
+       ``signoff/pending``

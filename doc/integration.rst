@@ -112,15 +112,77 @@ those calls by the arrivals above.
 Outline and pins
 ----------------
 
-The die is 2296.32 um wide and 1530.90 um high (1.5 to 1). The frame stream
-pins are on the west edge and the spectrum stream pins on the east edge, on
-Metal3. The AHB pins and ``irq`` are on the north edge, and the clock, reset and
-test pins on the south edge, on Metal4. ``clk_ref`` is the middle pin of the
-south edge. Pins are at up to 10.08 um pitch, centred between the corner
-macros.
+The die is 2296.32 um wide and 1530.90 um high (1.5 to 1). Signals inside
+the block use Metal1 to Metal5. TopMetal1 carries the block's supply
+stripes, and TopMetal2 is free for the chip over the whole block. Pins are
+placed at up to 10.08 um pitch, centred on each edge between its corner
+macros, in the order of the pin file (``flow/ifp.pins``). The west and east
+edges list their pins from south to north, the north and south edges from
+west to east.
 
-Signals inside the block use Metal1 to Metal5. TopMetal1 carries the block's
-supply stripes, and TopMetal2 is free for the chip over the whole block.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - West
+     - Metal3
+     - ``frm_tready``, ``frm_tlast``, ``frm_tvalid``, ``frm_tdata[0]`` to
+       ``frm_tdata[63]``
+   * - East
+     - Metal3
+     - ``spc_tready``, ``spc_tvalid``, ``spc_tlast``, ``spc_tuser[0]`` to
+       ``spc_tuser[7]``, ``spc_tdata[0]`` to ``spc_tdata[31]``
+   * - North
+     - Metal4
+     - ``ahb_hsel``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_htrans[1:0]``,
+       ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``,
+       ``ahb_haddr[15:0]``, ``ahb_hwdata[31:0]``, ``ahb_hrdata[31:0]``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``irq`` (each bus from bit 0)
+   * - South
+     - Metal4
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``test_mode``,
+       ``rst_fab_n``, ``clk_ref`` (the middle pin), ``clk_fab``,
+       ``clk_scan``, ``rst_ref_n``, ``scan_out[0]`` to ``scan_out[7]``
+
+Port budgets
+------------
+
+Every stream and bus port is timed against ``clk_fab``. The budgets below
+are the share of the ``clk_fab`` period that the chip may use outside the
+block, counted from the clock arrival at a register near the mean of the
+port registers, as the Views section explains. Hold is checked against 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Input delay (max)
+     - Output delay (max)
+   * - Frame stream (``frm_tvalid``, ``frm_tdata``, ``frm_tlast``;
+       ``frm_tready``)
+     - 4.5 ns
+     - 4.5 ns
+   * - Spectrum stream (``spc_tready``; ``spc_tvalid``, ``spc_tdata``,
+       ``spc_tuser``, ``spc_tlast``)
+     - 4.0 ns
+     - 4.0 ns
+   * - AHB inputs and ``rst_fab_n``; ``ahb_hrdata``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``irq``
+     - 5.5 ns
+     - 5.0 ns
+   * - ``scan_out`` outside test
+     - \-
+     - 1.0 ns
+   * - Every port in mode ``shift``
+     - 10.0 ns
+     - 10.0 ns
+
+``rst_ref_n`` is asynchronous and bounded by 8.333 ns from its pin to every
+register it reaches, without clock latency.
 
 Power
 -----
