@@ -60,10 +60,10 @@ tree, 5% derates included. The block's port budgets count from the clock
 arrival at a register near the mean of the port registers, so a chip that
 times the models must add that arrival to its input delays and take it off
 its output delays. For example, at the slow corner ``clk_fab`` reaches that
-register 1.605 ns late and 1.444 ns early after the pin, so the frame
-stream's 4.5 ns input budget becomes 6.105 ns for setup and 1.444 ns (from
-0 ns) for hold at the model's pin. The run record *Hand-off views* gives
-these arrivals at both corners.
+register 1.775 ns late and 1.606 ns early after the pin (0.793 and
+0.718 ns at the fast corner, run closure-1), so the frame stream's 4.5 ns
+input budget becomes 6.275 ns for setup and 1.606 ns (from 0 ns) for hold at
+the model's pin.
 
 ``make check-views`` holds the views to the layout. Each timing model is
 placed in a top-level netlist with the constraints of its mode moved to the
@@ -207,11 +207,12 @@ Clocks
      - Requirement at the pin
    * - ``clk_ref``
      - 120 MHz
-     - Each phase at least 4.14 ns at the pin, so that ``clk_core`` keeps
-       4.1 ns at every sink with the block's 40 ps distortion budget, which is
-       a duty cycle of 49.7% to 50.3%. The routed block distorts by up to
-       65 ps at the slow corner, over that budget, so until it is met
-       ``clk_ref`` must keep each phase at least 4.165 ns at the pin.
+     - Each phase at least 4.166 ns at the pin, which is a duty cycle of
+       49.98% to 50.02%. The routed block shortens the high phase by up to
+       64 ps at the slow corner on its way to a sink (4.103 ns at the
+       spectrum FIFO words from an ideal 4.167 ns phase), against the 67 ps
+       that a 4.1 ns pulse leaves. Once the 40 ps distortion budget is met,
+       4.14 ns (49.7% to 50.3%) will do.
    * - ``clk_fab``
      - 100 MHz
      - Asynchronous to ``clk_ref``
@@ -219,12 +220,44 @@ Clocks
      - 25 MHz
      - Test only, held low outside test
 
-The block's clock tree starts at the ``clk_ref`` pin. Its insertion delay at
-the slow corner is specified at most 3.0 ns at full rate and 3.6 ns at low
-rate. The chip tree should balance its own ``clk_ref`` sinks against the
-measured figures in the run records. Port
-budgets of the streams and the AHB port count from the mean clock arrival at
-the block's port registers.
+The block's clock trees start at the ``clk_ref`` and ``clk_fab`` pins. The
+chip should balance its own sinks of these clocks against the measured
+arrivals below (run closure-1, layout of commit 29c3f56, sign-off
+parasitics; insertion and skew of ``clk_core`` from the project's clock
+check, which counts the SRAM clock pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+     - Specification
+   * - ``clk_core`` insertion, mode ``full`` (mean / latest)
+     - 2.151 / 2.273 ns
+     - 0.973 / 1.067 ns
+     - at most 3.0 ns at the slow corner
+   * - ``clk_core`` insertion, mode ``low`` (mean / latest)
+     - 2.541 / 2.663 ns
+     - 1.130 / 1.223 ns
+     - at most 3.6 ns at the slow corner
+   * - ``clk_core`` skew with the SRAM clock pins
+     - 0.416 ns
+     - 0.219 ns
+     - at most 0.6 ns
+   * - ``clk_core`` duty-cycle distortion (full / low)
+     - 61.2 / 60.3 ps
+     - 29.2 / 31.5 ps
+     - 40 ps, open at the slow corner
+   * - ``clk_fab`` mean arrival at the port registers
+     - 1.697 ns
+     - 0.757 ns
+     - the reference of the port budgets
+   * - ``clk_scan`` mean arrival, mode ``shift``
+     - 1.951 ns
+     - 0.876 ns
+     -
 
 Resets
 ------
@@ -241,4 +274,46 @@ Test
 bypasses the reset synchronizers, so both resets act straight from their pins
 in test. ``scan_en`` shifts eight chains from ``scan_in[7:0]`` to
 ``scan_out[7:0]`` and holds every clock gate open. The clock unit's registers
-are not in the chains.
+and the two flops of the reset unit that run straight from ``clk_ref`` are
+not in the chains.
+
+The eight chains hold 585 to 587 flops each (run closure-1). Each chain
+takes its share of the ``clk_fab`` flops first and then of the ``clk_core``
+flops, with one lockup latch between them, and ends on a ``clk_core`` flop.
+A shift proceeds as follows:
+
+1. Hold ``test_mode`` at 1 from before the first ``clk_scan`` edge to after
+   the last. ``clk_ref`` and ``clk_fab`` then reach only the clock unit and
+   may keep running, as they do in the project's check.
+2. Release ``rst_ref_n`` and ``rst_fab_n`` and hold them high, since test
+   mode takes both resets straight from their pins.
+3. Set ``scan_en`` to 1, apply ``scan_in[7:0]`` and pulse ``clk_scan`` at up
+   to 25 MHz, 587 times to fill the longest chain. Inputs change and outputs
+   are strobed within the 10 ns port budgets of mode ``shift``.
+4. For a capture, set ``scan_en`` to 0 for one ``clk_scan`` pulse.
+
+The project's scan shift check shifts a pattern through every chain of the
+routed netlist at a 40 ns ``clk_scan`` period.
+
+Open items
+----------
+
+Two items are open at the release, and the chip must allow for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Figure (run closure-1)
+     - What the chip must do
+   * - Duty-cycle distortion of ``clk_core`` over its 40 ps budget
+     - 61.2 ps (full) and 60.3 ps (low) at the slow corner; shortest routed
+       pulse 4.103 ns at the slow corner
+     - Keep each ``clk_ref`` phase at least 4.166 ns at the pin
+   * - Timing models differ from the flat block by more than the check's
+       10 ps tolerance on long input nets
+     - Up to 29 ps on setup and 27 ps on hold at ``frm_tdata[28]``, slow
+       corner
+     - Keep 30 ps of extra setup and hold margin on the frame stream inputs,
+       or time the block flat with its netlist and SPEF
