@@ -115,13 +115,6 @@ standard-cell area with the utilization of the core.
    * - mut-1
      - 3c4dd0c
      - RTL, sign-off design, bench and mutants PASS (26 of 30, 16 of 20)
-   * - views-1
-     - 66b538a, layout of 3c4dd0c
-     - Hand-off views, ``make check-views`` FAIL (timing models, 22 ports at the slow corner)
-   * - faults-1
-     - ba37e36 on the layout of 3c4dd0c
-     - Planted faults, 4 of 4 caught in sign-off, 5 of 6 with the release
-       faults (the clock check fails clean), 6 of 6 by hand
      - \-
      - \-
      - \-
@@ -140,11 +133,48 @@ standard-cell area with the utilization of the core.
      - \-
      - \-
      - Surviving mutants
+   * - views-1
+     - 66b538a, layout of 3c4dd0c
+     - Hand-off views, ``make check-views`` FAIL (timing models, 22 ports at the slow corner)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - Hand-off views
    * - rate-switch-routed-1
      - 0483495, layout of 3c4dd0c
      - rate switch run on the routed netlist, PASS (4.101 ns slow, 4.139 ns
        fast)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Rate switch on the routed netlist
+   * - rate-switch-routed-2
+     - e2ee403, layout of 3c4dd0c
+     - the same with every sink watched, PASS (4.101 ns slow, 4.138 ns fast)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Rate switch on the routed netlist
+   * - faults-1
+     - ba37e36 on the layout of 3c4dd0c
+     - Planted faults, 4 of 4 caught in sign-off, 5 of 6 with the release
+       faults (the clock check fails clean), 6 of 6 by hand
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Planted faults
    * - duty-c-below
      - 3c4dd0c with uncommitted changes
      - GDS, sign-off parasitics, slack and clocks only
@@ -172,20 +202,27 @@ standard-cell area with the utilization of the core.
      - -
      - -
      - -
-     - -
-     - -
-     - Rate switch on the routed netlist
-   * - rate-switch-routed-2
-     - e2ee403, layout of 3c4dd0c
-     - the same with every sink watched, PASS (4.101 ns slow, 4.138 ns fast)
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - Rate switch on the routed netlist
-     - Planted faults
      - 0 (router)
      - see record
      - Duty-cycle distortion of clk_core
+   * - closure-1
+     - 29c3f56
+     - ``make signoff`` from a clean checkout, 30 checks passed, ``rebuilt``
+       failed (views of the four-tap layout)
+     - 0.677 (shift, slow: 1.891)
+     - 0.000
+     - 0.038 (all modes)
+     - 8 (router clean)
+     - 0
+     - 643,453 um2 (53.3%)
+     - Closure run
+   * - closure-2
+     - 29c3f56
+     - sign-off with ``--record`` on the layout of closure-1
+     - 0.677
+     - 0.000
+     - 0.038
+     - \-
+     - 0
+     - 643,453 um2 (53.3%)
+     - Closure run
