@@ -226,3 +226,14 @@ standard-cell area with the utilization of the core.
      - 0
      - 643,453 um2 (53.3%)
      - Closure run
+   * - release-1.0
+     - 6a645ce
+     - ``make signoff`` SIGNOFF PASS (own checks: clock and views fail),
+       ``--release`` FAIL on the clock check's fault
+     - 0.677
+     - 0.000
+     - 0.038
+     - \-
+     - 0
+     - 643,453 um2 (53.3%)
+     - Release 1.0
