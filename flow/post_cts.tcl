@@ -31,6 +31,13 @@ check_placement
 # Hold and setup in every mode
 source $::env(FLOW_DIR)/mode_timing.tcl
 repair_modes 4_cts -placement
+
+# Duty-cycle balance of the tree, then legal places for the resized cells
+source $::env(FLOW_DIR)/duty.tcl
+balance_duty
+detailed_placement
+check_placement
+estimate_parasitics -placement
 report_modes 4_cts -placement
 
 set reports $::env(REPORTS_DIR)
