@@ -132,7 +132,8 @@ commit-views:
 	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib views/
 
 # View checks: each timing model in a top-level run against the flat block,
-# and the abstract against the die and the pin order. Each check is then run
+# and the abstract against the die and the pin order. The flat block is timed
+# with the parasitics that the views were written from, as copied into them. Each check is then run
 # on a damaged copy of its view, which it must refuse.
 VIEW_CHECK = $(BUILD)/view_check
 # Ports without a long pin net agree within 8.5 ps, the residue of the
@@ -159,7 +160,7 @@ check-liberty:
 	  out=$(VIEW_CHECK)/liberty/$${mode}_$$corner; mkdir -p $$out; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MODEL_LEFS="$(SRAM_LEFS)" \
 	  MODEL_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$$macros.lib)" \
-	  MODEL_DEF=$(VIEW_DEF) MODEL_SPEF=$(VIEW_SPEF_DIR)/$$cells.spef MODEL_MODE=$$mode MODEL_ROLE=flat MODEL_OUT=$$out \
+	  MODEL_DEF=$(VIEW_DEF) MODEL_SPEF=$(VIEWS)/ifp_$$corner.spef MODEL_MODE=$$mode MODEL_ROLE=flat MODEL_OUT=$$out \
 	    $(OPENROAD) -exit flow/model_timing.tcl > $$out/flat.log 2>&1 || { tail -5 $$out/flat.log; exit 1; }; \
 	  $(PYTHON) flow/model_context.py --netlist $(VIEWS)/ifp.v --folder $$out || exit 1; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) MODEL_LEFS=$(VIEWS)/ifp.lef \

@@ -167,3 +167,11 @@ build = "python3 flow/damage_view.py lef build/views/ifp.lef build/views/ifp.lef
 needs = ["build/views/ifp.lef", "build/flow/results/ihp-sg13g2/ifp/base/6_final.def"]
 command = "make check-lef"
 says = "lef check: FAIL ahb_haddr[0]"
+
+[[fault]]
+name = "model_without_arc"
+build = "python3 flow/damage_view.py liberty build/views/ifp_low_fast.lib build/views/ifp_low_fast.lib"
+needs = ["build/views/ifp.v", "build/views/ifp.lef", "build/views/ifp_slow.spef", "build/views/ifp_fast.spef", "build/views/ifp_full_slow.lib", "build/views/ifp_full_fast.lib", "build/views/ifp_low_slow.lib", "build/views/ifp_low_fast.lib", "build/flow/results/ihp-sg13g2/ifp/base/6_final.def"]
+command = "make check-liberty"
+says = "liberty check: low fast FAIL"
+release = true
