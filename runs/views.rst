@@ -242,3 +242,74 @@ measured from the layout, so the share of the frame stream miss that an
 input buffer at the pin would remove is not known; the sign-off timing is
 compared with the models only in ``flat_signoff.tsv`` and not printed by the
 check; the scan output setup difference of -8.5 ps was not traced.
+
+Port buffers at the pins
+------------------------
+
+The frame stream inputs that failed the comparison had their port buffer
+far from the pin. On the routed closure-1 layout (commit 29c3f56) we listed,
+for every input, the cells on the pin's own net and their distance from the
+pin: global placement had pulled each port buffer towards the logic it
+serves, 631 um for ``frm_tdata[28]``, 688 to 697 um for ``frm_tdata[52]`` and
+``frm_tdata[56]``, and 544 um for ``spc_tready``. Hold repair had put its
+buffers on some of these pin nets too (``frm_tdata[54]``). The pin nets were
+therefore long wires, which the model lumps into one pin capacitance.
+
+``flow/post_global_place.tcl`` now moves each port buffer (the flow's
+``input*`` and ``output*`` buffers, the only cell on a pin's net) to its pin
+right after global placement. Legalization then moves it by a few sites.
+Run pb-1 built commit 8efd07f with ``make signoff`` from a clean clone on
+eight threads: 211 buffers moved, the farthest by 688.5 um. The sign-off run
+passed 31 checks and failed only ``rebuilt``, because the committed views
+were those of the closure-1 layout. Setup slack at slow was +0.718 ns in mode
+full (+0.677 on closure-1), hold at fast +0.069 ns, cell area 643,898 um2.
+
+``make check-views`` on that layout gave model minus flat slack, as the worst
+difference in each port class in ps, the same in both functional modes
+except for the scan outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port class (ports)
+     - Slow setup / hold
+     - Fast setup / hold
+   * - Frame stream (67)
+     - -0.7 / -0.5
+     - -0.5 / -0.6
+   * - Spectrum stream (43)
+     - -1.7 / +1.1
+     - -0.7 / +0.5
+   * - AHB and interrupt (90)
+     - -2.6 / +0.7
+     - -2.4 / +0.3
+   * - Fabric reset (1)
+     - -2.2 / +1.9
+     - -1.1 / +0.9
+   * - Scan outputs (8), mode full
+     - -5.9 / +3.9
+     - -3.5 / +2.7
+   * - Scan outputs (8), mode low
+     - -10.4 / +7.0
+     - -4.1 / +3.2
+
+Every functional port now agrees within 2.6 ps, against 29.1 ps before. The
+comparison failed once, at ``scan_out[7]`` in mode low at slow, 0.4 ps over
+the tolerance::
+
+   low slow: FAIL scan_out[7] setup: flat 12.5004 ns, model 12.4900 ns, -10.4 ps
+
+We timed that path in both sessions. The chain's last flop
+(``u_spectral.start_bin[6]``) reaches the pin's output buffer through two
+repair inverters, an inv_1 that drives 0.164 pF with a 1.03 ns slew and an
+inv_2 that drives 0.230 pF with a 0.78 ns slew. The model's arc from
+``clk_ref`` was 10.3 ps longer than the flat path. The two inverters are
+the repair's: they take the scan output's load off the flop's functional
+net, and the path has 12.5 ns of slack, so nothing makes the repair drive it
+harder. The sign-off slew limit (the kit's 2.5 ns) is met.
+
+With the duty-cycle resizes of run duty-d on the same placement, the
+comparison passed in all four models. The scan outputs then read -5.5 ps
+(full) and -9.3 ps (low) at slow, and every other port within 2.6 ps.
+Slow scan output nets remain in the layout. They are listed in the
+integration notes.
