@@ -375,18 +375,22 @@ its closed state. Each row names the run record that covers it.
        shortens the high phase by 21 to 41 ps, and the spectrum FIFO words sit
        behind two gates in series.
      - Serious
-     - Open. A buffer beside each gate, a tighter clock slew and buffers
-       below the gates with inverters above were tried, and none met the
-       budget in both modes without a hold miss in shift. The chip must
-       keep each ``clk_ref`` phase at least 4.165 ns at the pin.
+     - Closed. A buffer beside each gate, a tighter clock slew and buffers
+       below the gates with inverters above missed. Resizes after the tree
+       (``flow/duty.tcl``: an inv_4 below the stream output gate with inv_16
+       after it, buf_4 leaves for the ungated sinks, inv_4 on both sides of
+       the combining gate) gave 33.4 ps (full) and 34.5 ps (low) at the slow
+       corner in run closure-3.
      - ``make check-clock`` and ``make clock-trace``; run record
-       *Duty-cycle distortion of clk_core*; listed in ``signoff/pending``
+       *Duty-cycle distortion of clk_core*, section *Resizes after the tree*
    * - C6
      - The timing models lump each input pin's capacitance, so inputs with a
        long unbuffered net from the pin to their first cell read up to
        29 ps apart from the flat block.
      - Minor
-     - Open. An input buffer next to each such pin would cure it; the
-       integration notes give the margin the chip must keep meanwhile.
-     - ``make check-views``; run record *Hand-off views*; listed in
-       ``signoff/pending``
+     - Closed. Global placement had pulled the port buffers up to 697 um
+       from their pins. The flow now moves each port buffer to its pin after
+       global placement, and every functional port agrees within the check's
+       10 ps (run closure-3).
+     - ``make check-views``; run record *Hand-off views*, section *Port
+       buffers at the pins*

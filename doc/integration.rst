@@ -60,21 +60,19 @@ tree, 5% derates included. The block's port budgets count from the clock
 arrival at a register near the mean of the port registers, so a chip that
 times the models must add that arrival to its input delays and take it off
 its output delays. For example, at the slow corner ``clk_fab`` reaches that
-register 1.775 ns late and 1.606 ns early after the pin (0.793 and
-0.718 ns at the fast corner, run closure-1), so the frame stream's 4.5 ns
-input budget becomes 6.275 ns for setup and 1.606 ns (from 0 ns) for hold at
+register 1.732 ns late and 1.567 ns early after the pin (0.791 and
+0.715 ns at the fast corner, run closure-3), so the frame stream's 4.5 ns
+input budget becomes 6.232 ns for setup and 1.567 ns (from 0 ns) for hold at
 the model's pin.
 
 ``make check-views`` holds the views to the layout. Each timing model is
 placed in a top-level netlist with the constraints of its mode moved to the
 model's pins, and every port's worst setup and hold slack is compared
 with the flat block's (routed DEF with the sign-off parasitics and the same
-constraints, in OpenROAD). The tolerance is 10 ps on every port. On ports
-without a long pin net the models agree within 2 ps in the median and 8.5 ps
-at worst (run record *Hand-off views*, section *Six-tap layout and the late
-clock*), which is what the tables' interpolation and the two timers' delay
-calculation leave. The
-abstract is read back with the die's DEF and its pins must have the DEF's
+constraints, in OpenROAD). The tolerance is 10 ps on every port. On the
+closure-3 layout the functional ports agree within 5.1 ps and the scan
+outputs within 9.2 ps (run record *Hand-off views*, section *Port buffers at
+the pins*). The abstract is read back with the die's DEF and its pins must have the DEF's
 shapes, lie on the edge and layer that the pin order gives and in its order,
 and the supply pins must cover the TopMetal1 stripes. Both checks are seen
 to refuse a damaged view in the same target, and the views are written a
@@ -93,12 +91,15 @@ Three differences are known, and the chip must allow for them.
   holds the models to the flat block with the arcs out of constant pins cut,
   and a chip that times the models with that sign-off timer should keep
   12 ps of extra margin on the inputs.
-* A model pin is a lumped capacitance, so an input whose pin net is long and
-  unbuffered (most of the frame stream data inputs at 0.06 to 0.11 pF)
-  sees the chip's driver slower than the routed wire does. Such an input
-  reads up to 29 ps worse for setup and 27 ps better for hold at the slow
-  corner (``frm_tdata[28]``), and 16 ps and 13 ps at the fast corner. The
-  chip should keep 30 ps of extra hold margin on these inputs.
+* Each port buffer stands next to its pin, so a model pin's lumped
+  capacitance is that of a few um of wire and one buffer input. On the
+  closure-3 layout every functional port agrees with the flat block within
+  5.1 ps (``ahb_haddr[13]``, setup, slow corner). The scan outputs agree
+  within 9.2 ps (``scan_out[0]``, mode ``low``, slow corner). Their chains
+  end on functional flops whose scan output branch the repair drives with
+  small inverters, at slews up to 1.03 ns, and the models' tables
+  interpolate worst there. A chip that times ``scan_out`` in shift should
+  keep 10 ps of margin on it.
 * ``rst_ref_n`` is bounded by a maximum delay without clock latency, which a
   model whose arcs count from the clock pin cannot carry. Its model slack is
   too large by the tree's latency (1.4 ns at the slow corner), so the chip
@@ -207,12 +208,12 @@ Clocks
      - Requirement at the pin
    * - ``clk_ref``
      - 120 MHz
-     - Each phase at least 4.166 ns at the pin, which is a duty cycle of
-       49.98% to 50.02%. The routed block shortens the high phase by up to
-       64 ps at the slow corner on its way to a sink (4.103 ns at the
-       spectrum FIFO words from an ideal 4.167 ns phase), against the 67 ps
-       that a 4.1 ns pulse leaves. Once the 40 ps distortion budget is met,
-       4.14 ns (49.7% to 50.3%) will do.
+     - Each phase at least 4.14 ns at the pin, which is a duty cycle of
+       49.7% to 50.3%. The routed block moves an edge by up to 34.5 ps at
+       the slow corner on its way to a sink (run closure-3), within its
+       40 ps budget, and a 4.1 ns pulse leaves 67 ps from an ideal
+       4.167 ns phase. The shortest pulse in the routed 2,000-switch run was
+       4.132 ns at the slow corner.
    * - ``clk_fab``
      - 100 MHz
      - Asynchronous to ``clk_ref``
@@ -222,7 +223,7 @@ Clocks
 
 The block's clock trees start at the ``clk_ref`` and ``clk_fab`` pins. The
 chip should balance its own sinks of these clocks against the measured
-arrivals below (run closure-1, layout of commit 29c3f56, sign-off
+arrivals below (run closure-3, layout of commit f836bd0, sign-off
 parasitics; insertion and skew of ``clk_core`` from the project's clock
 check, which counts the SRAM clock pins).
 
@@ -235,28 +236,28 @@ check, which counts the SRAM clock pins).
      - Fast corner
      - Specification
    * - ``clk_core`` insertion, mode ``full`` (mean / latest)
-     - 2.151 / 2.273 ns
-     - 0.973 / 1.067 ns
+     - 1.998 / 2.132 ns
+     - 0.894 / 0.955 ns
      - at most 3.0 ns at the slow corner
    * - ``clk_core`` insertion, mode ``low`` (mean / latest)
-     - 2.541 / 2.663 ns
-     - 1.130 / 1.223 ns
+     - 2.451 / 2.585 ns
+     - 1.082 / 1.143 ns
      - at most 3.6 ns at the slow corner
    * - ``clk_core`` skew with the SRAM clock pins
-     - 0.416 ns
-     - 0.219 ns
+     - 0.442 ns
+     - 0.206 ns
      - at most 0.6 ns
    * - ``clk_core`` duty-cycle distortion (full / low)
-     - 61.2 / 60.3 ps
-     - 29.2 / 31.5 ps
-     - 40 ps, open at the slow corner
+     - 33.4 / 34.5 ps
+     - 15.6 / 14.5 ps
+     - 40 ps (the plan's budget)
    * - ``clk_fab`` mean arrival at the port registers
-     - 1.697 ns
-     - 0.757 ns
+     - 1.655 ns
+     - 0.754 ns
      - the reference of the port budgets
    * - ``clk_scan`` mean arrival, mode ``shift``
-     - 1.951 ns
-     - 0.876 ns
+     - 1.870 ns
+     - 0.834 ns
      -
 
 Resets
@@ -277,7 +278,7 @@ in test. ``scan_en`` shifts eight chains from ``scan_in[7:0]`` to
 and the two flops of the reset unit that run straight from ``clk_ref`` are
 not in the chains.
 
-The eight chains hold 585 to 587 flops each (run closure-1). Each chain
+The eight chains hold 585 to 587 flops each (run closure-3). Each chain
 takes its share of the ``clk_fab`` flops first and then of the ``clk_core``
 flops, with one lockup latch between them, and ends on a ``clk_core`` flop.
 A shift proceeds as follows:
@@ -298,22 +299,7 @@ routed netlist at a 40 ns ``clk_scan`` period.
 Open items
 ----------
 
-Two items are open at the release, and the chip must allow for both.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Item
-     - Figure (run closure-1)
-     - What the chip must do
-   * - Duty-cycle distortion of ``clk_core`` over its 40 ps budget
-     - 61.2 ps (full) and 60.3 ps (low) at the slow corner; shortest routed
-       pulse 4.103 ns at the slow corner
-     - Keep each ``clk_ref`` phase at least 4.166 ns at the pin
-   * - Timing models differ from the flat block by more than the check's
-       10 ps tolerance on long input nets
-     - Up to 29 ps on setup and 27 ps on hold at ``frm_tdata[28]``, slow
-       corner
-     - Keep 30 ps of extra setup and hold margin on the frame stream inputs,
-       or time the block flat with its netlist and SPEF
+No item is open in run closure-3. The figures nearest their limits are the
+duty-cycle distortion (34.5 ps against 40 ps in mode ``low`` at the slow
+corner), the shortest routed ``clk_core`` pulse (4.132 ns against 4.1 ns)
+and the scan outputs' model difference (9.2 ps against the check's 10 ps).

@@ -237,3 +237,46 @@ standard-cell area with the utilization of the core.
      - 0
      - 643,453 um2 (53.3%)
      - Release 1.0
+   * - pb-1
+     - 8efd07f
+     - ``make signoff`` from a clean clone, 31 checks passed, ``rebuilt``
+       failed (views of closure-1); own checks: clock and views fail
+     - 0.718
+     - 0.000
+     - 0.072
+     - \-
+     - 0
+     - 643,898 um2 (53.3%)
+     - Hand-off views
+   * - duty-w
+     - 29c3f56
+     - resizes timed on the routed closure-1 layout with its sign-off
+       parasitics, no new layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Duty-cycle distortion of clk_core
+   * - duty-d
+     - aa219ad without the clk_ref side rule, placement of pb-1
+     - GDS and sign-off parasitics on six threads; clock check 38.7 / 34.8 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Duty-cycle distortion of clk_core
+   * - closure-3
+     - f836bd0
+     - ``make signoff`` from a clean clone, 31 checks passed, ``rebuilt``
+       failed (views of closure-1); every own check passed
+     - 0.724 (shift, slow: 1.606)
+     - 0.000
+     - 0.064 (shift: 0.061)
+     - \-
+     - 0
+     - 643,646 um2 (53.3%)
+     - Closure run

@@ -116,3 +116,93 @@ Not run
 The every-sink variant of the routed rate switch run (``RATE_EVERY_SINK=1``)
 was not repeated on this layout. The default run watches 150 to 160 pins,
 and on the four-tap layout it missed the fast-corner worst by 1 ps.
+
+Closure run 3
+-------------
+
+Run closure-3 took a clean clone of commit f836bd0 through ``make
+signoff`` on eight threads with an empty ``build/``. Against closure-1 it
+adds the port buffers at the pins (``flow/post_global_place.tcl``), the
+duty-cycle resizes after the tree (``flow/duty.tcl``) and the Liberty
+comparison's own parasitics. The layout took about 7 minutes to GDS and the
+whole target 46 minutes.
+
+The sign-off command gave 31 checks passed and one failed, ``rebuilt``,
+because the committed views came from the closure-1 layout. They were
+renewed from this run in commit 67fa9b6, which changes no layout source::
+
+   SIGNOFF FAIL ifp (not signed off): 31 passed; failed: rebuilt; not applicable: frozen, levels
+
+``record`` passed against ``runs/signoff.csv`` of closure-2, so no figure
+moved by more than its 2%. Every own check passed::
+
+   FOUR-STATE PASS: RTL and netlist without delays, seeds 1 2 3
+   RATE-SWITCH-ROUTED PASS: routed netlist, 2000 switches at each corner, clock gates held open
+   [slow] shortest pulse 4.1320 ns (low) at u_stream_out.u_fifo.u_rd_pointer_sync.stage2[1]$_DFF_PP0_/CLK, 131105.157 ns
+   [fast] shortest pulse 4.1510 ns (high) at u_stream_out.u_fifo.words[4]$_DFF_P_/CLK, 262252.933 ns
+   SCAN-SHIFT PASS: 8 chains, clk_scan at 40 ns
+   clock: full slow: ... skew 0.442 ns, duty distortion 33.4 ps
+   clock: full fast: ... skew 0.206 ns, duty distortion 15.6 ps
+   clock: low slow: ... skew 0.442 ns, duty distortion 34.5 ps
+   clock: low fast: ... skew 0.206 ns, duty distortion 14.5 ps
+   POWER-RATIO PASS: idle at 11.22% of full load, limit 15%
+   liberty check: full slow PASS, tolerance 10 ps
+   liberty check: full fast PASS, tolerance 10 ps
+   liberty check: low slow PASS, tolerance 10 ps
+   liberty check: low fast PASS, tolerance 10 ps
+   lef check: PASS, 231 signal pins as in the DEF and the pin order, 2 supply pins on 228 TopMetal1 shapes, ...
+   check-repeat: the LEF and the four timing models came out the same twice
+
+The unit benches, the planted mutants, the proof and the floorplan check
+passed as well, each with its negative run.
+
+.. list-table:: Figures of run closure-3 against closure-1
+   :header-rows: 1
+
+   * - Figure
+     - closure-1
+     - closure-3
+   * - Setup slack at slow, full / low / shift (ns)
+     - 0.677 / 1.594 / 1.891
+     - 0.724 / 1.789 / 1.606
+   * - Hold slack at fast, full and low / shift (ns)
+     - 0.038 / 0.038
+     - 0.064 / 0.061
+   * - Cell area (um2), utilization
+     - 643,453, 53.3%
+     - 643,646, 53.3%
+   * - ``clk_core`` insertion at slow, full / low, mean (ns)
+     - 2.151 / 2.541
+     - 1.998 / 2.451
+   * - ``clk_core`` insertion at slow, full / low, latest (ns)
+     - 2.273 / 2.663
+     - 2.132 / 2.585
+   * - Skew with the SRAM clock pins, slow / fast (ns)
+     - 0.416 / 0.219
+     - 0.442 / 0.206
+   * - Duty-cycle distortion at slow, full / low (ps)
+     - 61.2 / 60.3
+     - 33.4 / 34.5
+   * - Duty-cycle distortion at fast, full / low (ps)
+     - 29.2 / 31.5
+     - 15.6 / 14.5
+   * - Shortest routed pulse, slow / fast (ns)
+     - 4.103 / 4.137
+     - 4.132 / 4.151
+   * - Idle power share
+     - 12.15%
+     - 11.22%
+   * - IR drop per rail
+     - 0.048%
+     - 0.065%
+   * - Models against the flat block, worst functional port (ps)
+     - 29.1 (``frm_tdata[28]``)
+     - 5.1 (``ahb_haddr[13]``, setup)
+   * - Models against the flat block, worst scan output (ps)
+     - 8.5
+     - 9.2 (``scan_out[0]``, mode low, setup)
+
+The shortest routed pulse now sits on a clk_core sink without a gate, in a
+low phase at the slow corner, rather than at the FIFO words. The scan
+outputs remain the closest to the tolerance, through the slow repair
+inverters described in the run record *Hand-off views*.
