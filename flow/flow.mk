@@ -60,8 +60,11 @@ check-floorplan:
 # Insertion delay, skew and duty-cycle distortion of clk_core in each
 # functional mode at the slow and fast corners, then the same check on the
 # placed design without a tree, which it must refuse. The sign-off run's
-# parasitics are used where they are newer than the layout, else the wires
-# are extracted here.
+# parasitics are used where they are newer than the layout, else the copies
+# in the views (the same extraction), else the wires are extracted here. The
+# router's own extraction reads 42.5 ps where the sign-off parasitics read
+# 33.4 ps on the layout of run closure-3, so a planted-fault copy, which
+# holds no sign-off folder, must find the views' copies.
 CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
 CLOCK_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
 CLOCK_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
@@ -73,6 +76,7 @@ check-clock:
 	mkdir -p $(FLOW_WORK)/clock
 	status=0; for mode in full low; do for pair in $(CLOCK_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$(CLOCK_SPEF_DIR)/$${pair#*:}.spef; \
+	  [ "$$spef" -nt $(CLOCK_DEF) ] || spef=$(BUILD)/views/ifp_$$corner.spef; \
 	  [ "$$spef" -nt $(CLOCK_DEF) ] || spef=""; \
 	  $(CLOCK_CHECK) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    CLOCK_REPORT=$(FLOW_WORK)/clock/$${mode}_$${corner}.tsv \

@@ -147,7 +147,7 @@ says = "west edge out of order"
 [[fault]]
 name = "slow_clock_branch"
 build = "python3 tests/faults/slow_clock_branch.py build/flow/results/ihp-sg13g2/ifp/base/6_final.def"
-needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/flow/results/ihp-sg13g2/ifp/base/3_5_place_dp.def"]
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/flow/results/ihp-sg13g2/ifp/base/3_5_place_dp.def", "build/views/ifp_slow.spef", "build/views/ifp_fast.spef"]
 command = "make check-clock"
 says = "misses: skew"
 release = true
