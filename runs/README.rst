@@ -280,3 +280,14 @@ standard-cell area with the utilization of the core.
      - 0
      - 643,646 um2 (53.3%)
      - Closure run
+   * - release-1.1
+     - 788c503
+     - ``make signoff`` SIGNOFF PASS, every own check passed; ``--release``
+       SIGNOFF PASS, 8 of 8 faults caught
+     - 0.724 (shift, slow: 1.606)
+     - 0.000
+     - 0.064 (shift: 0.061)
+     - \-
+     - 0
+     - 643,646 um2 (53.3%)
+     - Release 1.1
