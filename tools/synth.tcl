@@ -37,11 +37,15 @@ set_reset_inputs {rst_ref_n rst_fab_n}
 # Inferred clock gates carry a test enable for scan
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8
 
-read_rtl -top ifp {*}$sources
+# The metal revision (0 unless IFP_METAL_REVISION is set)
+set revision [expr {[info exists env(IFP_METAL_REVISION)] ? $env(IFP_METAL_REVISION) : 0}]
+read_rtl -top ifp -define IFP_METAL_REVISION=$revision {*}$sources
 read_sdc -read_dir /opt/signoff constraints/ifp_full.sdc
 
 # Hand-placed clock cells stay, also where an enable is constant
 set_dont_touch [get_cells -hierarchical *u_cell]
+# Both tie cells of each metal revision bit stay, the free one too
+set_dont_touch [get_cells -hierarchical *u_tie_*]
 
 synthesize -stages $out/stages
 write_netlist $out/ifp.v
