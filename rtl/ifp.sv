@@ -1,6 +1,14 @@
 // Stangeria-IFP top level
+//
+// The metal revision in bits 3:0 of ID is set by the define IFP_METAL_REVISION
+// (0 for the base layers, 1 for the first metal-only change), which the design
+// description of each revision gives.
+`ifndef IFP_METAL_REVISION
+`define IFP_METAL_REVISION 0
+`endif
 module ifp #(
-  parameter int TAPS = 6
+  parameter int TAPS = 6,
+  parameter logic [3:0] METAL_REVISION = 4'(`IFP_METAL_REVISION)
 ) (
   input  logic [63:0] frm_tdata,
   input  logic        frm_tvalid,
@@ -243,7 +251,9 @@ module ifp #(
   );
 
   // register file
-  ifp_ahb_regs u_ahb (
+  ifp_ahb_regs #(
+    .METAL_REVISION(METAL_REVISION)
+  ) u_ahb (
     .scan_en      (scan_en),
     .clk_fab      (clk_fab_root),
     .rst_fab_pin_n(rst_fab_n),

@@ -5,7 +5,9 @@
 // waits for the toggle answer. The address-phase registers and the response
 // state are reset by the pin, so that an access in the first cycle after reset
 // is taken and held until the register file has left its synchronized reset.
-module ifp_ahb_regs (
+module ifp_ahb_regs #(
+  parameter logic [3:0] METAL_REVISION = 4'd0
+) (
   input  logic        scan_en,
 
   input  logic        clk_fab,
@@ -48,7 +50,8 @@ module ifp_ahb_regs (
   input  logic        tw_ack_error
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h1F90_0100;
+  // ID: bits 31:4 are fixed, bits 3:0 are the metal revision
+  localparam logic [27:0] ID_FIXED = 28'h1F9_0010;
 
   // register index, address bits 4:2
   localparam logic [2:0] INDEX_ID         = 3'd0;
@@ -117,6 +120,7 @@ module ifp_ahb_regs (
   logic [4:0]  write_strobe;
   logic [4:0]  write_strobe_next;
   logic [31:0] read_value;
+  logic [3:0]  metal_revision;
   logic        tw_answered;
   logic        hreadyout_next;
   logic        hresp_next;
@@ -279,11 +283,27 @@ module ifp_ahb_regs (
     end
   end
 
+  // Metal revision: each bit has a TIEHI and a TIELO cell side by side. The
+  // parameter picks the one that drives the bit; the other stays in the layout
+  // with its output free, so that a change of the metal layers alone can move
+  // the bit to the other value.
+  for (genvar i = 0; i < 4; i++) begin : g_revision
+    logic tie_high;
+    logic tie_low;
+    sg13g2_tiehi u_tie_high (
+      .L_HI(tie_high)
+    );
+    sg13g2_tielo u_tie_low (
+      .L_LO(tie_low)
+    );
+    assign metal_revision[i] = METAL_REVISION[i] ? tie_high : tie_low;
+  end
+
   // Reads return the value that the register takes on this edge, so a read
   // right behind a write to the same register sees the written value.
   always_comb begin
     case (access_index[2:0])
-      INDEX_ID:         read_value = ID_VALUE;
+      INDEX_ID:         read_value = {ID_FIXED, metal_revision};
       INDEX_CTRL:       read_value = {29'd0, ctrl_next};
       INDEX_STATUS:     read_value = {29'd0, rate_is_low_seen, core_hold, tw_open_next};
       INDEX_IRQ_STATUS: read_value = {30'd0, irq_status_next};
