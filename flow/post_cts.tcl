@@ -32,7 +32,10 @@ check_placement
 source $::env(FLOW_DIR)/mode_timing.tcl
 repair_modes 4_cts -placement
 
-# Duty-cycle balance of the tree, then legal places for the resized cells
+# Repeaters before the output port buffers, then the duty-cycle balance of the
+# tree, then legal places for the resized cells
+source $::env(FLOW_DIR)/port_slew.tcl
+strengthen_port_drivers 0.25 300
 source $::env(FLOW_DIR)/duty.tcl
 balance_duty
 detailed_placement

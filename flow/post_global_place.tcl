@@ -52,4 +52,6 @@ proc place_port_buffers {} {
 }
 
 place_port_buffers
+source $::env(FLOW_DIR)/spares.tcl
+spares_insert
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def

@@ -1,0 +1,94 @@
+# Repeaters before the output port buffers
+#
+# Each output port has a buffer at its pin (flow/post_global_place.tcl). The
+# wire from the logic to that buffer can be long, most of all for the scan
+# outputs, whose chains end far from the south edge, and repair leaves it
+# as long as the kit's limit of 2.5 ns holds: one such net reached 1.03 ns
+# at sign-off, which the timing models follow only within 9 ps. A larger
+# driver does not help there, since the wire's own resistance sets the
+# slew. Where the slew at a port buffer's input is over the limit in the
+# placement estimate and its driver lies more than REACH um away, buffers
+# are put on the straight line between them, one for each REACH um, and
+# the port buffer's input moves to the last of them.
+proc port_slew_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc strengthen_port_drivers {limit reach_um} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster sg13g2_buf_4]
+  set added 0
+  set nets 0
+  set left {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match output* [$buffer getName]]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    if {$feed eq "NULL" || [get_property [get_pins [$buffer getName]/A] slew_max] <= $limit} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [port_slew_centre $driver] x0 y0
+    lassign [port_slew_centre $buffer] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count [expr {int(ceil($distance / $reach_um)) - 1}]
+    if {$count < 1} {
+      lappend left "[$bterm getName] ([format %.0f $distance] um)"
+      continue
+    }
+    # from the port buffer back towards the driver
+    set load $input
+    for {set i 1} {$i <= $count} {incr i} {
+      set name "port_repeater_${added}"
+      set repeater [odb::dbInst_create $block $master $name]
+      set new [odb::dbNet_create $block "net_$name"]
+      $load disconnect
+      $load connect $new
+      [$repeater findITerm X] connect $new
+      [$repeater findITerm A] connect $feed
+      set f [expr {double($i) / ($count + 1)}]
+      $repeater setLocation [expr {round($x1 + ($x0 - $x1) * $f)}] [expr {round($y1 + ($y0 - $y1) * $f)}]
+      $repeater setPlacementStatus PLACED
+      set load [$repeater findITerm A]
+      incr added
+    }
+    incr nets
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match output* [$buffer getName]]} {
+      set worst [expr {max($worst, [get_property [get_pins [$buffer getName]/A] slew_max])}]
+    }
+  }
+  puts "port slews: $added repeaters on $nets nets, worst slew at a port buffer [format %.3f $worst] ns"
+  foreach line $left {
+    puts "port slews: over the limit with a short wire: $line"
+  }
+}
