@@ -32,7 +32,8 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 FLOORPLAN_OUT = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_OUT)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
-export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
+export FLOORPLAN_PINS_TCL = $(FLOORPLAN_OUT)/pins.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
