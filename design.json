@@ -35,6 +35,9 @@
     "rtl/ifp_twiddle_bridge.sv"
   ],
   "inc": [],
+  "defines": {
+    "IFP_METAL_REVISION": "0"
+  },
   "clocks": [
     {
       "port": "clk_ref",

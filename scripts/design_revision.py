@@ -1,0 +1,45 @@
+#!/usr/bin/env python3
+"""Write the design description of a metal revision from design.json.
+
+The revision differs from the base only in the define IFP_METAL_REVISION,
+which sets bits 3:0 of ID in the RTL and in the bench. With --check the
+file on disk must equal the one that would be written.
+"""
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--base", default="design.json")
+    parser.add_argument("--revision", type=int, required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+
+    with open(args.base) as handle:
+        design = json.load(handle)
+    defines = dict(design.get("defines") or {})
+    if defines.get("IFP_METAL_REVISION") != "0":
+        sys.exit(f"design revision: {args.base} does not set IFP_METAL_REVISION to 0")
+    defines["IFP_METAL_REVISION"] = str(args.revision)
+    design["defines"] = defines
+    text = json.dumps(design, indent=2) + "\n"
+
+    if args.check:
+        try:
+            with open(args.out) as handle:
+                old = handle.read()
+        except OSError as error:
+            sys.exit(f"design revision: {error}")
+        if old != text:
+            sys.exit(f"design revision: {args.out} differs from {args.base} with revision {args.revision}")
+        print(f"design revision: {args.out} is up to date")
+        return
+    with open(args.out, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main()
