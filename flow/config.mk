@@ -32,14 +32,14 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 FLOORPLAN_OUT = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_OUT)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
-export FLOORPLAN_PINS_TCL = $(FLOORPLAN_OUT)/pins.tcl
-export FOOTPRINT_TCL = $(FLOW_DIR)/footprint.tcl
+export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACE_HALO = 40 40
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/post_macro_place.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/post_tapcell.tcl
