@@ -234,7 +234,11 @@ core answers (at most 12 ``clk_fab`` cycles at low rate).
      - ``ID``
      - RO
      - 0x1F90_0100
-     - Block identifier and revision
+     - Bits 31:4: block identifier and design revision, 0x1F90_010. Bits 3:0
+       ``METAL_REV``: metal revision, 0 for the base layers and counted up
+       by each metal-only change (0x1F90_0101 after the first). Each bit is
+       driven by a tie cell with one of the other value beside it (see
+       Spare cells and metal-only changes in the plan).
    * - 0x0004
      - ``CTRL``
      - RW

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// Metal revision of the build under test
+`ifndef IFP_METAL_REVISION
+`define IFP_METAL_REVISION 0
+`endif
+
 // Self-checking top-level testbench of ifp
 module ifp_tb;
 
@@ -14,7 +19,9 @@ module ifp_tb;
   localparam logic [15:0] REG_BAND_START = 16'h001C;
   localparam logic [15:0] REG_TWIDDLE    = 16'h0400;
 
-  localparam logic [31:0] ID_VALUE           = 32'h1F90_0100;
+  localparam logic [27:0] ID_DESIGN          = 28'h1F90_010;
+  localparam int          METAL_REVISION     = `IFP_METAL_REVISION;
+  localparam logic [31:0] ID_VALUE           = {ID_DESIGN, 4'(METAL_REVISION)};
   localparam logic [31:0] CTRL_RUN           = 32'h1;
   localparam logic [31:0] CTRL_RATE_LOW      = 32'h2;
   localparam logic [31:0] CTRL_TW_HOLD       = 32'h4;
@@ -996,6 +1003,21 @@ module ifp_tb;
       fail($sformatf("%s reads %08h, expected %08h under mask %08h", reg_name(addr), data, value, mask));
   endtask
 
+  // ID check
+  task automatic id_check(input logic [31:0] data, input string when);
+    if (data[31:4] !== ID_DESIGN)
+      fail($sformatf("ID reads %08h %s, expected %08h: bits 31:4 are not %07h", data, when, ID_VALUE, ID_DESIGN));
+    if (data[3:0] !== 4'(METAL_REVISION))
+      fail($sformatf("ID reads %08h %s, expected %08h: METAL_REV is %0d, expected metal revision %0d",
+                     data, when, ID_VALUE, data[3:0], METAL_REVISION));
+  endtask
+
+  task automatic id_expect(input string when);
+    logic [31:0] data;
+    reg_read(REG_ID, data);
+    id_check(data, when);
+  endtask
+
   task automatic expect_error(input logic [15:0] addr, input bit write, input logic [2:0] size);
     ahb_result_t result;
     ahb_transfer(addr, write, size, 32'hFFFF_FFFF, result);
@@ -1190,7 +1212,7 @@ module ifp_tb;
     release_ref_reset();
     #(random_ns(0.0, 40.0));
     release_fab_reset_with(REG_ID, 1'b0, 32'h0, result);
-    if (result.data !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after reset", result.data));
+    id_check(result.data, "in the first cycle after reset");
     wait_core_ready("power-on");
   endtask
 
@@ -1452,7 +1474,7 @@ module ifp_tb;
     release_fab_reset_with(REG_STATUS, 1'b0, 32'h0, result);
     if ((result.data & STATUS_MASK) !== STATUS_CORE_RESET)
       fail($sformatf("STATUS reads %08h in the first cycle after rst_fab_n, expected CORE_RESET alone", result.data));
-    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    id_expect("after rst_fab_n alone");
     configure(CASE_WORKLOAD, 32'h0);
     wait_core_ready("reset_fab");
     close_reset_window("reset_fab");
@@ -1569,7 +1591,7 @@ module ifp_tb;
     power_on();
 
     // Reset values
-    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    id_expect("after reset");
     reg_expect(REG_CTRL, CTRL_MASK, 32'h0);
     reg_expect(REG_STATUS, STATUS_MASK, 32'h0);
     reg_expect(REG_IRQ_STATUS, IRQ_MASK, 32'h0);
@@ -1623,7 +1645,7 @@ module ifp_tb;
     reg_write(REG_ID, 32'h0);
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_write(REG_TILE_COUNT, 32'h0000_1234);
-    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    id_expect("after a write of 0");
     reg_expect(REG_STATUS, STATUS_MASK, 32'h0);
     reg_expect(REG_TILE_COUNT, COUNT_MASK, 32'h0);
     if (irq !== 1'b0) fail("irq high with nothing enabled");
@@ -1932,7 +1954,7 @@ module ifp_tb;
                      result.data, STATUS_CORE_RESET));
 
     // Reset values
-    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    id_expect("after reset in test mode");
     reg_expect(REG_CTRL, CTRL_MASK, 32'h0);
     reg_expect(REG_IRQ_STATUS, IRQ_MASK, 32'h0);
     reg_expect(REG_IRQ_ENABLE, IRQ_MASK, 32'h0);
@@ -2062,6 +2084,9 @@ module ifp_tb;
     void'($urandom(seed));
     fab_phase_ns = random_ns(0.0, FAB_PERIOD_NS);
     $display("ifp_tb: test %s, seed %0d, clk_ref %0.3f ns, clk_fab phase %0.3f ns", test_name, seed, ref_period_ns, fab_phase_ns);
+    $display("ifp_tb: metal revision %0d, ID %08h", METAL_REVISION, ID_VALUE);
+    if (METAL_REVISION < 0 || METAL_REVISION > 15)
+      fail($sformatf("IFP_METAL_REVISION is %0d, but METAL_REV holds 0 to 15", METAL_REVISION));
     case (test_name)
       "workload":   watchdog_ns = 3.0e6;
       "reset_both": watchdog_ns = 2.0e6;
