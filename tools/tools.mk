@@ -26,6 +26,13 @@ $(FLOW_WORK)/synth/ifp.v: tools/synth.tcl $(RTL_FILES) $(SDC_COMMON)
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
 
+# Synthesis of a metal revision: the reference netlist of a metal-only change
+$(BUILD)/revision_%/synth/ifp.v: tools/synth.tcl $(RTL_FILES) $(SDC_COMMON)
+	mkdir -p $(@D)
+	IFP_METAL_REVISION=$* NUM_CORES=$(FLOW_CORES) taskset -c $(FLOW_CPUS) $(SYNTH_EXE) tools/synth.tcl $(@D) $(RTL_FILES) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+
 .PHONY: tool-versions
 tool-versions:
 	$(SYNTH_EXE) --version
