@@ -37,6 +37,7 @@ model-test:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/gen_resampler_table.py --check
+	$(PYTHON) scripts/design_revision.py --revision 1 --out designs/ifp_rev1.json --check
 
 # Mutations that the top-level bench cannot see, planted one at a time in a
 # copy of the RTL, each of which a unit check must catch

@@ -21,6 +21,22 @@ LOCKUP = "sg13g2_dllrq_1"
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 INVERTERS = ("sg13g2_inv_",)
 PHYSICAL = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp")
+# Spare modules (the plan's spare-cell section): kinds and cells of a
+# module, the greatest distance from a standard cell to a module's centre,
+# and the smaller one for the control logic's registers
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+SPARE_MODULE = {
+    "flop_0": "sg13g2_sdfrbpq_1", "nand2_0": "sg13g2_nand2_1", "nand2_1": "sg13g2_nand2_1",
+    "nor2_0": "sg13g2_nor2_1", "nor2_1": "sg13g2_nor2_1", "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
+    "buf_0": "sg13g2_buf_1", "buf_1": "sg13g2_buf_1", "mux2_0": "sg13g2_mux2_1", "xor2_0": "sg13g2_xor2_1",
+    "aoi21_0": "sg13g2_a21oi_1", "oai21_0": "sg13g2_o21ai_1", "tielo_0": "sg13g2_tielo",
+    "tielo_1": "sg13g2_tielo", "tielo_2": "sg13g2_tielo", "tiehi_0": "sg13g2_tiehi",
+}
+SPARE_REACH = 200.0
+SPARE_CONTROL_REACH = 160.0
+SPARE_CONTROL = ("u_ahb.", "u_clocks.", "u_resets.", "u_stream_in.u_fifo.", "u_stream_out.u_fifo.")
+SPARE_CHANNEL = 100.0
+SPARE_MODULES_MIN = 30
 
 
 class Def:
@@ -116,6 +132,7 @@ class Checker:
 
 def check_utilization(design, sizes, check):
     area = 0.0
+    spare_area = 0.0
     for name, (master, _, x, y, _) in design.components.items():
         if master.startswith(PHYSICAL):
             continue
@@ -123,10 +140,13 @@ def check_utilization(design, sizes, check):
             check.fail(f"utilization: no LEF size for {master}")
             return
         area += sizes[master][0] * sizes[master][1]
+        if SPARE.match(name):
+            spare_area += sizes[master][0] * sizes[master][1]
     core = design.core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    text = f"utilization {utilization:.1f}% of the core, target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}"
+    text = (f"utilization {utilization:.1f}% of the core with the spare cells "
+            f"({100.0 * (area - spare_area) / core_area:.1f}% without), target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
         check.fail(text)
     else:
@@ -303,8 +323,9 @@ def root_port(design, net):
 
 
 def check_scan(design, check):
+    # spare flops stay out of the chains, with their test enables tied low
     scan_flops = {name for name, (master, *_) in design.components.items()
-                  if master in SCAN_FLOPS}
+                  if master in SCAN_FLOPS and not SPARE.match(name)}
     lengths = []
     chained = set()
     faults = []
@@ -369,6 +390,72 @@ def check_scan(design, check):
         check.passed(f"scan enable: all {len(gates)} clock gates and {len(scan_flops)} scan flops on scan_en")
 
 
+def check_spares(design, sizes, check):
+    modules = {}
+    for name, (master, _, x, y, _) in design.components.items():
+        match = SPARE.match(name)
+        if match:
+            width, height = sizes.get(master, (0.0, 0.0))
+            modules.setdefault(int(match.group(1)), {})[match.group(2)] = (master, x + width / 2, y + height / 2)
+    if len(modules) < SPARE_MODULES_MIN:
+        check.fail(f"spares: {len(modules)} modules, fewer than {SPARE_MODULES_MIN}")
+        if not modules:
+            return
+    missing = sorted(set(range(max(modules) + 1)) - set(modules))
+    if missing:
+        check.fail(f"spares: modules {' '.join(map(str, missing))} missing from 0 to {max(modules)}")
+    incomplete = [k for k, cells in modules.items()
+                  if {kind: cell[0] for kind, cell in cells.items()} != SPARE_MODULE]
+    if incomplete:
+        check.fail(f"spares: modules {' '.join(map(str, sorted(incomplete)))} do not hold the plan's cells")
+    else:
+        check.passed(f"spares: {len(modules)} modules of {len(SPARE_MODULE)} cells each, "
+                     f"{len(modules) * len(SPARE_MODULE)} cells")
+    centres = {k: (sum(c[1] for c in cells.values()) / len(cells), sum(c[2] for c in cells.values()) / len(cells))
+               for k, cells in modules.items()}
+
+    # macro channels
+    boxes = [box for _, _, _, box in macro_boxes(design, sizes).values()]
+    channels = []
+    for i, a in enumerate(boxes):
+        for b in boxes[i + 1:]:
+            if min(a[2], b[2]) > max(a[0], b[0]):
+                low, high = (a[3], b[1]) if a[3] <= b[1] else (b[3], a[1])
+                if 0 < high - low < SPARE_CHANNEL:
+                    channels.append((max(a[0], b[0]), low, min(a[2], b[2]), high))
+            if min(a[3], b[3]) > max(a[1], b[1]):
+                low, high = (a[2], b[0]) if a[2] <= b[0] else (b[2], a[0])
+                if 0 < high - low < SPARE_CHANNEL:
+                    channels.append((low, max(a[1], b[1]), high, min(a[3], b[3])))
+    in_channel = [k for k, (x, y) in centres.items() if any(c[0] <= x <= c[2] and c[1] <= y <= c[3] for c in channels)]
+    if in_channel:
+        check.fail(f"spares: modules {' '.join(map(str, sorted(in_channel)))} lie in a macro channel")
+    else:
+        check.passed(f"spares: no module in the {len(channels)} macro channels under {SPARE_CHANNEL:.0f} um")
+
+    # distance from every standard cell
+    worst = (0.0, "")
+    worst_control = (0.0, "")
+    points = list(centres.values())
+    for name, (master, _, x, y, _) in design.components.items():
+        if master.startswith(PHYSICAL) or master.startswith("RM_IHPSG13") or SPARE.match(name):
+            continue
+        width, height = sizes.get(master, (0.0, 0.0))
+        cx, cy = x + width / 2, y + height / 2
+        distance = min(((cx - px) ** 2 + (cy - py) ** 2) ** 0.5 for px, py in points)
+        if distance > worst[0]:
+            worst = (distance, name)
+        if name.startswith(SPARE_CONTROL) and distance > worst_control[0]:
+            worst_control = (distance, name)
+    for (distance, name), reach, what in ((worst, SPARE_REACH, "standard cell"),
+                                          (worst_control, SPARE_CONTROL_REACH, "control register")):
+        text = f"spares: farthest {what} {name} is {distance:.0f} um from a module, limit {reach:.0f}"
+        if distance > reach:
+            check.fail(text)
+        else:
+            check.passed(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -395,6 +482,7 @@ def main():
     check_pins(design, read_pin_order(args.pins), check)
     check_layers(design, args.config, args.fastroute, check)
     check_scan(design, check)
+    check_spares(design, sizes, check)
     if check.failures:
         print(f"check_layout: {len(check.failures)} failed")
         sys.exit(1)

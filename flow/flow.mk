@@ -43,8 +43,9 @@ check-constraints:
 	  grep "^constraints:" $(FLOW_WORK)/check_$$mode.log; \
 	done
 
-# Floorplan and scan targets, then the same check on a copy with TW turned
-# by 90 degrees, which it must refuse
+# Floorplan, scan and spare-cell targets, then the same check on a copy with
+# TW turned by 90 degrees and on one without spare module 7, which it must
+# refuse
 LAYOUT_CHECK = $(PYTHON) flow/check_layout.py --pins flow/ifp.pins --config flow/config.mk \
   --fastroute flow/fastroute.tcl --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
 
@@ -55,6 +56,12 @@ check-floorplan:
 	  echo "check-floorplan: a turned macro was not refused"; exit 1; \
 	else \
 	  echo "check-floorplan: the turned macro was refused, as it must be"; \
+	fi
+	grep -v -E '^\s*- spare_7_\w+ ' $(PLACED_DEF) > $(FLOW_WORK)/spareless.def
+	if $(LAYOUT_CHECK) --def $(FLOW_WORK)/spareless.def > $(FLOW_WORK)/spareless.log; then \
+	  echo "check-floorplan: a missing spare module was not refused"; exit 1; \
+	else \
+	  grep "FAIL spares" $(FLOW_WORK)/spareless.log; echo "check-floorplan: the missing spare module was refused, as it must be"; \
 	fi
 
 # Insertion delay, skew and duty-cycle distortion of clk_core in each
@@ -142,3 +149,44 @@ early:
 	signoff run signoff/ifp.toml --early $(PLACED_DEF)
 
 flow-ci: place check-constraints check-floorplan equivalence early
+
+# Metal-only change on the routed base layout, in a flow variant of its own:
+# ECO=revision makes metal revision 1, ECO=rehearsal the spare-cell change
+# of tests/eco. The change script reconnects placed cells, the touched nets
+# are routed again, and the flow's last steps write the final database,
+# netlist and GDS. The ECO check then compares the result with the base.
+ECO ?= revision
+ECO_VARIANT = eco_$(ECO)
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ifp/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ifp/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ifp/$(ECO_VARIANT)
+ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/ifp/$(ECO_VARIANT)
+ECO_CHANGE_revision = flow/eco_revision.tcl
+ECO_CHANGE_rehearsal = tests/eco/rehearsal.tcl
+
+.PHONY: eco eco-check
+eco: $(FLOW_WORK)/floorplan/floorplan.mk
+	test -f $(FLOW_RESULTS)/6_final.odb
+	test -n "$(ECO_CHANGE_$(ECO))"
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp -r $(FLOW_WORK)/objects/ihp-sg13g2/ifp/base $(ECO_OBJECTS)
+	ECO_BASE=$(FLOW_RESULTS) ECO_CHANGE=$(ECO_CHANGE_$(ECO)) ECO_REVISION=1 \
+	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  taskset -c $(FLOW_CPUS) $(PNR_EXE) -threads $(FLOW_CORES) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	grep "^eco:" $(ECO_LOGS)/6_0_eco.log
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_LOGS)/6_finish.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/6_finish.log; exit 1; }
+	$(MAKE) --no-print-directory eco-check
+
+# Base layers and pins unchanged, spare kinds not used up; then the same
+# check on a copy with one cell moved by a site, which it must refuse
+eco-check:
+	$(PYTHON) flow/eco_check.py --base $(FLOW_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def
+	$(PYTHON) tests/faults/move_cell.py $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/eco_moved.def
+	if $(PYTHON) flow/eco_check.py --base $(FLOW_RESULTS)/6_final.def --eco $(FLOW_WORK)/eco_moved.def > $(FLOW_WORK)/eco_moved.log; then \
+	  echo "eco-check: a moved cell was not refused"; exit 1; \
+	else \
+	  grep "FAIL .* moved" $(FLOW_WORK)/eco_moved.log; echo "eco-check: the moved cell was refused, as it must be"; \
+	fi
