@@ -33,6 +33,14 @@ $(BUILD)/revision_%/synth/ifp.v: tools/synth.tcl $(RTL_FILES) $(SDC_COMMON)
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
 
+# Synthesis of the patched RTL of the spare-cell rehearsal
+REHEARSAL_RTL = $(patsubst rtl/%,$(BUILD)/rehearsal/rtl/%,$(RTL_FILES))
+$(BUILD)/rehearsal/synth/ifp.v: tools/synth.tcl $(REHEARSAL_RTL) $(SDC_COMMON)
+	mkdir -p $(@D)
+	NUM_CORES=$(FLOW_CORES) taskset -c $(FLOW_CPUS) $(SYNTH_EXE) tools/synth.tcl $(@D) $(REHEARSAL_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+
 .PHONY: tool-versions
 tool-versions:
 	$(SYNTH_EXE) --version
