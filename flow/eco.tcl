@@ -37,6 +37,18 @@ proc eco_touch {net} {
   }
 }
 
+# A dont_touch spare cell is released for the edit and held again after it
+proc eco_held {inst script} {
+  set held [$inst isDoNotTouch]
+  if {$held} {
+    $inst setDoNotTouch 0
+  }
+  uplevel 1 $script
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # The net on an output pin, made if the pin is free
 proc eco_output_net {inst_name pin} {
   set iterm [[eco_inst $inst_name] findITerm $pin]
@@ -46,7 +58,7 @@ proc eco_output_net {inst_name pin} {
     set name "eco_[string map {. _ [ _ ] _ \\ {}} $inst_name]_$pin"
     set net [odb::dbNet_create $block $name]
     $net setSigType SIGNAL
-    $iterm connect $net
+    eco_held [eco_inst $inst_name] {$iterm connect $net}
     eco_note "new net $name on $inst_name/$pin"
   }
   return $net
@@ -68,10 +80,12 @@ proc eco_connect {inst_name pin net} {
       $held setDoNotTouch 0
     }
   }
-  if {$old ne "NULL"} {
-    $iterm disconnect
+  eco_held $inst {
+    if {$old ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
   }
-  $iterm connect $net
   eco_touch $old
   eco_touch $net
   eco_note "$inst_name/$pin from [expr {$old eq "NULL" ? "nothing" : [$old getName]}] to [$net getName]"

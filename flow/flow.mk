@@ -171,7 +171,7 @@ eco: $(FLOW_WORK)/floorplan/floorplan.mk
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp -r $(FLOW_WORK)/objects/ihp-sg13g2/ifp/base $(ECO_OBJECTS)
-	ECO_BASE=$(FLOW_RESULTS) ECO_CHANGE=$(ECO_CHANGE_$(ECO)) ECO_REVISION=1 \
+	ECO_BASE=$(FLOW_RESULTS) ECO_CHANGE=$(ECO_CHANGE_$(ECO)) ECO_REVISION=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  taskset -c $(FLOW_CPUS) $(PNR_EXE) -threads $(FLOW_CORES) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
@@ -190,3 +190,22 @@ eco-check:
 	else \
 	  grep "FAIL .* moved" $(FLOW_WORK)/eco_moved.log; echo "eco-check: the moved cell was refused, as it must be"; \
 	fi
+
+# Rehearsal of a change on spare cells: the RTL patch of tests/eco in a copy
+# of the RTL, its synthesis, the change in metal on the base layout, and
+# the metal-only sign-off against the patched RTL and its netlist
+REHEARSAL = $(BUILD)/rehearsal
+
+.PHONY: rehearsal rehearsal-rtl
+rehearsal-rtl:
+	rm -rf $(REHEARSAL)/rtl
+	mkdir -p $(REHEARSAL)
+	cp -r rtl $(REHEARSAL)/rtl
+	patch -p1 -d $(REHEARSAL) < tests/eco/rehearsal.patch
+	$(PYTHON) scripts/design_revision.py --revision 0 --rtl $(REHEARSAL)/rtl --out $(REHEARSAL)/design.json
+
+rehearsal: rehearsal-rtl
+	$(MAKE) --no-print-directory $(REHEARSAL)/synth/ifp.v
+	$(MAKE) --no-print-directory eco ECO=rehearsal
+	taskset -c $(FLOW_CPUS) signoff run signoff/ifp_eco.toml -D change=rehearsal -D design=$(REHEARSAL)/design.json \
+	  -D synth=$(REHEARSAL)/synth/ifp.v -j $(FLOW_CORES) --out $(SIGNOFF_OUT)/rehearsal

@@ -2,8 +2,9 @@
 """Write the design description of a metal revision from design.json.
 
 The revision differs from the base only in the define IFP_METAL_REVISION,
-which sets bits 3:0 of ID in the RTL and in the bench. With --check the
-file on disk must equal the one that would be written.
+which sets bits 3:0 of ID in the RTL and in the bench, and with --rtl in the
+folder of the RTL files. With --check the file on disk must equal the one
+that would be written.
 """
 import argparse
 import json
@@ -15,6 +16,7 @@ def main():
     parser.add_argument("--base", default="design.json")
     parser.add_argument("--revision", type=int, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rtl", help="folder that takes the place of rtl/, for a patched copy")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
@@ -25,6 +27,9 @@ def main():
         sys.exit(f"design revision: {args.base} does not set IFP_METAL_REVISION to 0")
     defines["IFP_METAL_REVISION"] = str(args.revision)
     design["defines"] = defines
+    if args.rtl:
+        design["files"] = [args.rtl.rstrip("/") + path[len("rtl"):] if path.startswith("rtl/") else path
+                           for path in design["files"]]
     text = json.dumps(design, indent=2) + "\n"
 
     if args.check:

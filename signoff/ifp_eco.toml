@@ -18,3 +18,11 @@ gds = "build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/ifp/base/6_final.def"
 reason = "a change after tape-out may touch only the metal and via layers of the base layout"
+
+# Fault for the change's own check
+[[fault]]
+name = "moved_base_cell"
+build = "python3 tests/faults/move_cell.py build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def"
+needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def"]
+command = "make eco-check ECO=$change"
+says = "eco check: FAIL"

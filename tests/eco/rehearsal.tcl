@@ -1,0 +1,131 @@
+# Rehearsal of a change on spare cells: the DROP_SATURATED sticky bit of
+# tests/eco/rehearsal.patch, built in metal from the spare module nearest
+# to the irq register
+#
+#   saturated = !strobe && (sticky || (enable && count[14:0] all ones && count[15]))
+#   irq_d     = old irq_d || (saturated && irq_enable_next[0])
+#
+# enable is the drop counter's gate enable (a drop or the clearing write),
+# which stands for the drop itself once the write is excluded. The AND of
+# count[14:0] exists in the counter's logic; tests/eco/find_net.py finds it
+# by simulation. Gates: two inverters, two NOR2, one AOI21 and two NAND2.
+
+set block [ord::get_db_block]
+
+proc rehearsal_register {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "rehearsal: [llength $found] registers match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc rehearsal_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "rehearsal: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc rehearsal_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+
+# existing nets
+set irq [rehearsal_register {u_ahb.irq$*}]
+set enable0 [rehearsal_register {u_ahb.irq_enable\\\[0\\\]$*}]
+set strobe [rehearsal_register {u_ahb.write_strobe\\\[3\\\]$*}]
+set count15 [rehearsal_register {u_ahb.drop_count\\\[15\\\]$*}]
+set gate [rehearsal_register {u_ahb.u_drop_gate.u_cell}]
+set irq_d [rehearsal_net $irq D]
+set enable0_next [rehearsal_net $enable0 D]
+set strobe_q [rehearsal_net $strobe Q]
+set count15_q [rehearsal_net $count15 Q]
+set drop_enable [rehearsal_net $gate GATE]
+
+set found [exec python3 tests/eco/find_net.py --netlist $::env(ECO_BASE)/6_final.v \
+  --liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --and {u_ahb.drop_count[0]$*} --and {u_ahb.drop_count[1]$*} --and {u_ahb.drop_count[2]$*} \
+  --and {u_ahb.drop_count[3]$*} --and {u_ahb.drop_count[4]$*} --and {u_ahb.drop_count[5]$*} \
+  --and {u_ahb.drop_count[6]$*} --and {u_ahb.drop_count[7]$*} --and {u_ahb.drop_count[8]$*} \
+  --and {u_ahb.drop_count[9]$*} --and {u_ahb.drop_count[10]$*} --and {u_ahb.drop_count[11]$*} \
+  --and {u_ahb.drop_count[12]$*} --and {u_ahb.drop_count[13]$*} --and {u_ahb.drop_count[14]$*}]
+if {![regexp -line {^find net: (\S+) inverted$} $found - low_name]} {
+  error "rehearsal: no net holds the NAND of count\[14:0\]:\n$found"
+}
+set low_name [string map {\\ {}} $low_name]
+set count_low_n [$block findNet $low_name]
+if {$count_low_n eq "NULL"} {
+  error "rehearsal: no net $low_name in the database"
+}
+eco_note "NAND of drop_count\[14:0\] found on $low_name"
+
+# the spare module nearest to the irq register
+set irq_box [$irq getBBox]
+set best ""
+set best_distance 1e18
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_flop_0$} [$inst getName] - k]} {
+    set box [$inst getBBox]
+    set d [expr {abs([$box xMin] - [$irq_box xMin]) + abs([$box yMin] - [$irq_box yMin])}]
+    if {$d < $best_distance} {
+      set best $k
+      set best_distance $d
+    }
+  }
+}
+if {$best eq ""} {
+  error "rehearsal: no spare module"
+}
+set spare "spare_$best"
+eco_note [format "module %s, %.0f um from the irq register" $spare [expr {$best_distance / 1000.0}]]
+
+# The sticky register takes the irq register's reset and a clk_fab leaf of
+# the register file with a sink in hand under the fanout limit of 8.
+set flop [eco_inst ${spare}_flop_0]
+eco_connect ${spare}_flop_0 RESET_B [rehearsal_net $irq RESET_B]
+set clock ""
+foreach candidate [list $irq $enable0 $strobe] {
+  set net [rehearsal_net $candidate CLK]
+  if {[rehearsal_loads $net] < 8} {
+    set clock $net
+    break
+  }
+}
+if {$clock eq ""} {
+  error "rehearsal: every clk_fab leaf of the register file holds 8 sinks"
+}
+eco_connect ${spare}_flop_0 CLK $clock
+set sticky [eco_output_net ${spare}_flop_0 Q]
+
+# saturated = !strobe && (sticky || (enable && count[14:0] all ones && count[15]))
+eco_connect ${spare}_inv_0 A $count15_q
+set count15_n [eco_output_net ${spare}_inv_0 Y]
+eco_connect ${spare}_nor2_0 A $count_low_n
+eco_connect ${spare}_nor2_0 B $count15_n
+set all_ones [eco_output_net ${spare}_nor2_0 Y]
+eco_connect ${spare}_aoi21_0 A1 $drop_enable
+eco_connect ${spare}_aoi21_0 A2 $all_ones
+eco_connect ${spare}_aoi21_0 B1 $sticky
+set hold_n [eco_output_net ${spare}_aoi21_0 Y]
+eco_connect ${spare}_nor2_1 A $strobe_q
+eco_connect ${spare}_nor2_1 B $hold_n
+set saturated [eco_output_net ${spare}_nor2_1 Y]
+eco_connect ${spare}_flop_0 D $saturated
+
+# irq_d = old irq_d || (saturated && irq_enable_next[0])
+eco_connect ${spare}_nand2_0 A $saturated
+eco_connect ${spare}_nand2_0 B $enable0_next
+set raise_n [eco_output_net ${spare}_nand2_0 Y]
+eco_connect ${spare}_inv_1 A $irq_d
+set old_n [eco_output_net ${spare}_inv_1 Y]
+eco_connect ${spare}_nand2_1 A $old_n
+eco_connect ${spare}_nand2_1 B $raise_n
+set new_irq_d [eco_output_net ${spare}_nand2_1 Y]
+eco_connect [$irq getName] D $new_irq_d
