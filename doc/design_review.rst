@@ -394,3 +394,71 @@ its closed state. Each row names the run record that covers it.
        10 ps (run closure-3).
      - ``make check-views``; run record *Hand-off views*, section *Port
        buffers at the pins*
+
+Found before the floorplan freeze
+---------------------------------
+
+These cases came up when the signed-off block of release 1.1 was prepared
+for the chip's floorplan freeze and for metal-only changes after tape-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The block has no spare cells, so a logic fix after tape-out needs new
+       base layers.
+     - Serious
+     - Spare modules of 17 cells (a resettable scan flop, NAND2, NOR2, INV,
+       BUF, MUX2, XOR2, AOI21, OAI21 and tie cells) are placed after global
+       placement so that no standard cell lies more than 200 um from one.
+       A change on them was rehearsed in metal only.
+     - ``make check-floorplan`` (counts, distances, a missing module
+       refused); ``make rehearsal``; run record *Spare cells and metal-only
+       changes*
+   * - F2
+     - The revision in ``ID`` is a constant that synthesis folds into the
+       read logic, so a metal respin could not report which revision it is.
+     - Serious
+     - ``ID`` bits 3:0 are the metal revision, each bit driven by a tie cell
+       instantiated in the RTL with one of the other value beside it, both
+       kept ``dont_touch`` through the flow. Metal revision 1 was made in
+       metal only on the base layout.
+     - The testbench's ``ID`` checks at revision 0 and 1; ``make eco``
+       (``ECO=revision``) and the metal-only sign-off; run record *Spare
+       cells and metal-only changes*
+   * - F3
+     - The sign-off record held the figures of the closure-2 layout while
+       the README and release 1.1 quoted closure-3. The record check passed
+       only because they lay within 2%.
+     - Minor
+     - The record was renewed from the released layout, so that the record
+       and the README name the same run.
+     - The sign-off record check; run record *Closure*, section *Closure run
+       4*
+   * - F4
+     - The scan outputs reached their port buffers through long wires from
+       small repair inverters, 1.03 ns of slew at the slow corner, and the
+       block's ports carried no maximum transition. The timing models then
+       differed from the flat block by 9.2 ps on ``scan_out`` against a
+       10 ps tolerance.
+     - Minor
+     - Every port has a maximum transition of 0.5 ns. After the tree, a
+       port buffer whose input slew is over 0.25 ns in the placement
+       estimate and whose driver lies more than 300 um away gets buffers on
+       the line between them.
+     - The sign-off electrical check; ``make check-views``; run record
+       *Closure*, section *Closure run 4*
+   * - F5
+     - The run of the 2,000 routed rate switches with every sink watched was
+       made on an earlier layout, and ``make signoff`` watches chosen pins
+       only.
+     - Minor
+     - The every-sink run was repeated on the 1.2 layout at both corners.
+     - ``make rate-switch-routed RATE_EVERY_SINK=1``; run record *Rate
+       switch on the routed netlist*

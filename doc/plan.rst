@@ -862,6 +862,58 @@ registers and the two flops of ``u_resets`` that are clocked straight from
 of the clock gates it infers to 0, and scan insertion connects every gate's
 test enable to ``scan_en``.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block takes a change after tape-out in the metal and via layers alone.
+For that it carries spare cells in its base layers, and the metal revision
+in ``ID`` bits 3:0 can be changed by a wire.
+
+Each spare module holds a resettable scan flop (sg13g2_sdfrbpq_1), two each
+of NAND2, NOR2, INV and BUF, one each of MUX2, XOR2, AOI21 and OAI21, three
+TIELO cells and a TIEHI cell, all of drive 1. That is enough to build a
+small register with its next-state logic, or to patch a decode, in one
+module. Every input is tied, with at most seven pins on a tie cell so that
+each tie net keeps a load in hand under the kit's fanout limit of 8 and a
+change can take a constant from it. The flop's D, SCD and SCE and most logic
+inputs go to TIELO, and its RESET_B and the last five logic inputs to TIEHI.
+Outputs are free. The flop's clock joins the clock net of the nearest
+functional flop, so the tree builder balances it as a sink of its region and
+a change can use it without a new clock wire. The flops stay out of the scan
+chains. Every spare cell except the flop is ``dont_touch``. The flop is left
+free, because the tree builder cannot connect a ``dont_touch`` sink.
+
+The count follows from the distance rule, which is that no standard cell
+lies more than 200 um from a module's centre and no register of the control
+logic (register file, clock unit, reset control and stream FIFOs) more than
+160 um. No module sits in a macro channel narrower than 100 um or within
+30 um of a macro. The sites are chosen after global placement by a greedy
+cover of the placed cells on a 20 um grid, then shortened by dropping
+modules that no cell needs and merging pairs. The cover keeps a margin of
+10 um for legalization. The standard cells lie in bands 150 to 200 um wide
+between the macro rows, which a disc of 200 um covers poorly, so the rule
+takes about 40 modules. At 17 cells each that is about 2% of the function's
+cells instead of the usual 1%. Smaller modules would lose the flop or the
+complex gates that make one module sufficient for a change. The records
+count spare cells apart from the function's cells.
+
+Each bit of ``METAL_REV`` comes from a TIEHI and a TIELO cell placed side
+by side in the RTL (``u_ahb.g_revision[i]``). The parameter
+``METAL_REVISION`` (the define ``IFP_METAL_REVISION``) chooses which one
+drives the read logic, and the other stays in the layout with its output
+free. Both are ``dont_touch`` from the first floorplan step, so neither the
+dead-logic removal nor the tie repair can remove them. The base is revision
+0. A metal-only change moves each changed bit's loads to the other tie cell
+and is checked against the RTL built with the new revision.
+
+A metal-only change runs on the routed, signed-off database of the base. A
+change script reconnects placed tie and spare cells, the wires of every net
+that it touches are removed and routed again, and all other cells, the fill
+and the pins stay where they are. The flow's last steps then write the final
+database, netlist and GDS. Its own check compares every cell and pin with
+the base before sign-off, and sign-off compares the base layers, pins, pin
+order and outline with those of the base.
+
 Clock trees
 -----------
 
@@ -879,12 +931,14 @@ clock net above the leaves has a double-width, double-spacing rule on Metal4
 and Metal5. The SRAM clock pins come out up to about 0.25 ns early from the tree
 itself, within the skew bound, and no deliberate skew is built.
 
-Duty-cycle distortion misses its 40 ps budget at the slow corner. Each clock
-gate (sg13g2_slgcp_1 driving its first buffer) shortens the high phase by
-about 30 ps and each tree buffer lengthens it by 5 to 9 ps, so gated and free
-sinks drift apart in opposite directions. An inverter-only tree and a
-two-pass tree were both worse. The 4.1 ns minimum pulse width on ``clk_core``
-is still met, since sign-off's pulse-width check passes at every corner.
+Each clock gate (sg13g2_slgcp_1 driving its first buffer) shortens the high
+phase by about 30 ps and each tree buffer lengthens it by 5 to 9 ps, so gated
+and free sinks drift apart in opposite directions. After the tree is built,
+the inverter below the stream-output gate becomes an inv_4 with an inv_16
+after it, buffers that drive only ungated sinks become buf_4, and both
+combining inverters of the clock unit become inv_4. This keeps the
+distortion within its 40 ps budget. The 4.1 ns minimum pulse width on
+``clk_core`` is checked by sign-off at every corner.
 
 Timing budgets
 --------------
