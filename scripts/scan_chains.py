@@ -113,7 +113,8 @@ def main():
               f"{'inverted' if inverted else 'not inverted'}, {flops[0]} to {flops[-1]}")
 
     # Every scan flop belongs to a chain
-    scan_flops = {name for cell, name, _ in instances if SCAN_FLOP.match(cell)}
+    # spare flops stay out of the chains, with their test enables tied low
+    scan_flops = {name for cell, name, _ in instances if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
     outside = sorted(scan_flops - members)
     if outside and None not in lengths:
         errors.append(f"{len(outside)} scan flops in no chain, such as {outside[0]}")
