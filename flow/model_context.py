@@ -11,7 +11,7 @@ PORT = re.compile(r"\[get_ports \{([^}]+)\}\]")
 PIN = re.compile(r"\[get_pins \{([^}]+)\}\]")
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{[^}]+\}\]")
 EXCEPTIONS = ("set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path")
-KEPT_AS_READ = ("set_driving_cell", "set_load", "set_timing_derate")
+KEPT_AS_READ = ("set_driving_cell", "set_load", "set_timing_derate", "set_max_transition")
 
 
 def fail(message):
