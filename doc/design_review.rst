@@ -448,10 +448,13 @@ for the chip's floorplan freeze and for metal-only changes after tape-out.
        differed from the flat block by 9.2 ps on ``scan_out`` against a
        10 ps tolerance.
      - Minor
-     - Every port has a maximum transition of 0.5 ns. After the tree, a
-       port buffer whose input slew is over 0.25 ns in the placement
-       estimate and whose driver lies more than 300 um away gets buffers on
-       the line between them.
+     - Partly closed. Every port has a maximum transition of 0.5 ns. After
+       the tree, a port buffer whose input slew is over 0.25 ns in the
+       placement estimate and whose driver lies more than 300 um away gets
+       buffers on the line between them. Three scan outputs lost their port
+       buffers to repair during placement and are still driven from away
+       from the pin, so the models differ there by up to 8.5 ps (run
+       closure-4). Open.
      - The sign-off electrical check; ``make check-views``; run record
        *Closure*, section *Closure run 4*
    * - F5

@@ -60,9 +60,9 @@ tree, 5% derates included. The block's port budgets count from the clock
 arrival at a register near the mean of the port registers, so a chip that
 times the models must add that arrival to its input delays and take it off
 its output delays. For example, at the slow corner ``clk_fab`` reaches that
-register 1.732 ns late and 1.567 ns early after the pin (0.791 and
-0.715 ns at the fast corner, run closure-3), so the frame stream's 4.5 ns
-input budget becomes 6.232 ns for setup and 1.567 ns (from 0 ns) for hold at
+register 1.564 ns late and 1.415 ns early after the pin (0.758 and
+0.686 ns at the fast corner, run closure-4), so the frame stream's 4.5 ns
+input budget becomes 6.064 ns for setup and 1.415 ns (from 0 ns) for hold at
 the model's pin.
 
 ``make check-views`` holds the views to the layout. Each timing model is
@@ -70,9 +70,8 @@ placed in a top-level netlist with the constraints of its mode moved to the
 model's pins, and every port's worst setup and hold slack is compared
 with the flat block's (routed DEF with the sign-off parasitics and the same
 constraints, in OpenROAD). The tolerance is 10 ps on every port. On the
-closure-3 layout the functional ports agree within 5.1 ps and the scan
-outputs within 9.2 ps (run record *Hand-off views*, section *Port buffers at
-the pins*). The abstract is read back with the die's DEF and its pins must have the DEF's
+closure-4 layout the functional ports agree within 3.6 ps and the scan
+outputs within 8.5 ps (run record *Closure*, section *Closure run 4*). The abstract is read back with the die's DEF and its pins must have the DEF's
 shapes, lie on the edge and layer that the pin order gives and in its order,
 and the supply pins must cover the TopMetal1 stripes. Both checks are seen
 to refuse a damaged view in the same target, and the views are written a
@@ -91,15 +90,15 @@ Three differences are known, and the chip must allow for them.
   holds the models to the flat block with the arcs out of constant pins cut,
   and a chip that times the models with that sign-off timer should keep
   12 ps of extra margin on the inputs.
-* Each port buffer stands next to its pin, so a model pin's lumped
-  capacitance is that of a few um of wire and one buffer input. On the
-  closure-3 layout every functional port agrees with the flat block within
-  5.1 ps (``ahb_haddr[13]``, setup, slow corner). The scan outputs agree
-  within 9.2 ps (``scan_out[0]``, mode ``low``, slow corner). Their chains
-  end on functional flops whose scan output branch the repair drives with
-  small inverters, at slews up to 1.03 ns, and the models' tables
-  interpolate worst there. A chip that times ``scan_out`` in shift should
-  keep 10 ps of margin on it.
+* Each functional port buffer stands next to its pin, so a model pin's
+  lumped capacitance is that of a few um of wire and one buffer input. On
+  the closure-4 layout every functional port agrees with the flat block
+  within 3.6 ps (``ahb_haddr[0]``, setup, fast corner). The scan outputs
+  agree within 8.5 ps (``scan_out[6]``, mode ``low``, slow corner). Three of
+  them (``scan_out[1]``, ``[6]`` and ``[7]``) are driven by repair buffers
+  away from their pins rather than by a port buffer at the pin, and the
+  models' tables interpolate worst there. A chip that times ``scan_out`` in
+  shift should keep 10 ps of margin on it.
 * ``rst_ref_n`` is bounded by a maximum delay without clock latency, which a
   model whose arcs count from the clock pin cannot carry. Its model slack is
   too large by the tree's latency (1.4 ns at the slow corner), so the chip
@@ -184,6 +183,11 @@ port registers, as the Views section explains. Hold is checked against 0 ns.
 
 ``rst_ref_n`` is asynchronous and bounded by 8.333 ns from its pin to every
 register it reaches, without clock latency.
+
+Every port has a maximum transition of 0.5 ns at both corners. The chip
+must drive each input with a transition of at most 0.5 ns, and each output
+reaches 0.5 ns at most into the 20 fF load of the constraints. Sign-off
+checks both at the block's pins.
 
 Power
 -----
@@ -296,10 +300,61 @@ A shift proceeds as follows:
 The project's scan shift check shifts a pattern through every chain of the
 routed netlist at a 40 ns ``clk_scan`` period.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block is prepared for changes after tape-out in Metal1 to Metal5 and
+their vias alone. The chip must keep those layers free over the block, as
+it already does, since its own wiring over the block uses TopMetal2 only.
+
+Spare modules are spread over the standard-cell area, so that no standard
+cell lies more than 200 um from one and no register of the register file,
+clock unit, reset control or stream FIFOs more than 160 um. None sits in a
+macro channel narrower than 100 um. Each module, named ``spare_K_*`` with
+K its number, holds the cells below. Its inputs are tied, its outputs free,
+its flop is out of the scan chains and is clocked as a sink of the nearest
+functional flop's clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cells
+     - Tied to
+   * - ``flop_0``: sg13g2_sdfrbpq_1
+     - D, SCD and SCE low, RESET_B high, CLK on a clock leaf of its region
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``inv_0``,
+       ``inv_1``, ``buf_0``, ``buf_1``, ``mux2_0``, ``xor2_0``: drive 1
+     - low
+   * - ``aoi21_0``, ``oai21_0``: drive 1
+     - A1 of ``aoi21_0`` low, the others high
+   * - ``tielo_0`` to ``tielo_2``, ``tiehi_0``
+     - each drives at most seven pins, so a change can take one more
+       constant from it
+
+``ID`` bits 3:0 (``METAL_REV``) read the metal revision: 0 in the base
+layers, 1 after the first metal-only change. Each bit has a TIEHI and a
+TIELO cell side by side (``u_ahb.g_revision[i].u_tie_high`` and
+``u_tie_low``), and a change moves the bit's loads from one to the other.
+
+A change is made with ``make eco ECO=NAME`` on the routed base. The change
+script reconnects placed tie and spare cells, the touched nets are routed
+again, and the flow's last steps write the change's database, netlist and
+GDS in a flow variant of their own. ``make eco-check`` then compares every
+cell and pin with the base, and ``signoff run signoff/ifp_eco.toml`` checks
+the result with the locked limits of the block and with the base layers,
+pins, pin order and outline frozen: equivalence with the resynthesized RTL
+of the change, the RTL check, timing in all three modes at both corners,
+DRC and LVS. The hand-off views are those of the base. A metal revision
+gets views of its own from ``make views`` on its layout if the chip takes
+it.
+
 Open items
 ----------
 
-No item is open in run closure-3. The figures nearest their limits are the
-duty-cycle distortion (34.5 ps against 40 ps in mode ``low`` at the slow
-corner), the shortest routed ``clk_core`` pulse (4.132 ns against 4.1 ns)
-and the scan outputs' model difference (9.2 ps against the check's 10 ps).
+One item is open in run closure-4: three scan outputs are driven by repair
+buffers away from their pins (see the model differences above). The figures
+nearest their limits are the
+duty-cycle distortion (39.8 ps against 40 ps in mode ``low`` at the slow
+corner), the shortest routed ``clk_core`` pulse (4.131 ns against 4.1 ns)
+and the scan outputs' model difference (8.5 ps against the check's 10 ps).

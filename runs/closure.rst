@@ -206,3 +206,114 @@ The shortest routed pulse now sits on a clk_core sink without a gate, in a
 low phase at the slow corner, rather than at the FIFO words. The scan
 outputs remain the closest to the tolerance, through the slow repair
 inverters described in the run record *Hand-off views*.
+
+Closure run 4
+-------------
+
+Run closure-4 took a clean clone of commit 7964682 through ``make signoff``
+on eight threads with an empty ``build/``. Against closure-3 it adds the 42
+spare modules after global placement, the metal revision tie cells, the
+ports' maximum transition of 0.5 ns and the repeaters in front of output
+port buffers with long input wires (33 repeaters on 16 nets). The layout
+took about 9 minutes to GDS.
+
+The sign-off command gave 30 checks passed and two failed. ``rebuilt``
+failed because the committed views came from the closure-3 layout, and
+``faults`` because the scan-shift check counted the 42 spare flops as scan
+flops outside the chains, so the planted fault ``scan_enable_stuck_low``
+found its command failing on the clean copy. The views were renewed from
+this run (commits a213b2c and 33d90b4) and the scan-shift check was
+corrected (commit 4aaa193)::
+
+   SIGNOFF FAIL ifp (not signed off): 30 passed; failed: rebuilt, faults; not applicable: frozen, levels
+
+The own checks passed except scan-shift, for the same reason, and
+check-liberty, whose context writer stopped on the new ``set_max_transition``
+lines (``model_context: command not handled``). After the correction in
+commit a9408f3, ``make check-liberty`` on the same build passed, and the
+scan shift itself shifted every chain bit-exact in the same run::
+
+   RATE-SWITCH-ROUTED PASS: routed netlist, 2000 switches at each corner, clock gates held open
+   [slow] shortest pulse 4.1310 ns (low) at u_stream_out.u_fifo.u_rd_pointer_sync.stage2[3]$_DFF_PP0_/CLK, 32792.355 ns
+   [fast] shortest pulse 4.1490 ns (low) at u_stream_out.u_fifo.u_rd_pointer_sync.stage2[3]$_DFF_PP0_/CLK, 131112.303 ns
+   [simulation] chain 0: 585 flops, 649 bits shifted through, 0 mismatches (and the other seven)
+   clock: full slow: ... insertion min 1.720 mean 2.016 max 2.124 (late 2.237) ns, ... skew 0.404 ns, duty distortion 38.2 ps
+   clock: full fast: ... skew 0.242 ns, duty distortion 16.6 ps
+   clock: low slow: ... insertion min 2.191 mean 2.486 max 2.595 (late 2.731) ns, ... skew 0.404 ns, duty distortion 39.8 ps
+   clock: low fast: ... skew 0.242 ns, duty distortion 18.2 ps
+   POWER-RATIO PASS: idle at 11.13% of full load, limit 15%
+   liberty check: full slow PASS, tolerance 10 ps
+   liberty check: full fast PASS, tolerance 10 ps
+   liberty check: low slow PASS, tolerance 10 ps
+   liberty check: low fast PASS, tolerance 10 ps
+   low slow: scan outputs setup: 8 ports, worst difference -8.5 ps at scan_out[6]
+   check-repeat: the LEF and the four timing models came out the same twice
+
+The sign-off record was renewed from this layout with ``signoff run
+signoff/ifp.toml --record --only bench,size,placement,routing,parasitics,slack,power,exceptions,sdc,constrained,goals,record``,
+which renews all 19 recorded figures, so the record and the README now name
+the same run.
+
+The repeaters brought the scan outputs from 9.2 ps to 4.8 ps in mode
+``full`` but only to 8.5 ps in mode ``low`` at the slow corner. Three of the
+eight scan outputs (``scan_out[1]``, ``[6]`` and ``[7]``) are not driven by a
+port buffer at their pin at all: repair during placement replaced their
+port buffers by rebuffer cells away from the pin, so the repeater step,
+which looks for the port buffers by name, left them alone. Putting a port
+buffer back at each of those pins is the fix. It was not made in this
+release, because it changes the layout and the whole closure would have to
+be run again.
+
+The duty-cycle distortion rose from 34.5 ps to 39.8 ps in mode ``low`` at the
+slow corner. The resizes after the tree are rules chosen on the closure-1
+layout, and the spare flops and repeaters changed the tree. It stays within
+the 40 ps budget, by 0.2 ps.
+
+.. list-table:: Figures of run closure-4 against closure-3
+   :header-rows: 1
+
+   * - Figure
+     - closure-3
+     - closure-4
+   * - Setup slack at slow, full / low / shift (ns)
+     - 0.724 / 1.789 / 1.606
+     - 0.718 / 1.947 / 1.491
+   * - Hold slack at fast, full and low / shift (ns)
+     - 0.064 / 0.061
+     - 0.055 / 0.055
+   * - Cell area (um2), utilization
+     - 643,646, 53.3%
+     - 651,723, 53.5% (with 714 spare cells)
+   * - Cells after synthesis
+     - 33,001
+     - 33,239
+   * - ``clk_core`` insertion at slow, full / low, latest (ns)
+     - 2.132 / 2.585
+     - 2.124 / 2.595
+   * - Skew with the SRAM clock pins, slow / fast (ns)
+     - 0.442 / 0.206
+     - 0.404 / 0.242
+   * - Duty-cycle distortion at slow, full / low (ps)
+     - 33.4 / 34.5
+     - 38.2 / 39.8
+   * - Duty-cycle distortion at fast, full / low (ps)
+     - 15.6 / 14.5
+     - 16.6 / 18.2
+   * - Shortest routed pulse, slow / fast (ns)
+     - 4.132 / 4.151
+     - 4.131 / 4.149
+   * - Idle power share
+     - 11.22%
+     - 11.13%
+   * - IR drop per rail
+     - 0.065%
+     - 0.051%
+   * - Models against the flat block, worst functional port (ps)
+     - 5.1 (``ahb_haddr[13]``)
+     - 3.6 (``ahb_haddr[0]``, fast)
+   * - Models against the flat block, worst scan output (ps)
+     - 9.2 (``scan_out[0]``, low, slow)
+     - 8.5 (``scan_out[6]``, low, slow)
+   * - ``clk_fab`` reference register, slow, late / early (ns)
+     - 1.732 / 1.567
+     - 1.564 / 1.415
