@@ -110,8 +110,16 @@ if {[llength $::eco_touched] == 0} {
   error "eco: the change touched no net"
 }
 
-# Rip up and route the touched nets
+# The kit's fanout limit of 8 holds on every touched net
 set block [ord::get_db_block]
+foreach name $::eco_touched {
+  set loads [llength [lmap iterm [[$block findNet $name] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+  if {$loads > 8} {
+    error "eco: net $name has $loads loads, over the fanout limit of 8"
+  }
+}
+
+# Rip up and route the touched nets
 foreach name $::eco_touched {
   set net [$block findNet $name]
   set wire [$net getWire]

@@ -163,6 +163,7 @@ ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_CHANGE_revision = flow/eco_revision.tcl
 ECO_CHANGE_rehearsal = tests/eco/rehearsal.tcl
+ECO_CHANGE_overload = tests/eco/overload.tcl
 
 .PHONY: eco eco-check
 eco: $(FLOW_WORK)/floorplan/floorplan.mk
@@ -179,6 +180,16 @@ eco: $(FLOW_WORK)/floorplan/floorplan.mk
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_LOGS)/6_finish.log 2>&1 \
 	  || { tail -30 $(ECO_LOGS)/6_finish.log; exit 1; }
 	$(MAKE) --no-print-directory eco-check
+
+# The change stage on a change that overloads a net, which it must refuse
+.PHONY: eco-negative
+eco-negative:
+	if $(MAKE) --no-print-directory eco ECO=overload > $(FLOW_WORK)/eco_overload.log 2>&1; then \
+	  echo "eco-negative: a net over the fanout limit was not refused"; exit 1; \
+	else \
+	  grep "over the fanout limit" $(FLOW_WORK)/eco_overload.log; \
+	  echo "eco-negative: the net over the fanout limit was refused, as it must be"; \
+	fi
 
 # Base layers and pins unchanged, spare kinds not used up; then the same
 # check on a copy with one cell moved by a site, which it must refuse

@@ -86,22 +86,23 @@ if {$best eq ""} {
 set spare "spare_$best"
 eco_note [format "module %s, %.0f um from the irq register" $spare [expr {$best_distance / 1000.0}]]
 
-# The sticky register takes the irq register's reset and a clk_fab leaf of
-# the register file with a sink in hand under the fanout limit of 8.
+# The sticky register takes the reset and the clk_fab leaf of a register
+# file register whose net has a load in hand under the fanout limit of 8.
 set flop [eco_inst ${spare}_flop_0]
-eco_connect ${spare}_flop_0 RESET_B [rehearsal_net $irq RESET_B]
-set clock ""
-foreach candidate [list $irq $enable0 $strobe] {
-  set net [rehearsal_net $candidate CLK]
-  if {[rehearsal_loads $net] < 8} {
-    set clock $net
-    break
+foreach pin {RESET_B CLK} {
+  set chosen ""
+  foreach candidate [list $irq $enable0 $strobe] {
+    set net [rehearsal_net $candidate $pin]
+    if {[rehearsal_loads $net] < 8} {
+      set chosen $net
+      break
+    }
   }
+  if {$chosen eq ""} {
+    error "rehearsal: every $pin net of the register file holds 8 loads"
+  }
+  eco_connect ${spare}_flop_0 $pin $chosen
 }
-if {$clock eq ""} {
-  error "rehearsal: every clk_fab leaf of the register file holds 8 sinks"
-}
-eco_connect ${spare}_flop_0 CLK $clock
 set sticky [eco_output_net ${spare}_flop_0 Q]
 
 # saturated = !strobe && (sticky || (enable && count[14:0] all ones && count[15]))
