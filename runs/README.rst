@@ -291,3 +291,38 @@ standard-cell area with the utilization of the core.
      - 0
      - 643,646 um2 (53.3%)
      - Release 1.1
+   * - closure-4
+     - 7964682
+     - ``make signoff`` from a clean clone, 30 checks passed, ``rebuilt``
+       (views of closure-3) and ``faults`` (scan-shift counting the spare
+       flops) failed; own checks passed but scan-shift and check-liberty,
+       both corrected and check-liberty passed on the same build
+     - 0.718 (shift, slow: 1.491)
+     - 0.000
+     - 0.055 (shift: 0.055)
+     - \-
+     - 0
+     - 651,723 um2 (53.5%)
+     - Closure run
+   * - eco-revision-1
+     - closure-4 layout, change scripts of 2ee0b35
+     - metal revision 1 in 36 s, two nets rerouted; metal-only sign-off
+       passed every check that it reached and was stopped before mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - Spare cells and metal-only changes
+   * - rehearsal-1
+     - closure-4 layout, change scripts of 2ee0b35
+     - sticky bit on eight spare cells, 21 nets rerouted; metal-only
+       sign-off of the patched RTL
+     - 0.718
+     - 0.000
+     - 0.055
+     - \-
+     - 0
+     - \-
+     - Spare cells and metal-only changes

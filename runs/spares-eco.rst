@@ -73,7 +73,19 @@ Runs
        release run repeats it whole.
    * - rehearsal-1
      - closure-4 layout (commit 7964682), change scripts of commit 2ee0b35
-     - ``make rehearsal``: see below.
+     - ``make rehearsal``: 28 checks passed (equiv and rtl against the
+       patched RTL, frozen, slack, DRC, LVS among them). ``electrical``
+       failed: the sticky register's reset had joined the ``irq``
+       register's reset leaf, which then drove 9 loads against the kit's
+       limit of 8. ``record`` failed because ``runs/signoff.csv`` had no
+       ``ifp_eco`` row yet.
+   * - rehearsal-2
+     - closure-4 layout, change scripts of commit 41e18a7
+     - The rehearsal now takes the reset and clock leaf of a register file
+       register whose net has a load in hand, and the change stage refuses
+       any touched net over 8 loads (``make eco-negative`` shows it
+       refusing a change that overloads a net). Rerun of the change and of
+       the checks it touched: see below.
 
 Rehearsal on spare cells
 ------------------------
