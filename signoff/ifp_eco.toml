@@ -25,4 +25,4 @@ name = "moved_base_cell"
 build = "python3 tests/faults/move_cell.py build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def"
 needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def"]
 command = "make eco-check ECO=$change"
-says = "eco check: FAIL"
+says = "eco check: FAIL ("
