@@ -3,7 +3,8 @@
 # parasitics at the slow and fast corners, and the same run on a damaged SDF,
 # which must fail.
 # Usage: tools/rate_switch_routed.sh WORK_DIR DEF NETLIST SPEF_DIR SEED THREADS
-# RATE_EVERY_SINK=1 watches every sink, which takes about ten minutes a corner.
+# RATE_EVERY_SINK=1 watches every sink, which takes about ten minutes a corner
+# on idle cores; RATE_TIMEOUT_S (900 s) bounds each corner's simulation.
 set -u
 
 work=$1
@@ -18,6 +19,7 @@ sim_exe=${SIM_EXE:-poppy}
 python=${PYTHON:-python3}
 switches=${RATE_SWITCHES:-2000}
 damaged_switches=${RATE_DAMAGED_SWITCHES:-100}
+timeout_s=${RATE_TIMEOUT_S:-900}
 limit_ns=4.1
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -50,7 +52,7 @@ simulate() {
   local sdf=$2
   local count=$3
   local name=$4
-  timeout 900 "$sim_exe" sim --threads "$threads" --top ifp_rate_switch_routed_tb --seed "$seed" \
+  timeout "$timeout_s" "$sim_exe" sim --threads "$threads" --top ifp_rate_switch_routed_tb --seed "$seed" \
     +incdir+"$dir" -sdf "max:ifp_rate_switch_routed_tb.dut=$sdf" +no_notifier \
     -tchk_report "$dir/checks_$name.txt" "+delays=$name" "+switches=$count" \
     $bench "$netlist" $models > "$dir/$name.log" 2>&1
