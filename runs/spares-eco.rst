@@ -84,8 +84,11 @@ Runs
      - The rehearsal now takes the reset and clock leaf of a register file
        register whose net has a load in hand, and the change stage refuses
        any touched net over 8 loads (``make eco-negative`` shows it
-       refusing a change that overloads a net). Rerun of the change and of
-       the checks it touched: see below.
+       refusing a change that overloads a net). The change, rerun on the same
+       layout, took the reset leaf ``net9553``, and sign-off with ``--only
+       parasitics,electrical,slack,frozen,equiv`` passed all five
+       (electrical 28 of 28). The full run of ``make rehearsal`` belongs to
+       release 1.2 (run record *Release 1.2*).
 
 Rehearsal on spare cells
 ------------------------
@@ -106,8 +109,8 @@ the clearing write is excluded in the same term.
    :widths: 30 70
 
    * - Spare cells used
-     - ``spare_40_flop_0`` (the sticky register, moved to the ``irq``
-       register's reset and clock leaf), ``inv_0``, ``inv_1``, ``nor2_0``,
+     - ``spare_40_flop_0`` (the sticky register, moved to a register file
+       reset leaf and to the ``irq`` register's clock leaf), ``inv_0``, ``inv_1``, ``nor2_0``,
        ``nor2_1``, ``aoi21_0``, ``nand2_0``, ``nand2_1``
    * - Nets rerouted
      - 21: the eight new nets on the spare outputs, the four tie nets of
@@ -119,7 +122,7 @@ the clearing write is excluded in the same term.
      - none (``make eco-check``); frozen check 4 of 4 items passed
 
 Slack on the changed paths, mode ``full``, from the sign-off timing of the
-base (closure-4) and of the rehearsal:
+base (closure-4) and of the rehearsal (rehearsal-2):
 
 .. list-table::
    :header-rows: 1
@@ -131,15 +134,15 @@ base (closure-4) and of the rehearsal:
    * - ``u_ahb.irq`` D
      - setup, slow
      - 2.473 ns
-     - 2.036 ns
+     - 2.021 ns
    * - ``u_ahb.irq`` D
      - hold, fast
      - 0.255 ns
-     - 0.284 ns
+     - 0.286 ns
    * - ``spare_40_flop_0`` D
      - setup, slow
      - \-
-     - 5.931 ns
+     - 5.952 ns
    * - ``spare_40_flop_0`` D
      - hold, fast
      - \-
