@@ -462,6 +462,8 @@ for the chip's floorplan freeze and for metal-only changes after tape-out.
        made on an earlier layout, and ``make signoff`` watches chosen pins
        only.
      - Minor
-     - The every-sink run was repeated on the 1.2 layout at both corners.
+     - The every-sink run was repeated on the 1.2 layout at both corners:
+       4.131 ns at slow and 4.149 ns at fast, both at
+       ``u_stream_out.u_fifo.u_rd_pointer_sync.stage1[3]``, against 4.1 ns.
      - ``make rate-switch-routed RATE_EVERY_SINK=1``; run record *Rate
        switch on the routed netlist*

@@ -326,3 +326,36 @@ standard-cell area with the utilization of the core.
      - 0
      - \-
      - Spare cells and metal-only changes
+   * - rehearsal-2
+     - closure-4 layout, change scripts of 41e18a7
+     - rehearsal with the reset leaf fix; parasitics, electrical, slack,
+       frozen and equiv passed
+     - 0.718
+     - 0.000
+     - 0.055
+     - \-
+     - 0
+     - \-
+     - Spare cells and metal-only changes
+   * - rate-switch-routed-3
+     - closure-4 layout, scripts of 2861ec6
+     - every sink watched, 2,000 switches at each corner: 4.131 ns slow,
+       4.149 ns fast
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Rate switch on the routed netlist
+   * - release-1.2
+     - e217cf1 (base ``make signoff`` on 6c5eb74)
+     - ``make signoff`` SIGNOFF PASS, every own check passed; ``--release``
+       for ``ifp`` and ``ifp_eco``; see the record
+     - 0.718 (shift, slow: 1.491)
+     - 0.000
+     - 0.055 (shift: 0.055)
+     - \-
+     - 0
+     - 651,723 um2 (53.5%)
+     - Release 1.2

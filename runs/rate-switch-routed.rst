@@ -160,6 +160,33 @@ corner, and the clock gate ahead of the ``u_stream_out`` FIFO words and the
 tree below it take another 30 ps. A run with seed 2 gave the same figures on
 the 76 pins of commit 39b9291.
 
+Run rate-switch-routed-3 repeated the every-sink run on the release 1.2
+layout (closure-4, commit 7964682) with the scripts of commit 2861ec6, whose
+``RATE_TIMEOUT_S`` raises the simulator's time-out from 900 s: the first
+attempt with 900 s was stopped by it at the slow corner while the cores were
+shared with a sign-off run. Every one of the 3,935 sinks was watched
+(``make rate-switch-routed RATE_EVERY_SINK=1 RATE_TIMEOUT_S=3600
+RATE_ROUTED_THREADS=7``, on the sign-off parasitics of closure-4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Shortest pulse
+     - Pin
+   * - slow
+     - 4.131 ns (low phase)
+     - ``u_stream_out.u_fifo.u_rd_pointer_sync.stage1[3]`` CLK
+   * - fast
+     - 4.149 ns (low phase)
+     - ``u_stream_out.u_fifo.u_rd_pointer_sync.stage1[3]`` CLK
+
+The target passed at both corners, and its negative run was refused at
+3.877 ns. The shortest pulse lies at the same FIFO pointer synchronizer as
+in the chosen-pin run of ``make signoff`` (4.131 and 4.149 ns there, at
+``stage2[3]``), so the chosen pins did not miss a shorter sink on this
+layout.
+
 The negative run raises the rising delay of the wire into one ungated sink by
 0.3 ns in a copy of the slow SDF and runs 100 switches. It must fail with the
 shortest pulse at that pin. It did, at 3.888 ns, and the target fails if it
