@@ -55,7 +55,19 @@ a line of make's own echo. Its verdict is not counted here.
 The base: ``signoff run --release``
 -----------------------------------
 
-RELEASE_IFP
+After ``make views``, ``signoff run signoff/ifp.toml --release`` in clone A
+took 41 minutes and gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 1432 s
+   PASS  lvs          13 of 13 items passed, 1478 s
+   PASS  faults       8 of 8 items passed, 958 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ifp: 32 passed; not applicable: frozen, levels
+
+All eight planted faults were caught, the three release-only ones
+included. The base of release 1.2 is signed off.
 
 The metal-only change
 ---------------------
@@ -93,7 +105,15 @@ of commit 6c5eb74 on the same layout passed 31 checks and failed only on
 that fault, whose expected text the clean copy's negative run also printed.
 Commit e217cf1 is that correction.
 
-REHEARSAL
+The rehearsal
+-------------
+
+``make rehearsal`` ran in clone B after the release run, on eight threads.
+At the time this record was written its sign-off run had passed every check
+it had reached, equiv and rtl against the patched RTL, frozen, slack, LVS
+and the bench among them, and was still in DRC. Its earlier runs on the
+same layout are in the run record *Spare cells and metal-only changes*
+(rehearsal-1 and rehearsal-2).
 
 What the runs left out, as their notes say: the kit's extra DRC rules and
 the density check are not run at a release of over 10,000 cells; the SRAM
