@@ -109,11 +109,24 @@ The rehearsal
 -------------
 
 ``make rehearsal`` ran in clone B after the release run, on eight threads.
-At the time this record was written its sign-off run had passed every check
-it had reached, equiv and rtl against the patched RTL, frozen, slack, LVS
-and the bench among them, and was still in DRC. Its earlier runs on the
-same layout are in the run record *Spare cells and metal-only changes*
-(rehearsal-1 and rehearsal-2).
+It found the AND of ``DROP_COUNT[14:0]`` on ``_28351_``, built the change on
+module ``spare_40`` with the reset leaf ``net9553``, and its check passed.
+The sign-off of the patched RTL on the changed layout gave::
+
+   PASS  equiv        6 of 6 items passed, 242 s
+   PASS  bench        16 of 16 items passed, 245 s
+   PASS  electrical   28 of 28 items passed, 341 s
+   PASS  slack        63 of 63 items passed, 347 s
+   PASS  frozen       4 of 4 items passed, 712 s
+   PASS  rtl          7 of 7 items passed, 1276 s
+   PASS  lvs          13 of 13 items passed, 1530 s
+   PASS  drc          3 of 3 items passed, 2940 s
+   PASS  faults       1 of 1 items passed, 32 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ifp_eco: 32 passed; not applicable: rebuilt, levels
+
+The rehearsal on spare cells is signed off under the same configuration as
+metal revision 1.
 
 What the runs left out, as their notes say: the kit's extra DRC rules and
 the density check are not run at a release of over 10,000 cells; the SRAM

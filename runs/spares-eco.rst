@@ -87,8 +87,9 @@ Runs
        refusing a change that overloads a net). The change, rerun on the same
        layout, took the reset leaf ``net9553``, and sign-off with ``--only
        parasitics,electrical,slack,frozen,equiv`` passed all five
-       (electrical 28 of 28). The full run of ``make rehearsal`` belongs to
-       release 1.2 (run record *Release 1.2*).
+       (electrical 28 of 28). The full run of ``make rehearsal`` in
+       release 1.2 gave ``SIGNOFF PASS ifp_eco: 32 passed`` (run record
+       *Release 1.2*).
 
 Rehearsal on spare cells
 ------------------------
