@@ -100,6 +100,7 @@ module ifp #(
 
   // ingest
   logic         ingest_busy;
+  logic         ingest_waiting;
   logic         ingest_set;
   logic         ingest_set_free;
   logic         set_take;
@@ -125,6 +126,7 @@ module ifp #(
 
   // resampler
   logic        resampler_busy;
+  logic        resampler_parked;
   logic        resampler_set;
   logic        resampler_set_ready;
   logic        set_start;
@@ -145,6 +147,8 @@ module ifp #(
 
   // nonlin
   logic        nonlin_busy;
+  logic        nonlin_parked;
+  logic        nonlin_rs_valid;
   logic        nl_valid;
   logic        fft_nl_valid;
   logic        nl_ready;
@@ -314,10 +318,13 @@ module ifp #(
     .rst_n              (core_rst_n),
     .in_valid           (in_valid),
     .ingest_busy        (ingest_busy),
+    .ingest_waiting     (ingest_waiting),
     .set_ready          (resampler_set_ready),
     .resampler_busy     (resampler_busy),
+    .resampler_parked   (resampler_parked),
     .rs_valid           (rs_valid),
     .nonlin_busy        (nonlin_busy),
+    .nonlin_parked      (nonlin_parked),
     .nl_valid           (nl_valid),
     .fft_busy           (fft_busy),
     .tw_hold            (tw_hold_core),
@@ -338,6 +345,7 @@ module ifp #(
     .fft_en             (fft_en),
     .spectral_en        (spectral_en),
     .stream_out_en      (stream_out_en),
+    .nonlin_rs_valid    (nonlin_rs_valid),
     .fft_nl_valid       (fft_nl_valid),
     .spectral_ul_valid  (spectral_ul_valid),
     .fft_ul_rd_en       (fft_ul_rd_en),
@@ -414,6 +422,7 @@ module ifp #(
     .rst_n     (core_rst_n),
     .clk_en    (ingest_en),
     .busy      (ingest_busy),
+    .waiting   (ingest_waiting),
     .in_valid  (in_valid),
     .in_data   (in_data),
     .in_last   (in_last),
@@ -547,6 +556,7 @@ module ifp #(
     .rst_n    (core_rst_n),
     .clk_en   (resampler_en),
     .busy     (resampler_busy),
+    .parked   (resampler_parked),
     .set_idx  (resampler_set),
     .set_ready(resampler_set_ready),
     .set_start(set_start),
@@ -571,7 +581,8 @@ module ifp #(
     .rst_n   (core_rst_n),
     .clk_en  (nonlin_en),
     .busy    (nonlin_busy),
-    .rs_valid(rs_valid),
+    .parked  (nonlin_parked),
+    .rs_valid(nonlin_rs_valid),
     .rs_ready(rs_ready),
     .rs_data (rs_data),
     .rs_last (rs_last),

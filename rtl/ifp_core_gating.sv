@@ -10,10 +10,13 @@ module ifp_core_gating (
 
   input  logic       in_valid,
   input  logic       ingest_busy,
+  input  logic       ingest_waiting,
   input  logic       set_ready,
   input  logic       resampler_busy,
+  input  logic       resampler_parked,
   input  logic       rs_valid,
   input  logic       nonlin_busy,
+  input  logic       nonlin_parked,
   input  logic       nl_valid,
   input  logic       fft_busy,
   input  logic       tw_hold,
@@ -36,6 +39,7 @@ module ifp_core_gating (
   output logic       spectral_en,
   output logic       stream_out_en,
 
+  output logic       nonlin_rs_valid,
   output logic       fft_nl_valid,
   output logic       spectral_ul_valid,
   output logic       fft_ul_rd_en,
@@ -47,6 +51,7 @@ module ifp_core_gating (
 );
 
   // handshakes between gated units
+  assign nonlin_rs_valid     = rs_valid && resampler_en;
   assign fft_nl_valid        = nl_valid && nonlin_en;
   assign spectral_ul_valid   = ul_valid && fft_en;
   assign fft_ul_rd_en        = ul_rd_en && spectral_en;
@@ -58,7 +63,9 @@ module ifp_core_gating (
   // last bin of pixel 3 handed to the spectrum FIFO
   assign tile_event = stream_out_so_valid && stream_out_ready && so_last && so_pixel == 2'd3;
 
-  // gate enables
+  // Gate enables. A unit that waits with nothing to change (ingest for a free
+  // set, resampler and nonlin stalled downstream) lets its gate close, and
+  // the wait's end opens it again one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ingest_en     <= 1'b1;
@@ -68,9 +75,9 @@ module ifp_core_gating (
       spectral_en   <= 1'b1;
       stream_out_en <= 1'b1;
     end else begin
-      ingest_en     <= in_valid || ingest_busy || sets_release_valid;
-      resampler_en  <= set_ready || resampler_busy || rs_valid;
-      nonlin_en     <= rs_valid || nonlin_busy || nl_valid;
+      ingest_en     <= (in_valid && !ingest_waiting) || ingest_busy || sets_release_valid;
+      resampler_en  <= !resampler_parked && (set_ready || resampler_busy || rs_valid);
+      nonlin_en     <= !nonlin_parked && (rs_valid || nonlin_busy || nl_valid);
       fft_en        <= nl_valid || fft_busy || fft_ul_release || (tw_hold != fft_idle);
       spectral_en   <= ul_valid || spectral_busy || so_valid;
       stream_out_en <= so_valid || stream_out_busy;

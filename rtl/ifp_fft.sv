@@ -63,6 +63,15 @@ module ifp_fft (
     top_row = (index & ~low_mask) | ((index & low_mask) >> 1);
   endfunction
 
+  // Butterfly of a step. Pass s takes the step count rotated right by s, so
+  // the 2^s butterflies that share a twiddle follow each other and the
+  // twiddle is read once for them.
+  function automatic logic [7:0] butterfly_index(input logic [7:0] count, input logic [3:0] shift);
+    logic [15:0] doubled;
+    doubled = {count, count} >> shift;
+    butterfly_index = doubled[7:0];
+  endfunction
+
   // Pair bookkeeping
   pair_state_t pair_state [2];
   pair_state_t pair_state_next [2];
@@ -188,9 +197,13 @@ module ifp_fft (
   logic [3:0] top_select;
   logic [3:0] bottom_select;
   logic [5:1] stage_valid;
+  logic [7:0] group_mask;
+  logic       twiddle_new;
 
   assign read_issue  = engine_active && !step[8];
-  assign read_index  = step[7:0];
+  assign read_index  = butterfly_index(step[7:0], pass);
+  assign group_mask  = 8'(9'h0ff >> (4'd8 - pass));
+  assign twiddle_new = (step[7:0] & group_mask) == '0;
   assign read_top    = top_row(read_index, low_mask);
   assign read_bottom = read_top | span[8:1];
   assign read_parity = ^read_index;
@@ -208,8 +221,8 @@ module ifp_fft (
       bottom_select <= '0;
     end else begin
       read_men      <= {read_issue && engine_pair, read_issue && !engine_pair};
-      tw_rd_en      <= read_issue;
-      stage_valid   <= {stage_valid[4:1], tw_rd_en};
+      tw_rd_en      <= read_issue && twiddle_new;
+      stage_valid   <= {stage_valid[4:1], |read_men};
       stage_swap    <= {stage_swap[0], read_parity};
       top_select    <= 4'b0001 << {engine_pair, stage_swap[1]};
       bottom_select <= 4'b0001 << {engine_pair, !stage_swap[1]};
@@ -243,7 +256,7 @@ module ifp_fft (
   logic       write_parity;
   logic       write_outside;
 
-  assign write_top     = top_row(write_index, low_mask);
+  assign write_top     = top_row(butterfly_index(write_index, pass), low_mask);
   assign write_bottom  = write_top | span[8:1];
   assign write_parity  = ^write_index;
   assign write_outside = outside(top_result[15:0]) || outside(top_result[31:16])
@@ -400,7 +413,7 @@ module ifp_fft (
     logic unload_owns;
 
     assign unload_owns = ul_valid && (unload_pair == BANK_PAIR);
-    assign bank_a_men[bank] = unload_owns ? ul_rd_en : read_men[BANK_PAIR];
+    assign bank_a_men[bank] = unload_owns ? ul_rd_en && (^ul_bin == BANK_PARITY) : read_men[BANK_PAIR];
     assign bank_a_addr[8*bank +: 8] = unload_owns ? unload_row : (BANK_PARITY ? read_row_odd : read_row_even);
   end
 

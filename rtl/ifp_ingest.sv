@@ -8,6 +8,7 @@ module ifp_ingest (
   input  logic          rst_n,
   input  logic          clk_en,
   output logic          busy,
+  output logic          waiting,
 
   input  logic          in_valid,
   input  logic [63:0]   in_data,
@@ -109,6 +110,7 @@ module ifp_ingest (
   assign hold     = in_valid && ((header_beat && header_good && !set_free)
                               || (in_pos && !pos_second));
   assign accept   = in_valid && !hold;
+  assign waiting  = header_beat && header_good && !set_free;
   assign in_ready = !hold && clk_en;
 
   // Beat counter and tile state

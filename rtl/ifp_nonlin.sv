@@ -8,6 +8,7 @@ module ifp_nonlin (
   input  logic         rst_n,
   input  logic         clk_en,
   output logic         busy,
+  output logic         parked,
 
   input  logic         rs_valid,
   output logic         rs_ready,
@@ -69,6 +70,7 @@ module ifp_nonlin (
   assign advance = !nl_valid || nl_ready;
   assign rs_ready = clk_en && advance;
   assign busy = stage1_valid || stage2_valid || stage3_valid || nl_valid;
+  assign parked = !advance;
 
   // Context select
   assign sample = rs_data;

@@ -10,6 +10,7 @@ module ifp_resampler #(
   input  logic          rst_n,
   input  logic          clk_en,
   output logic          busy,
+  output logic          parked,
 
   input  logic          set_idx,
   input  logic          set_ready,
@@ -457,5 +458,13 @@ module ifp_resampler #(
              || product_valid
              || sum_valid
              || out_valid;
+
+  // Stalled on rs_ready with both FIFOs claimed full and no read in flight.
+  // Nothing changes on the next edge, so the gate may close until rs_ready
+  // rises.
+  assign parked = state == RUN
+               && out_valid && !rs_ready
+               && !ct_issue && !ct_request && !ct_flight && !ct_arrive
+               && !pos_issue && !pos_request && !pos_flight && !pos_arrive;
 
 endmodule

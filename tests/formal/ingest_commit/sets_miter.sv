@@ -9,8 +9,10 @@ module sets_miter (
   input logic        in_last,
   input logic        set_ready,
   input logic        resampler_busy,
+  input logic        resampler_parked,
   input logic        rs_valid,
   input logic        nonlin_busy,
+  input logic        nonlin_parked,
   input logic        nl_valid,
   input logic        fft_busy,
   input logic        tw_hold,
@@ -32,6 +34,7 @@ module sets_miter (
   logic ingest_en;
   logic ingest_clk;
   logic ingest_busy;
+  logic ingest_waiting;
   logic sets_release_valid;
   logic set_take;
   logic set_commit;
@@ -51,10 +54,13 @@ module sets_miter (
     .rst_n              (rst_n),
     .in_valid           (in_valid),
     .ingest_busy        (ingest_busy),
+    .ingest_waiting     (ingest_waiting),
     .set_ready          (set_ready),
     .resampler_busy     (resampler_busy),
+    .resampler_parked   (resampler_parked),
     .rs_valid           (rs_valid),
     .nonlin_busy        (nonlin_busy),
+    .nonlin_parked      (nonlin_parked),
     .nl_valid           (nl_valid),
     .fft_busy           (fft_busy),
     .tw_hold            (tw_hold),
@@ -75,6 +81,7 @@ module sets_miter (
     .fft_en             (),
     .spectral_en        (),
     .stream_out_en      (),
+    .nonlin_rs_valid    (),
     .fft_nl_valid       (),
     .spectral_ul_valid  (),
     .fft_ul_rd_en       (),
@@ -97,6 +104,7 @@ module sets_miter (
     .rst_n     (rst_n),
     .clk_en    (ingest_en),
     .busy      (ingest_busy),
+    .waiting   (ingest_waiting),
     .in_valid  (in_valid),
     .in_data   (in_data),
     .in_last   (in_last),
