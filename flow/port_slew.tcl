@@ -1,6 +1,6 @@
 # Repeaters before the output port buffers
 #
-# Each output port has a buffer at its pin (flow/post_global_place.tcl). The
+# Each output port has a buffer at its pin (flow/port_buffers.tcl). The
 # wire from the logic to that buffer can be long, most of all for the scan
 # outputs, whose chains end far from the south edge, and repair leaves it
 # as long as the kit's limit of 2.5 ns holds: one such net reached 1.03 ns
@@ -27,12 +27,8 @@ proc strengthen_port_drivers {limit reach_um} {
     if {[$bterm getIoType] ne "OUTPUT"} {
       continue
     }
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    if {![string match output* [$buffer getName]]} {
+    set buffer [port_buffer_driver $bterm]
+    if {$buffer eq ""} {
       continue
     }
     set input [$buffer findITerm A]
@@ -78,12 +74,11 @@ proc strengthen_port_drivers {limit reach_um} {
   estimate_parasitics -placement
   set worst 0.0
   foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    if {[$bterm getIoType] ne "OUTPUT"} {
       continue
     }
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    if {[string match output* [$buffer getName]]} {
+    set buffer [port_buffer_driver $bterm]
+    if {$buffer ne ""} {
       set worst [expr {max($worst, [get_property [get_pins [$buffer getName]/A] slew_max])}]
     }
   }

@@ -34,6 +34,7 @@ repair_modes 4_cts -placement
 
 # Repeaters before the output port buffers, then the duty-cycle balance of the
 # tree, then legal places for the resized cells
+source $::env(FLOW_DIR)/port_buffers.tcl
 source $::env(FLOW_DIR)/port_slew.tcl
 strengthen_port_drivers 0.25 300
 source $::env(FLOW_DIR)/duty.tcl

@@ -1,0 +1,70 @@
+# Output port buffers, found by the port that each drives
+# Repair may resize a port buffer into a delay cell, put a hold buffer
+# between it and the pin, or rebuffer the net so that an inverter or a
+# buffer far inside the core drives the pin (scan_out[1], [6] and [7] and
+# four spectrum outputs on the layout of release 1.2). Each output port
+# without a buffer next to its pin gets a new one there, and every port
+# buffer and pin net is then kept from later repair.
+proc port_buffer_driver {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "X"} {
+    return ""
+  }
+  return $inst
+}
+
+proc port_pin_site {bterm master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  list [expr {min(max($px - $w / 2, [$core xMin]), [$core xMax] - $w)}] \
+    [expr {min(max($py - $h / 2, [$core yMin]), [$core yMax] - $h)}]
+}
+
+proc keep_port_buffers {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set added {}
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [port_pin_site $bterm $master] x y
+    set buffer [port_buffer_driver $bterm]
+    if {$buffer ne ""} {
+      lassign [$buffer getLocation] bx by
+      if {(abs($bx - $x) + abs($by - $y)) / double($dbu) > $reach_um} {
+        set buffer ""
+      }
+    }
+    if {$buffer eq ""} {
+      set name "port_buffer_[string map {[ _ ] {}} [$bterm getName]]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set pin_net [odb::dbNet_create $block "${name}_pin"]
+      $bterm disconnect
+      $bterm connect $pin_net
+      [$buffer findITerm X] connect $pin_net
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend added [$bterm getName]
+    }
+    $buffer setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
+    incr kept
+  }
+  global_connect
+  puts "port buffers: $kept output ports with a buffer at the pin, kept from repair; new buffers at [llength $added]: $added"
+}
