@@ -57,7 +57,7 @@ proofs:
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full
 SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction
 OWN_CHECKS = four-state rate-switch rate-switch-routed unit-benches planted-mutants proofs scan-shift \
-  check-floorplan check-clock power-ratio check-views
+  check-floorplan check-port-buffers check-clock power-ratio check-views
 
 .PHONY: signoff own-checks views
 

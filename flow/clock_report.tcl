@@ -2,8 +2,8 @@
 # pin, for one mode at one corner. Exits with an error on a missed target.
 
 set limits {
-  full {insertion 3.0 skew 0.6 duty 0.040}
-  low  {insertion 3.6 skew 0.6 duty 0.040}
+  full {insertion 3.0 skew 0.6 duty 0.035}
+  low  {insertion 3.6 skew 0.6 duty 0.035}
 }
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)

@@ -1,149 +1,105 @@
-# Duty-cycle balance of the clk_core tree
-# Distortion is the fall-edge arrival less the rise-edge arrival at a sink.
-# Traced on the routed six-tap layout with the sign-off parasitics (run
-# record Duty-cycle distortion of clk_core), at the slow corner:
-# - every sg13g2_slgcp_1 shortens the high phase, the more the larger its
-#   load: about 41 ps when it drives an inv_8, 32 ps with a buf_8;
-# - the spectrum FIFO's word gates sit below the stream output gate, so
-#   their 336 sinks lose twice (-61 to -45 ps in mode full);
-# - the 48 sinks without a gate keep the root's positive figure, which the
-#   buf_8 leaves lengthen by 4 ps each (+33 to +43 ps);
-# - mode low read 18 ps above mode full, because timing repair had given the
-#   clk_ref side of the combining gate an inv_8 and left an inv_1 on the
-#   clk_half side.
-# Three resizes after the tree move those classes towards the rest. Each
-# was first applied to a routed layout and timed with its parasitics:
-# - the inverter below a gate that has gates below it becomes an inv_4,
-#   which loads the gate less (+18 ps at the FIFO words), and the inverters
-#   that it drives become inv_16 (+5 ps);
-# - a buf_8 or buf_16 that drives only sinks without a gate becomes a buf_4
-#   (-27 ps at those sinks);
-# - both sides of the combining gate become inv_4 and are kept from repair
-#   (-17 ps in mode low from the clk_half side, +10 ps in mode full from the
-#   clk_ref side).
+# Duty-cycle correction of the clk_core tree
+# Every clock gate shortens the high phase by 20 to 40 ps, the more the
+# larger its load, and the clock unit's output stage lengthens it, so each
+# gate branch sits at its own offset and the two modes differ by the clock
+# unit's two sources. The offsets follow the layout. This stage therefore
+# measures every sink of a saved snapshot in both modes at the slow corner,
+# sets the centre between the modes, and lets a session of its own choose for
+# each gate the size of the buffers or inverters that it drives (for the
+# sinks without a gate, their leaf drivers) that brings the branch's sinks
+# nearest that centre. The chosen sizes are applied here and kept from repair,
+# and the snapshot is measured again.
 
-proc duty_is_sink {inst} {
-  set master [$inst getMaster]
-  expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl)} [$master getName]]}
+proc duty_session {mode snapshot choose centre tag} {
+  set ::env(DUTY_MODE) $mode
+  set ::env(DUTY_DB) $snapshot
+  set ::env(DUTY_CHOOSE) $choose
+  set ::env(DUTY_CENTRE) $centre
+  set ::env(DUTY_OUT) $::env(OBJECTS_DIR)/duty_${tag}_changes.txt
+  set ::env(DUTY_REPORT) $::env(OBJECTS_DIR)/duty_${tag}_$mode.tsv
+  set log $::env(LOG_DIR)/4_cts_duty_${tag}_$mode.txt
+  if {[catch {exec {*}$::env(OPENROAD_CMD) $::env(FLOW_DIR)/duty_session.tcl > $log 2>@1}]} {
+    error "duty: the $mode session ($tag) failed, see $log"
+  }
+  set values {}
+  set in [open $::env(DUTY_REPORT)]
+  foreach line [split [string trim [read $in]] \n] {
+    lassign [split $line \t] pin value
+    dict set values $pin $value
+  }
+  close $in
+  if {[dict size $values] < 100} {
+    error "duty: the $mode session ($tag) measured [dict size $values] sinks"
+  }
+  return $values
 }
 
-proc duty_output_net {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getNet]
-    }
-  }
-  return NULL
+proc duty_worst {values} {
+  tcl::mathfunc::max {*}[lmap value [dict values $values] {expr {abs($value)}}]
 }
 
-proc duty_loads {net} {
-  set loads {}
-  foreach term [$net getITerms] {
-    if {![$term isOutputSignal]} {
-      lappend loads $term
-    }
-  }
-  return $loads
-}
-
-# Walk of the tree from its root: each driver with the number of gates above
-# it, the cells that drive each net, and the gates that have gates below
-proc duty_walk {net gates} {
-  global duty_ungated_only duty_gate_nested
-  set all_ungated 1
-  set has_gate 0
-  foreach term [duty_loads $net] {
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$term getMTerm] getName]
-    if {[duty_is_sink $inst]} {
-      if {$gates > 0} {
-        set all_ungated 0
-      }
-      continue
-    }
-    set all_ungated 0
-    set out [duty_output_net $inst]
-    if {$out eq "NULL"} continue
-    if {[string match sg13g2_*lgcp_1 $master] && $pin eq "CLK"} {
-      set has_gate 1
-      set below [duty_walk $out [expr {$gates + 1}]]
-      if {$below} {
-        lappend duty_gate_nested $inst
-      }
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $pin eq "A"} {
-      if {[duty_walk $out $gates]} {
-        set has_gate 1
-      }
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$all_ungated && $driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {[regexp {^sg13g2_buf_(8|16)$} [[$inst getMaster] getName]]} {
-      lappend duty_ungated_only $inst
-    }
-  }
-  return $has_gate
-}
-
-proc duty_resize {inst master_name} {
-  set master [[ord::get_db] findMaster $master_name]
-  set old [[$inst getMaster] getName]
-  if {$old ne $master_name} {
-    $inst swapMaster $master
-  }
-  return "[$inst getName] $old to $master_name"
-}
-
-proc balance_duty {} {
-  global duty_ungated_only duty_gate_nested
+proc correct_duty {target_ps} {
   set block [ord::get_db_block]
-  set duty_ungated_only {}
-  set duty_gate_nested {}
-  set root [duty_output_net [$block findInst u_clocks.u_tmux_core.u_cell]]
-  duty_walk $root 0
-  set changes {}
 
-  # Gates with gates below: the inverter that each drives, and its loads
-  foreach gate $duty_gate_nested {
-    set loads [duty_loads [duty_output_net $gate]]
-    if {[llength $loads] != 1} continue
-    set first [[lindex $loads 0] getInst]
-    if {![regexp {^sg13g2_inv_} [[$first getMaster] getName]]} continue
-    lappend changes [duty_resize $first sg13g2_inv_4]
-    foreach term [duty_loads [duty_output_net $first]] {
-      set inst [$term getInst]
-      if {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
-        lappend changes [duty_resize $inst sg13g2_inv_16]
-      }
-    }
-  }
-
-  # Buffers that drive only sinks without a gate
-  foreach inst $duty_ungated_only {
-    lappend changes [duty_resize $inst sg13g2_buf_4]
-  }
-
-  # Both sides of the combining gate get the same inverter, kept from repair
+  # Both sides of the clock unit's combining gate get the same inverter
   set sides 0
   foreach inst [$block getInsts] {
     if {[string match u_clocks.u_combine.u_invert_* [$inst getName]]} {
-      lappend changes [duty_resize $inst sg13g2_inv_4]
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
       $inst setDoNotTouch 1
       incr sides
     }
   }
   if {$sides != 2} {
-    error "duty balance: $sides inverters found at the combining gate, 2 expected"
+    error "duty: $sides inverters found at the combining gate, 2 expected"
   }
 
+  # Centre between the modes
+  set snapshot $::env(OBJECTS_DIR)/4_cts_duty.odb
+  write_db $snapshot
+  set full [duty_session full $snapshot 0 0 before]
+  set low [duty_session low $snapshot 0 0 before]
+  set shifts [lmap pin [dict keys $full] {expr {[dict get $low $pin] - [dict get $full $pin]}}]
+  set shift [expr {[tcl::mathop::+ {*}$shifts] / double([llength $shifts])}]
+  set centre [format %.1f [expr {-$shift / 2}]]
+  set before [format "full %.1f ps, low %.1f ps" [duty_worst $full] [duty_worst $low]]
+
+  # Head sizes chosen in mode full around the centre
+  duty_session full $snapshot 1 $centre choose
+  set in [open $::env(OBJECTS_DIR)/duty_choose_changes.txt]
+  set changes [split [string trim [read $in]] \n]
+  close $in
   foreach change $changes {
-    puts "duty balance: $change"
+    if {$change eq ""} continue
+    lassign $change name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+      error "duty: $name is not a $old here"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    $inst setDoNotTouch 1
+    puts "duty: $name $old to $new"
   }
-  puts "duty balance: [llength $duty_gate_nested] gates with gates below,\
-    [llength $duty_ungated_only] buffers driving only ungated sinks, [llength $changes] cells resized"
-  if {[llength $duty_gate_nested] == 0 || [llength $duty_ungated_only] == 0} {
-    error "duty balance: the tree has no nested gate or no ungated leaf, so the rules found nothing to act on"
+  detailed_placement
+  check_placement
+
+  # Both modes again
+  write_db $snapshot
+  set full [duty_session full $snapshot 0 0 after]
+  set low [duty_session low $snapshot 0 0 after]
+  set after [format "full %.1f ps, low %.1f ps" [duty_worst $full] [duty_worst $low]]
+  file delete $snapshot
+
+  set worst [expr {max([duty_worst $full], [duty_worst $low])}]
+  set lines [list \
+    "duty: slow corner, placement estimates, mode low [format %+.1f $shift] ps from mode full, centre $centre ps" \
+    "duty: before $before" \
+    "duty: after [llength [lsearch -all -inline -not $changes {}]] head changes, $after, target $target_ps ps"]
+  if {$worst > $target_ps} {
+    lappend lines "duty: the target of $target_ps ps is not met on the estimates"
   }
+  set out [open $::env(REPORTS_DIR)/4_cts_duty.rpt w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
 }

@@ -14,7 +14,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)"
 
-.PHONY: synth floorplan place cts grt route finish check-constraints check-floorplan check-clock clock-trace mode-timing picture layout-picture early flow-ci
+.PHONY: synth floorplan place cts grt route finish check-constraints check-floorplan check-port-buffers check-clock clock-trace mode-timing picture layout-picture early flow-ci
 
 synth: $(FLOW_WORK)/synth/ifp.v
 
@@ -62,6 +62,23 @@ check-floorplan:
 	  echo "check-floorplan: a missing spare module was not refused"; exit 1; \
 	else \
 	  grep "FAIL spares" $(FLOW_WORK)/spareless.log; echo "check-floorplan: the missing spare module was refused, as it must be"; \
+	fi
+
+# Output port buffers of the routed block, found by the ports that they
+# drive, then the same check on a copy whose first scan output buffer is an
+# inverter, which it must refuse
+PORT_DEF ?= $(FLOW_RESULTS)/6_final.def
+
+check-port-buffers:
+	mkdir -p $(FLOW_WORK)
+	$(PYTHON) flow/check_port_buffers.py --def $(PORT_DEF)
+	name=$$(cd flow && $(PYTHON) -c 'import sys, check_port_buffers as c; u, comps, pins, nets = c.read_def(sys.argv[1]); print(*[i for i, t in nets[pins["scan_out[0]"]["net"]] if i != "PIN"])' $(abspath $(PORT_DEF))); \
+	[ -n "$$name" ] || { echo "check-port-buffers: no buffer found at scan_out[0] for the negative run"; exit 1; }; \
+	awk -v name="$$name" '$$1 == "-" && $$2 == name && $$3 ~ /^sg13g2_buf_/ {$$3 = "sg13g2_inv_4"} {print}' $(PORT_DEF) > $(FLOW_WORK)/port_inverted.def; \
+	if $(PYTHON) flow/check_port_buffers.py --def $(FLOW_WORK)/port_inverted.def > $(FLOW_WORK)/port_inverted.log; then \
+	  echo "check-port-buffers: an inverter at scan_out[0] was not refused"; exit 1; \
+	else \
+	  grep "FAIL scan_out" $(FLOW_WORK)/port_inverted.log; echo "check-port-buffers: the inverter at scan_out[0] was refused, as it must be"; \
 	fi
 
 # Insertion delay, skew and duty-cycle distortion of clk_core in each

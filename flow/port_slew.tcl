@@ -54,6 +54,7 @@ proc strengthen_port_drivers {limit reach_um} {
       continue
     }
     # from the port buffer back towards the driver
+    $buffer setDoNotTouch 0
     set load $input
     for {set i 1} {$i <= $count} {incr i} {
       set name "port_repeater_${added}"
@@ -69,6 +70,7 @@ proc strengthen_port_drivers {limit reach_um} {
       set load [$repeater findITerm A]
       incr added
     }
+    $buffer setDoNotTouch 1
     incr nets
   }
   estimate_parasitics -placement

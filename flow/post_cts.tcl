@@ -38,7 +38,7 @@ source $::env(FLOW_DIR)/port_buffers.tcl
 source $::env(FLOW_DIR)/port_slew.tcl
 strengthen_port_drivers 0.25 300
 source $::env(FLOW_DIR)/duty.tcl
-balance_duty
+correct_duty 28
 detailed_placement
 check_placement
 estimate_parasitics -placement
