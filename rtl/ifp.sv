@@ -838,6 +838,7 @@ module ifp #(
   ifp_stream_out u_stream_out (
     .scan_en   (scan_en),
     .clk_core  (stream_out_clk),
+    .clk_core_free(clk_core),
     .core_rst_n(core_rst_n),
     .so_valid  (stream_out_so_valid),
     .so_ready  (so_ready),

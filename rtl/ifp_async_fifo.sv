@@ -12,6 +12,7 @@ module ifp_async_fifo #(
   input  logic                     scan_en,
 
   input  logic                     wr_clk,
+  input  logic                     wr_sync_clk,
   input  logic                     wr_rst_n,
   input  logic                     wr_clear,
   input  logic                     wr_push,
@@ -93,8 +94,11 @@ module ifp_async_fifo #(
     end
   end
 
+  // The read pointer synchronizer may run on a gated copy of the write
+  // clock, while the words and the write pointer take their own gates from
+  // the write clock itself, so that no sink is behind two gates.
   ifp_sync #(.WIDTH(ADDR + 1)) u_rd_pointer_sync (
-    .clk  (wr_clk),
+    .clk  (wr_sync_clk),
     .rst_n(wr_rst_n),
     .d    (rd_gray),
     .q    (rd_gray_seen)

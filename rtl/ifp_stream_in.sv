@@ -57,6 +57,7 @@ module ifp_stream_in (
   ) u_fifo (
     .scan_en (scan_en),
     .wr_clk  (clk_fab),
+    .wr_sync_clk(clk_fab),
     .wr_rst_n(fab_rst_n),
     .wr_clear(core_hold),
     .wr_push (push),

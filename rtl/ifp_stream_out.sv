@@ -8,6 +8,7 @@ module ifp_stream_out (
   input  logic        scan_en,
 
   input  logic        clk_core,
+  input  logic        clk_core_free,
   input  logic        core_rst_n,
   input  logic        so_valid,
   output logic        so_ready,
@@ -53,7 +54,8 @@ module ifp_stream_out (
     .DEPTH(DEPTH)
   ) u_fifo (
     .scan_en (scan_en),
-    .wr_clk  (clk_core),
+    .wr_clk  (clk_core_free),
+    .wr_sync_clk(clk_core),
     .wr_rst_n(core_rst_n),
     .wr_clear(1'b0),
     .wr_push (so_valid && so_ready),
