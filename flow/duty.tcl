@@ -15,6 +15,7 @@ proc duty_session {mode snapshot choose centre tag} {
   set ::env(DUTY_DB) $snapshot
   set ::env(DUTY_CHOOSE) $choose
   set ::env(DUTY_CENTRE) $centre
+  set ::env(DUTY_BAND) 12
   set ::env(DUTY_OUT) $::env(OBJECTS_DIR)/duty_${tag}_changes.txt
   set ::env(DUTY_REPORT) $::env(OBJECTS_DIR)/duty_${tag}_$mode.tsv
   set log $::env(LOG_DIR)/4_cts_duty_${tag}_$mode.txt

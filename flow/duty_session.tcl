@@ -120,7 +120,7 @@ if {$::env(DUTY_CHOOSE)} {
         }
       }
     } else {
-      foreach term [[[$block findInst $branch] findITerm GCLK] getNet] getITerms] {
+      foreach term [[[[$block findInst $branch] findITerm GCLK] getNet] getITerms] {
         if {![$term isOutputSignal]} {
           lappend cells [$term getInst]
         }
@@ -241,11 +241,62 @@ if {$::env(DUTY_CHOOSE)} {
     }
   }
 
+  # Leaf drivers whose sinks still lie far from the centre
+  set leaves {}
+  foreach pin $sinks {
+    lassign [split $pin /] inst_name term_name
+    set driver [[[[$block findInst $inst_name] findITerm $term_name] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves [[$driver getInst] getName] $pin
+  }
+  dict for {name pins} $leaves {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} continue
+    set out_pin [expr {$kind eq "inv" ? "Y" : "X"}]
+    set trunk 0
+    foreach term [[[$inst findITerm $out_pin] getNet] getITerms] {
+      if {![$term isOutputSignal] && [regexp {^sg13g2_(buf|inv|\w*lgcp)_} [[[$term getInst] getMaster] getName]]} {
+        set trunk 1
+      }
+    }
+    if {$trunk} continue
+    set best_cost [cost $pins $centre]
+    if {$best_cost <= $::env(DUTY_BAND)} continue
+    set best $master
+    foreach size {2 4 8 16} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$size]
+      set trial [cost $pins $centre]
+      if {$trial < $best_cost - 1.0} {
+        set best_cost $trial
+        set best sg13g2_${kind}_$size
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $master} {
+      set changed 0
+      for {set i 0} {$i < [llength $changes]} {incr i} {
+        if {[lindex $changes $i 0] eq $name} {
+          lset changes $i 2 $best
+          set changed 1
+        }
+      }
+      if {!$changed} {
+        lappend changes "$name $master $best"
+      }
+    }
+  }
+
   set out [open $::env(DUTY_OUT) w]
   puts $out [join $changes \n]
   close $out
   set values [measure_all]
   puts "duty: $mode after [llength $changes] head changes: [summary $values] (centre $centre ps)"
+  foreach branch $order {
+    set list [lmap pin [dict get $branches $branch] {dict get $values $pin}]
+    puts [format "duty: branch %-45s %5d sinks %7.1f to %7.1f ps" $branch [llength $list] \
+      [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+  }
 }
 
 set out [open $::env(DUTY_REPORT) w]
