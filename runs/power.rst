@@ -1,0 +1,1236 @@
+Power of release 1.2
+====================
+
+The power of the block is measured by the sign-off power check on the routed
+netlist of release 1.2, which is the layout of run closure-4. The check
+runs the workload of the testbench on that netlist without cell delays,
+annotates the activity of every pin and computes the power of every
+instance in mode ``full`` at the typical corner (``typ_1p20V_25C``, 1.2 V
+and 25 C), with the parasitics extracted for that corner. Standard cells come from the IHP
+SG13G2 library ``sg13g2_stdcell_typ_1p20V_25C``, and the ten SRAMs from the
+typical Liberty of the IHP ``RM_IHPSG13`` macros. Glitches are not counted,
+because the activity comes from a run without delays.
+
+The workload has three parts that matter here. The busy window runs from
+the end of pixel 7 to the end of pixel 31, which is six tiles (24
+interferograms) in steady state at full rate. The idle window follows once
+the first eight tiles have drained, and lasts 25 us with every clock running
+and no traffic. The rest of the workload wakes the block for two tiles and
+then runs four tiles under twenty rate switches.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - Run
+     - Command
+     - Window (ns)
+     - Commit
+   * - closure-4
+     - ``make signoff`` on a clean clone of 7964682
+     - whole workload, 0 to 1,309,436
+     - 7964682
+   * - power-busy-1
+     - ``signoff run signoff/ifp_power_busy.toml --only power -j 2``
+     - 205,316 to 678,696
+     - 107f7d0
+   * - power-idle-1
+     - ``signoff run signoff/ifp_power_idle.toml --only power -j 2``
+     - 678,776 to 703,776
+     - 107f7d0
+   * - power-whole-1
+     - ``signoff run signoff/ifp.toml --only power -j 2``
+     - whole workload
+     - 107f7d0
+
+The per-instance file of the whole workload is that of the release 1.2
+sign-off in clone A (``make signoff`` on commit 6c5eb74, the closure-4
+layout), which gives the same 31.467 mW as closure-4. The window
+configurations include the released one and add only ``[power] from_ns`` and
+``to_ns``, given as the figures that the testbench prints, so every other
+setting is that of release 1.2. The three runs of commit 107f7d0 read a copy
+of the release 1.2 build (routed DEF, GDS and netlist, synthesized netlist
+and views) and each took between 5.6 and 6.4 minutes on two cores.
+power-whole-1 repeats the whole workload and gives 31.467 mW again, with an
+``instances.tsv`` identical to that of clone A byte for byte.
+
+Sign-off figures
+----------------
+
+.. list-table:: Power check figures (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Whole workload (closure-4)
+     - Busy (power-busy-1)
+     - Idle (power-idle-1)
+   * - Total
+     - 31.467
+     - 37.758
+     - 2.849
+   * - Internal
+     - 23.066
+     - 28.053
+     - 1.828
+   * - Switching
+     - 8.390
+     - 9.693
+     - 1.010
+   * - Leakage
+     - 0.011
+     - 0.011
+     - 0.011
+   * - Clock
+     - 6.045
+     - 6.869
+     - 2.142
+   * - Sequential
+     - 11.165
+     - 13.090
+     - 0.699
+   * - Combinational
+     - 4.922
+     - 5.701
+     - 0.006
+   * - Macro
+     - 9.334
+     - 12.097
+     - 0.003
+   * - Window (ns)
+     - 1,309,436
+     - 473,380
+     - 25,000
+   * - Energy (nJ)
+     - 41,204
+     - 17,874
+     - 71.2
+
+Without the macros, the idle window takes 2.846 mW against 25.660 mW in the
+busy window, which is 11.09% of full load. The power-ratio check gave 11.13%
+on the same layout in release 1.2 clone A, from its own simulation of the
+same windows.
+
+How the power is split
+----------------------
+
+``scripts/power_breakdown.py`` reads the ``power/instances.tsv`` of one or
+more sign-off runs, the routed netlist and the clocks of the SDC files, and
+prints the tables below. The tables of this page were made at commit
+d5fa9b4 with::
+
+   python3 scripts/power_breakdown.py \
+     --netlist build/flow/results/ihp-sg13g2/ifp/base/6_final.v \
+     --power closure-4=CLOSURE4/power/instances.tsv --report closure-4=CLOSURE4/report.json \
+     --power power-busy-1=BUSY/power/instances.tsv --report power-busy-1=BUSY/report.json \
+     --power power-idle-1=IDLE/power/instances.tsv --report power-idle-1=IDLE/report.json \
+     --sdc constraints/ifp_clocks.sdc constraints/ifp_full.sdc constraints/ifp_shift.sdc \
+     --saif build/checks/power_ratio/busy.saif
+
+where each folder is the ``--out`` folder of the run. It takes 14 seconds.
+
+A cell with a hierarchical name belongs to its top-level unit. Of the 42,295
+netlist instances, 33,270 outside the clock network and the spare cells have
+flat names (``_12345_``, ``rebuffer*``, ``hold*``, ``fanout*`` and the like).
+We give each of them the unit of its nearest named loads, walking forward
+through flat cells, and where those loads belong to several units the unit
+with the most load pins wins. The 208 flat cells that reach no named cell
+(output buffers, port repeaters, and hold and repair buffers in front of
+output ports) take the unit of their nearest drivers the same way.
+The spare cells (714) and the fill and antenna cells of the layout, which
+the netlist does not hold, are counted apart.
+
+The clock network is traced from the clocks that the SDC files define
+(``clk_ref`` and ``clk_fab`` at their ports, ``clk_half`` at
+``u_clocks.u_half_buf``, ``clk_core`` at ``u_clocks.u_combine``, ``clk_scan``
+at its port), through buffers, inverters, clock gates and the test muxes, to
+4,766 sinks. Its 1,052 cells form the clock network whatever their names.
+The cells that make a derived clock (the divider register and its buffer for
+``clk_half``, the two source gates of the glitch-free mux, its inverters and
+its combining gate for ``clk_core``) count with that clock. A sink is counted
+at its whole instance power, data switching included, and a two-port SRAM's
+power is split evenly between its two clock pins.
+
+The script exits with an error, and prints no table, on a missing file or
+column, a line that does not parse, a row whose parts do not add up to its
+total, a netlist instance without power, an instance that it cannot
+attribute, a clock gate without a ``GATE`` record in the SAIF, or totals that
+differ from the file or the report by more than 0.1%. It was seen to fail on
+each of these inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Message
+   * - ``instances.tsv`` cut at 5 MB
+     - ``truncated.tsv:97128: 3 fields, the header has 6``
+   * - ``instances.tsv`` cut after 100,000 rows
+     - ``whole: 30274 netlist instances have no power, such as _42483_``
+   * - ``instances.tsv`` without ``leakage_w``
+     - ``no column leakage_w``
+   * - a missing ``instances.tsv``
+     - ``missing.tsv: No such file or directory``
+   * - the file of the whole workload with the report of the busy window
+     - ``whole: the file adds up to 31.4671 mW, the report gives 37.7575 mW``
+   * - a netlist with one more buffer on two floating nets
+     - ``1 instances reach no named cell, such as _99999_``
+   * - the busy SAIF without the record of ``u_cg_fft``
+     - ``no GATE record for u_cg_fft.u_cell``
+   * - the busy SAIF cut at 3 MB
+     - ``truncated.saif: not a SAIF file``
+
+The groups of the script are its own, so they differ slightly from the
+clock, sequential and combinational figures of the power check (the clock
+network is 6.058 mW here against 6.045 mW there). The totals agree.
+
+.. list-table:: Power by cell group (mW)
+   :header-rows: 1
+
+   * - Group
+     - closure-4
+     - power-busy-1
+     - power-idle-1
+   * - Clock network
+     - 6.058
+     - 6.882
+     - 2.154
+   * - Registers and latches
+     - 11.052
+     - 12.959
+     - 0.683
+   * - Combinational cells
+     - 4.921
+     - 5.699
+     - 0.005
+   * - SRAM macros
+     - 9.334
+     - 12.097
+     - 0.003
+   * - Spare cells
+     - 0.102
+     - 0.120
+     - 0.004
+   * - Fill and antenna cells
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Total
+     - 31.467
+     - 37.758
+     - 2.849
+   * - Sign-off report
+     - 31.467
+     - 37.758
+     - 2.849
+
+By unit
+-------
+
+Registers include latches. Each SRAM wrapper (``u_fft0`` and the others) is
+a unit of its own, with its read register and its macro.
+
+.. list-table:: Power by unit (mW), detail from closure-4
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Combinational
+     - Macros
+     - Total (closure-4)
+     - Flat cells in the total
+     - Share (%)
+     - Total (power-busy-1)
+     - Total (power-idle-1)
+   * - ``u_fft``
+     - 3.770
+     - 3.115
+     - 0.000
+     - 6.885
+     - 3.115
+     - 21.9
+     - 8.033
+     - 0.001
+   * - ``u_resampler``
+     - 2.508
+     - 0.697
+     - 0.000
+     - 3.205
+     - 0.700
+     - 10.2
+     - 3.739
+     - 0.006
+   * - ``u_tw``
+     - 0.201
+     - 0.021
+     - 2.248
+     - 2.470
+     - 0.021
+     - 7.9
+     - 3.202
+     - 0.005
+   * - ``u_fft0``
+     - 0.194
+     - 0.078
+     - 1.684
+     - 1.955
+     - 0.078
+     - 6.2
+     - 2.463
+     - 0.005
+   * - ``u_fft2``
+     - 0.192
+     - 0.080
+     - 1.649
+     - 1.921
+     - 0.080
+     - 6.1
+     - 2.516
+     - 0.005
+   * - ``u_fft1``
+     - 0.135
+     - 0.066
+     - 1.685
+     - 1.886
+     - 0.066
+     - 6.0
+     - 2.381
+     - 0.005
+   * - ``u_fft3``
+     - 0.137
+     - 0.061
+     - 1.651
+     - 1.849
+     - 0.061
+     - 5.9
+     - 2.432
+     - 0.005
+   * - ``u_ingest``
+     - 1.716
+     - 0.088
+     - 0.000
+     - 1.804
+     - 0.088
+     - 5.7
+     - 2.276
+     - 0.001
+   * - ``u_nonlin``
+     - 0.670
+     - 0.203
+     - 0.000
+     - 0.873
+     - 0.203
+     - 2.8
+     - 1.013
+     - 0.001
+   * - ``u_spectral``
+     - 0.475
+     - 0.343
+     - 0.000
+     - 0.819
+     - 0.343
+     - 2.6
+     - 0.961
+     - 0.001
+   * - ``u_stream_in``
+     - 0.280
+     - 0.048
+     - 0.000
+     - 0.328
+     - 0.048
+     - 1.0
+     - 0.325
+     - 0.087
+   * - ``u_ct0``
+     - 0.046
+     - 0.016
+     - 0.136
+     - 0.199
+     - 0.016
+     - 0.6
+     - 0.201
+     - 0.006
+   * - ``u_ct1``
+     - 0.047
+     - 0.018
+     - 0.131
+     - 0.196
+     - 0.018
+     - 0.6
+     - 0.245
+     - 0.006
+   * - ``u_ahb``
+     - 0.183
+     - 0.013
+     - 0.000
+     - 0.196
+     - 0.013
+     - 0.6
+     - 0.198
+     - 0.186
+   * - ``u_stream_out``
+     - 0.138
+     - 0.025
+     - 0.000
+     - 0.163
+     - 0.025
+     - 0.5
+     - 0.181
+     - 0.048
+   * - ``u_clocks``
+     - 0.100
+     - 0.001
+     - 0.000
+     - 0.100
+     - 0.000
+     - 0.3
+     - 0.099
+     - 0.099
+   * - ``u_cal1``
+     - 0.021
+     - 0.018
+     - 0.050
+     - 0.090
+     - 0.018
+     - 0.3
+     - 0.099
+     - 0.006
+   * - ``u_pos``
+     - 0.033
+     - 0.007
+     - 0.050
+     - 0.090
+     - 0.007
+     - 0.3
+     - 0.103
+     - 0.006
+   * - ``u_cal0``
+     - 0.020
+     - 0.018
+     - 0.050
+     - 0.088
+     - 0.018
+     - 0.3
+     - 0.090
+     - 0.006
+   * - ``u_resets``
+     - 0.064
+     - 0.000
+     - 0.000
+     - 0.064
+     - 0.000
+     - 0.2
+     - 0.065
+     - 0.065
+   * - ``u_twiddle``
+     - 0.040
+     - 0.001
+     - 0.000
+     - 0.041
+     - 0.001
+     - 0.1
+     - 0.043
+     - 0.041
+   * - ``u_core_sync``
+     - 0.033
+     - 0.000
+     - 0.000
+     - 0.033
+     - 0.000
+     - 0.1
+     - 0.035
+     - 0.036
+   * - ``u_gating``
+     - 0.026
+     - 0.002
+     - 0.000
+     - 0.028
+     - 0.002
+     - 0.1
+     - 0.031
+     - 0.031
+   * - ``u_sets``
+     - 0.024
+     - 0.000
+     - 0.000
+     - 0.024
+     - 0.000
+     - 0.1
+     - 0.026
+     - 0.031
+   * - Other units (``u_cg_fft``, ``u_cg_ingest``, ``u_cg_nonlin``, ``u_cg_resampler``, ``u_cg_spectral``, ``u_cg_stream_out``)
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.0
+     - 0.000
+     - 0.000
+   * - Clock network
+     - 
+     - 
+     - 
+     - 6.058
+     - 
+     - 19.3
+     - 6.882
+     - 2.154
+   * - Spare cells
+     - 
+     - 
+     - 
+     - 0.102
+     - 
+     - 0.3
+     - 0.120
+     - 0.004
+   * - Fill and antenna cells
+     - 
+     - 
+     - 
+     - 0.000
+     - 
+     - 0.0
+     - 0.000
+     - 0.000
+   * - Total
+     - 11.052
+     - 4.921
+     - 9.334
+     - 31.467
+     - 4.924
+     - 100.0
+     - 37.758
+     - 2.849
+
+By macro
+--------
+
+.. list-table:: Power by SRAM macro (mW)
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - closure-4
+     - power-busy-1
+     - power-idle-1
+   * - ``u_cal0.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 0.050
+     - 0.048
+     - 0.000
+   * - ``u_cal1.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 0.050
+     - 0.056
+     - 0.000
+   * - ``u_ct0.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 0.136
+     - 0.133
+     - 0.000
+   * - ``u_ct1.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 0.131
+     - 0.171
+     - 0.000
+   * - ``u_fft0.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1.684
+     - 2.144
+     - 0.000
+   * - ``u_fft1.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1.685
+     - 2.146
+     - 0.000
+   * - ``u_fft2.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1.649
+     - 2.198
+     - 0.000
+   * - ``u_fft3.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1.651
+     - 2.200
+     - 0.000
+   * - ``u_pos.u_macro``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 0.050
+     - 0.059
+     - 0.000
+   * - ``u_tw.u_macro``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2.248
+     - 2.943
+     - 0.000
+   * - Total
+     - 
+     - 9.334
+     - 12.097
+     - 0.003
+
+Clock network
+-------------
+
+The table splits each domain into its ungated part, from the root to the
+clock gates and the ungated sinks, and the part behind clock gates. The
+gates themselves stand in the ungated part.
+
+.. list-table:: Clock power by domain (mW, closure-4); sinks are flip-flops, latches and SRAM clock pins at their whole instance power
+   :header-rows: 1
+
+   * - Domain
+     - Buffers and inverters
+     - Clock gates and clock unit
+     - Sinks
+     - Network
+     - With sinks
+   * - ``clk_core``
+     - 1.129
+     - 0.124
+     - 0.216
+     - 1.254
+     - 1.470
+   * - ``clk_core`` behind clock gates
+     - 3.895
+     - 0.003
+     - 19.686
+     - 3.898
+     - 23.585
+   * - ``clk_fab``
+     - 0.800
+     - 0.038
+     - 0.307
+     - 0.838
+     - 1.144
+   * - ``clk_fab`` behind clock gates
+     - 0.026
+     - 0.000
+     - 0.163
+     - 0.026
+     - 0.189
+   * - ``clk_ref``
+     - 0.030
+     - 0.000
+     - 0.109
+     - 0.030
+     - 0.138
+   * - ``clk_half``
+     - 0.000
+     - 0.014
+     - 0.006
+     - 0.014
+     - 0.020
+   * - ``clk_scan``
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Total
+     - 5.879
+     - 0.179
+     - 20.488
+     - 6.058
+     - 26.546
+
+In the idle window (power-idle-1) every clock gate is closed, and the
+network takes 2.154 mW of the 2.849 mW total. The ungated trees of
+``clk_core`` (1.194 mW) and ``clk_fab`` (0.800 mW) make almost all of it,
+at the same power as in the busy window. The sinks take 0.690 mW, and all
+but 0.006 mW of that is in the ungated ones.
+
+Clock gating
+------------
+
+Registers include the 42 spare flops and the eight scan lockup latches.
+
+.. list-table:: Registers and SRAM clock pins behind a clock gate
+   :header-rows: 1
+
+   * - Domain
+     - Registers
+     - Behind a gate
+     - Share (%)
+     - SRAM clock pins
+     - Behind a gate
+   * - ``clk_core``
+     - 3920
+     - 3872
+     - 98.8
+     - 15
+     - 15
+   * - ``clk_fab``
+     - 813
+     - 739
+     - 90.9
+     - 0
+     - 0
+   * - ``clk_ref``
+     - 16
+     - 0
+     - 0.0
+     - 0
+     - 0
+   * - ``clk_half``
+     - 2
+     - 0
+     - 0.0
+     - 0
+     - 0
+   * - ``clk_scan``
+     - 0
+     - 0
+     - 0.0
+     - 0
+     - 0
+
+The enable rate is the time for which a gate's ``GATE`` pin is high over the
+busy window, from the pin-level SAIF of ``make power-ratio`` in release 1.2
+clone A (a zero-delay run of the routed netlist in the simulator). For every
+gate it agrees within 0.002 percentage points with the activity of
+power-busy-1. The rate of a group is the mean over its gates. The counts are of
+the sinks directly behind a gate, so a parent gate does not count those of
+its nested gates. Power behind a gate is that of its tree and sinks in the
+whole workload. In the idle window every enable rate is 0.
+
+.. list-table:: Clock gates: sinks directly behind each group, enable rate (time GATE is high) over the SAIF window, and power (closure-4)
+   :header-rows: 1
+
+   * - Gate group
+     - Domain
+     - Parent gate
+     - Gates
+     - Registers
+     - SRAM clock pins
+     - Nested gates
+     - Enable rate (%)
+     - Gates (mW)
+     - Behind (mW)
+   * - ``u_ahb.u_band_gate``
+     - clk_fab
+     - 
+     - 1
+     - 18
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.000
+   * - ``u_ahb.u_drop_gate``
+     - clk_fab
+     - 
+     - 1
+     - 16
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.000
+   * - ``u_ahb.u_held_gate``
+     - clk_fab
+     - 
+     - 1
+     - 11
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.000
+   * - ``u_ahb.u_k0_gate``
+     - clk_fab
+     - 
+     - 1
+     - 18
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.000
+   * - ``u_ahb.u_read_gate``
+     - clk_fab
+     - 
+     - 1
+     - 33
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.001
+   * - ``u_ahb.u_tile_gate``
+     - clk_fab
+     - 
+     - 1
+     - 16
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.000
+   * - ``u_ahb.u_tw_address_gate``
+     - clk_fab
+     - 
+     - 1
+     - 9
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.000
+   * - ``u_ahb.u_tw_data_gate``
+     - clk_fab
+     - 
+     - 1
+     - 33
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.001
+   * - ``u_cal0.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 4.5
+     - 0.002
+     - 0.050
+   * - ``u_cal0.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 65
+     - 0
+     - 0
+     - 2.7
+     - 0.002
+     - 0.019
+   * - ``u_cal1.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 5.4
+     - 0.002
+     - 0.050
+   * - ``u_cal1.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 65
+     - 0
+     - 0
+     - 2.7
+     - 0.002
+     - 0.019
+   * - ``u_cg_fft``
+     - clk_core
+     - 
+     - 1
+     - 622
+     - 0
+     - 0
+     - 100.0
+     - 0.005
+     - 4.892
+   * - ``u_cg_ingest``
+     - clk_core
+     - 
+     - 1
+     - 708
+     - 0
+     - 0
+     - 69.3
+     - 0.004
+     - 2.537
+   * - ``u_cg_nonlin``
+     - clk_core
+     - 
+     - 1
+     - 178
+     - 0
+     - 0
+     - 92.4
+     - 0.004
+     - 1.076
+   * - ``u_cg_resampler``
+     - clk_core
+     - 
+     - 1
+     - 698
+     - 0
+     - 0
+     - 92.7
+     - 0.004
+     - 3.724
+   * - ``u_cg_spectral``
+     - clk_core
+     - 
+     - 1
+     - 732
+     - 0
+     - 0
+     - 11.8
+     - 0.002
+     - 0.626
+   * - ``u_cg_stream_out``
+     - clk_core
+     - 
+     - 1
+     - 8
+     - 0
+     - 9
+     - 11.0
+     - 0.002
+     - 0.015
+   * - ``u_core_sync.u_k0_gate``
+     - clk_core
+     - 
+     - 1
+     - 19
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.000
+   * - ``u_ct0.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 11.7
+     - 0.002
+     - 0.136
+   * - ``u_ct0.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 64
+     - 0
+     - 0
+     - 9.9
+     - 0.002
+     - 0.055
+   * - ``u_ct1.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 13.5
+     - 0.002
+     - 0.131
+   * - ``u_ct1.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 67
+     - 0
+     - 0
+     - 10.8
+     - 0.002
+     - 0.058
+   * - ``u_fft0.g_read_a.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 32
+     - 0
+     - 0
+     - 53.6
+     - 0.004
+     - 0.214
+   * - ``u_fft0.u_gate_a``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 53.6
+     - 0.003
+     - 0.842
+   * - ``u_fft0.u_gate_b``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 53.2
+     - 0.003
+     - 0.842
+   * - ``u_fft1.g_read_a.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 32
+     - 0
+     - 0
+     - 53.6
+     - 0.004
+     - 0.160
+   * - ``u_fft1.u_gate_a``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 53.6
+     - 0.003
+     - 0.843
+   * - ``u_fft1.u_gate_b``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 53.2
+     - 0.003
+     - 0.843
+   * - ``u_fft2.g_read_a.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 32
+     - 0
+     - 0
+     - 54.1
+     - 0.004
+     - 0.213
+   * - ``u_fft2.u_gate_a``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 54.1
+     - 0.003
+     - 0.825
+   * - ``u_fft2.u_gate_b``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 54.1
+     - 0.003
+     - 0.825
+   * - ``u_fft3.g_read_a.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 32
+     - 0
+     - 0
+     - 54.1
+     - 0.004
+     - 0.160
+   * - ``u_fft3.u_gate_a``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 54.1
+     - 0.003
+     - 0.826
+   * - ``u_fft3.u_gate_b``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 54.1
+     - 0.003
+     - 0.826
+   * - ``u_pos.g_read_b.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 29
+     - 0
+     - 0
+     - 10.3
+     - 0.003
+     - 0.032
+   * - ``u_pos.u_gate_a``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 2.3
+     - 0.002
+     - 0.025
+   * - ``u_pos.u_gate_b``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 10.3
+     - 0.003
+     - 0.025
+   * - ``u_stream_in.u_fifo.g_word[*].u_gate``
+     - clk_fab
+     - 
+     - 8
+     - 528
+     - 0
+     - 0
+     - 1.5
+     - 0.013
+     - 0.153
+   * - ``u_stream_in.u_fifo.u_rd_pointer_gate``
+     - clk_core
+     - 
+     - 1
+     - 8
+     - 0
+     - 0
+     - 10.1
+     - 0.002
+     - 0.008
+   * - ``u_stream_in.u_fifo.u_wr_pointer_gate``
+     - clk_fab
+     - 
+     - 1
+     - 8
+     - 0
+     - 0
+     - 12.2
+     - 0.002
+     - 0.008
+   * - ``u_stream_in.u_output_gate``
+     - clk_core
+     - 
+     - 1
+     - 66
+     - 0
+     - 0
+     - 10.1
+     - 0.002
+     - 0.080
+   * - ``u_stream_out.u_fifo.g_word[*].u_gate``
+     - clk_core
+     - ``u_cg_stream_out``
+     - 8
+     - 329
+     - 0
+     - 0
+     - 0.7
+     - 0.002
+     - 0.067
+   * - ``u_stream_out.u_fifo.u_rd_pointer_gate``
+     - clk_fab
+     - 
+     - 1
+     - 8
+     - 0
+     - 0
+     - 6.5
+     - 0.002
+     - 0.004
+   * - ``u_stream_out.u_fifo.u_wr_pointer_gate``
+     - clk_core
+     - ``u_cg_stream_out``
+     - 1
+     - 9
+     - 0
+     - 0
+     - 5.4
+     - 0.001
+     - 0.004
+   * - ``u_stream_out.u_output_gate``
+     - clk_fab
+     - 
+     - 1
+     - 41
+     - 0
+     - 0
+     - 6.5
+     - 0.002
+     - 0.022
+   * - ``u_tw.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 0
+     - 1
+     - 0
+     - 96.9
+     - 0.004
+     - 2.248
+   * - ``u_tw.u_read.u_gate``
+     - clk_core
+     - 
+     - 1
+     - 35
+     - 0
+     - 0
+     - 96.9
+     - 0.005
+     - 0.286
+   * - ``u_twiddle.u_request_gate``
+     - clk_core
+     - 
+     - 1
+     - 42
+     - 0
+     - 0
+     - 0.0
+     - 0.002
+     - 0.001
+
+Where the power goes
+--------------------
+
+Over the whole workload (closure-4), largest first:
+
+#. The four FFT SRAM banks (``u_fft0`` to ``u_fft3``) take 7.611 mW
+   (24.2%), 6.669 mW of it in the macros.
+#. The FFT (``u_fft``) takes 6.885 mW (21.9%), 3.770 mW in registers and
+   3.115 mW in combinational cells.
+#. The clock network takes 6.058 mW (19.3%). The trees behind the clock
+   gates take 3.921 mW, the ungated root of ``clk_core`` 1.254 mW and that of
+   ``clk_fab`` 0.838 mW.
+#. The resampler takes 3.205 mW (10.2%), 2.508 mW of it in registers.
+#. The twiddle SRAM (``u_tw``) takes 2.470 mW (7.9%), 2.248 mW of it in the
+   macro, whose gate is open for 96.9% of the busy window.
+#. Ingest takes 1.804 mW (5.7%), 1.716 mW of it in registers.
+#. The nonlinearity unit and the spectral stage take 0.873 mW (2.8%) and
+   0.819 mW (2.6%).
+#. All the rest together takes 1.742 mW (5.5%).
+
+In the idle window the ungated clock trees of ``clk_core`` and ``clk_fab``
+take 1.994 mW of the 2.849 mW, and the ungated registers most of the rest.
+
+Not measured
+------------
+
+Only the typical corner and mode ``full`` were run, as the power check is
+configured. Low-rate power was not measured on its own, because neither
+window holds a rate switch, and the whole workload mixes both rates in its
+last four tiles. Glitch power is left out. The enable rates were compared
+with the activity of power-busy-1 by hand, not by the script.
