@@ -7,8 +7,12 @@
 # sets the centre between the modes, and lets a session of its own choose for
 # each gate the size of the buffers or inverters that it drives (for the
 # sinks without a gate, their leaf drivers) that brings the branch's sinks
-# nearest that centre. The chosen sizes are applied here and kept from repair,
-# and the snapshot is measured again.
+# nearest that centre, after the root cell has moved the whole spread towards
+# it. The chosen sizes are applied here and kept from repair, and the
+# snapshot is measured again. The placement estimate reads 5.9 ps above the
+# sign-off parasitics on average (0.5 to 9.9 ps over the 3,935 sinks of the
+# release 1.2 layout, both measured on its routed DEF), so the centre and the
+# figures here are taken that much higher.
 
 proc duty_session {mode snapshot choose centre tag} {
   set ::env(DUTY_MODE) $mode
@@ -35,11 +39,11 @@ proc duty_session {mode snapshot choose centre tag} {
   return $values
 }
 
-proc duty_worst {values} {
-  tcl::mathfunc::max {*}[lmap value [dict values $values] {expr {abs($value)}}]
+proc duty_worst {values {bias 0.0}} {
+  tcl::mathfunc::max {*}[lmap value [dict values $values] {expr {abs($value - $bias)}}]
 }
 
-proc correct_duty {target_ps} {
+proc correct_duty {target_ps bias_ps} {
   set block [ord::get_db_block]
 
   # Both sides of the clock unit's combining gate get the same inverter
@@ -62,8 +66,8 @@ proc correct_duty {target_ps} {
   set low [duty_session low $snapshot 0 0 before]
   set shifts [lmap pin [dict keys $full] {expr {[dict get $low $pin] - [dict get $full $pin]}}]
   set shift [expr {[tcl::mathop::+ {*}$shifts] / double([llength $shifts])}]
-  set centre [format %.1f [expr {-$shift / 2}]]
-  set before [format "full %.1f ps, low %.1f ps" [duty_worst $full] [duty_worst $low]]
+  set centre [format %.1f [expr {-$shift / 2 + $bias_ps}]]
+  set before [format "full %.1f ps, low %.1f ps" [duty_worst $full $bias_ps] [duty_worst $low $bias_ps]]
 
   # Head sizes chosen in mode full around the centre
   duty_session full $snapshot 1 $centre choose
@@ -77,6 +81,7 @@ proc correct_duty {target_ps} {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
       error "duty: $name is not a $old here"
     }
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $new]
     $inst setDoNotTouch 1
     puts "duty: $name $old to $new"
@@ -88,12 +93,12 @@ proc correct_duty {target_ps} {
   write_db $snapshot
   set full [duty_session full $snapshot 0 0 after]
   set low [duty_session low $snapshot 0 0 after]
-  set after [format "full %.1f ps, low %.1f ps" [duty_worst $full] [duty_worst $low]]
+  set after [format "full %.1f ps, low %.1f ps" [duty_worst $full $bias_ps] [duty_worst $low $bias_ps]]
   file delete $snapshot
 
-  set worst [expr {max([duty_worst $full], [duty_worst $low])}]
+  set worst [expr {max([duty_worst $full $bias_ps], [duty_worst $low $bias_ps])}]
   set lines [list \
-    "duty: slow corner, placement estimates, mode low [format %+.1f $shift] ps from mode full, centre $centre ps" \
+    "duty: slow corner, placement estimates less $bias_ps ps, mode low [format %+.1f $shift] ps from mode full, centre $centre ps" \
     "duty: before $before" \
     "duty: after [llength [lsearch -all -inline -not $changes {}]] head changes, $after, target $target_ps ps"]
   if {$worst > $target_ps} {

@@ -6,7 +6,16 @@ set mode $::env(DUTY_MODE)
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(DUTY_DB)
+if {[string match *.def $::env(DUTY_DB)]} {
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+  read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DUTY_DB)
+} else {
+  read_db $::env(DUTY_DB)
+}
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(FLOW_DIR)] constraints ifp_$mode.sdc]
 set_propagated_clock [all_clocks]
@@ -83,6 +92,12 @@ proc branch_of {pin} {
 set branches {}
 foreach pin $sinks {
   dict lappend branches [branch_of $pin] $pin
+}
+
+# Trial sizes are this session's own, so a kept cell may change here too
+proc swap {inst master_name} {
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
 }
 
 proc measure_all {} {
@@ -208,6 +223,37 @@ if {$::env(DUTY_CHOOSE)} {
   }
 
   set changes {}
+
+  # Root of the tree first: the cells that the clock unit's output drives
+  # move every sink alike, so they shift the whole spread towards the centre
+  set root_net [[[$block findInst u_clocks.u_tmux_core.u_cell] findITerm Y] getNet]
+  set roots {}
+  foreach term [$root_net getITerms] {
+    if {![$term isOutputSignal] && [regexp {^sg13g2_(buf|inv)_\d+$} [[[$term getInst] getMaster] getName]]} {
+      lappend roots [$term getInst]
+    }
+  }
+  set everywhere [lmap i [lsearch -all $sinks *] {expr {$i % 16 == 0 ? [lindex $sinks $i] : [continue]}}]
+  foreach inst $roots {
+    set master [[$inst getMaster] getName]
+    regexp {^sg13g2_(buf|inv)_} $master -> kind
+    set best $master
+    set best_cost [cost $everywhere $centre]
+    foreach size {4 8 16} {
+      swap $inst sg13g2_${kind}_$size
+      set trial [cost $everywhere $centre]
+      if {$trial < $best_cost - 1.0} {
+        set best_cost $trial
+        set best sg13g2_${kind}_$size
+      }
+    }
+    swap $inst $best
+    puts "duty: root cell [$inst getName] $master, chosen $best"
+    if {$best ne $master} {
+      lappend changes "[$inst getName] $master $best"
+    }
+  }
+
   foreach branch $order {
     set heads [heads $branch [dict get $branches $branch]]
     if {![llength $heads]} continue
@@ -223,7 +269,7 @@ if {$::env(DUTY_CHOOSE)} {
       set master [[ord::get_db] findMaster sg13g2_${kind}_$size]
       foreach inst $heads {
         if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> own] && $own eq $kind} {
-          $inst swapMaster $master
+          swap $inst sg13g2_${kind}_$size
         }
       }
       set trial [cost $pins $centre]
@@ -234,7 +280,7 @@ if {$::env(DUTY_CHOOSE)} {
     }
     foreach inst $heads name $original {
       set master [expr {$best ne "" && [string match sg13g2_${kind}_* $name] ? $best : $name}]
-      $inst swapMaster [[ord::get_db] findMaster $master]
+      swap $inst $master
       if {$master ne $name} {
         lappend changes "[$inst getName] $name $master"
       }
@@ -265,14 +311,14 @@ if {$::env(DUTY_CHOOSE)} {
     if {$best_cost <= $::env(DUTY_BAND)} continue
     set best $master
     foreach size {2 4 8 16} {
-      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$size]
+      swap $inst sg13g2_${kind}_$size
       set trial [cost $pins $centre]
       if {$trial < $best_cost - 1.0} {
         set best_cost $trial
         set best sg13g2_${kind}_$size
       }
     }
-    $inst swapMaster [[ord::get_db] findMaster $best]
+    swap $inst $best
     if {$best ne $master} {
       set changed 0
       for {set i 0} {$i < [llength $changes]} {incr i} {

@@ -38,7 +38,7 @@ source $::env(FLOW_DIR)/port_buffers.tcl
 source $::env(FLOW_DIR)/port_slew.tcl
 strengthen_port_drivers 0.25 300
 source $::env(FLOW_DIR)/duty.tcl
-correct_duty 28
+correct_duty 28 6.0
 detailed_placement
 check_placement
 estimate_parasitics -placement
