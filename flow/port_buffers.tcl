@@ -50,9 +50,13 @@ proc keep_port_buffers {reach_um} {
       }
     }
     if {$buffer eq ""} {
+      # The pin net keeps the port's net name, and the old net is renamed,
+      # or the netlist would write two nets of one name
       set name "port_buffer_[string map {[ _ ] {}} [$bterm getName]]"
       set buffer [odb::dbInst_create $block $master $name]
-      set pin_net [odb::dbNet_create $block "${name}_pin"]
+      set net_name [$net getName]
+      $net rename "${name}_in"
+      set pin_net [odb::dbNet_create $block $net_name]
       $bterm disconnect
       $bterm connect $pin_net
       [$buffer findITerm X] connect $pin_net
