@@ -27,13 +27,25 @@ POWER_LIMIT_PCT = 15
 POWER_CORNER_NAME = $(if $(filter slow,$(POWER_CORNER)),slow_1p08V_125C,typ_1p20V_25C)
 POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# Busy power at each core rate: the routed netlist and its typical
+# parasitics, which a later layout replaces
+ECLIPSE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+ECLIPSE_SPEF ?= $(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef
+ECLIPSE_FULL_SDC ?= constraints/ifp_full.sdc
+ECLIPSE_LOW_SDC ?= constraints/ifp_low.sdc
+ECLIPSE_SEED ?= 1
+ECLIPSE_PLUSARGS ?=
+ECLIPSE_CPUS ?= 13,14
+ECLIPSE_MIN_ANNOTATED_PCT = 97
+ECLIPSE_WORK = $(CHECKS_WORK)/power_eclipse
+
 # Rate switch inputs on the routed block
 RATE_ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
 RATE_ROUTED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 RATE_ROUTED_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
 RATE_ROUTED_THREADS ?= 1
 
-.PHONY: four-state rate-switch rate-switch-routed unit-benches scan-shift power-ratio
+.PHONY: four-state rate-switch rate-switch-routed unit-benches scan-shift power-ratio power-eclipse
 
 # Four-state reset check on the RTL and the synthesized netlist
 four-state:
@@ -77,3 +89,24 @@ power-ratio:
 	  sta -no_init -exit scripts/power_ratio.tcl 2>&1 | tee $(CHECKS_WORK)/power_ratio/power.log \
 	  | grep -E "^(power ratio|FIGURE|POWER-RATIO|Error)"
 	grep -q "^POWER-RATIO PASS" $(CHECKS_WORK)/power_ratio/power.log
+
+# Busy power and energy per interferogram at the full and the low rate, with
+# activity from zero-delay runs of the rate power bench on the netlist
+power-eclipse:
+	for file in $(ECLIPSE_NETLIST) $(ECLIPSE_SPEF) $(ECLIPSE_FULL_SDC) $(ECLIPSE_LOW_SDC); do \
+	  [ -s $$file ] || { echo "RATE-POWER FAIL: $$file is missing"; exit 1; }; \
+	done
+	SIM_EXE=$(SIM_EXE) PYTHON=$(PYTHON) BENCH_PLUSARGS="$(ECLIPSE_PLUSARGS)" taskset -c $(ECLIPSE_CPUS) \
+	  tools/rate_power_activity.sh $(ECLIPSE_WORK) $(ECLIPSE_NETLIST) $(CHECKS_RTL_DIR) $(ECLIPSE_SEED) full low
+	for rate in full low; do \
+	  sdc=$(ECLIPSE_FULL_SDC); [ $$rate = full ] || sdc=$(ECLIPSE_LOW_SDC); \
+	  RATE_POWER_RATE=$$rate RATE_POWER_NETLIST=$(ECLIPSE_NETLIST) RATE_POWER_SPEF=$(ECLIPSE_SPEF) \
+	    RATE_POWER_SDC=$$sdc RATE_POWER_SAIF=$(ECLIPSE_WORK)/$$rate.saif RATE_POWER_SCOPE=ifp_rate_power_tb/dut \
+	    RATE_POWER_LIBERTY=$(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    RATE_POWER_MACRO_LIBS="$(foreach sram,$(SRAMS),$(POWER_KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)" \
+	    RATE_POWER_MIN_ANNOTATED_PCT=$(ECLIPSE_MIN_ANNOTATED_PCT) RATE_POWER_OUT=$(ECLIPSE_WORK)/$$rate.power \
+	    taskset -c $(ECLIPSE_CPUS) sta -no_init -threads 2 -exit scripts/rate_power.tcl > $(ECLIPSE_WORK)/$$rate.log 2>&1; \
+	  grep -E "^(rate power|RATE-POWER|Error)" $(ECLIPSE_WORK)/$$rate.log; \
+	  grep -q "^RATE-POWER PASS" $(ECLIPSE_WORK)/$$rate.log || { echo "RATE-POWER FAIL: $$rate rate"; exit 1; }; \
+	done
+	$(PYTHON) scripts/rate_power_compare.py $(ECLIPSE_WORK)
