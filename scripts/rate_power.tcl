@@ -72,8 +72,8 @@ if {$share < $::env(RATE_POWER_MIN_ANNOTATED_PCT)} {
 # constraints are of the same mode. A clock's rate is that of its fastest
 # register clock pin, since gated ones toggle less. Pins that the timer takes
 # for clock sources carry the constraint's rate, not the run's, so only pins
-# with activity from the file count. clk_ref is left out because its few
-# registers sit right at the port.
+# with activity from the file count. clk_ref is left out, because in mode
+# low the registers that the timer lists under it run at 60 MHz.
 set frequencies {}
 foreach clock {clk_fab clk_core} {
   set fastest 0.0
