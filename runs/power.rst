@@ -36,22 +36,22 @@ Runs
    * - power-busy-1
      - ``signoff run signoff/ifp_power_busy.toml --only power -j 2``
      - 205,316 to 678,696
-     - 107f7d0
+     - 2ce78b9
    * - power-idle-1
      - ``signoff run signoff/ifp_power_idle.toml --only power -j 2``
      - 678,776 to 703,776
-     - 107f7d0
+     - 2ce78b9
    * - power-whole-1
      - ``signoff run signoff/ifp.toml --only power -j 2``
      - whole workload
-     - 107f7d0
+     - 2ce78b9
 
 The per-instance file of the whole workload is that of the release 1.2
 sign-off in clone A (``make signoff`` on commit 6c5eb74, the closure-4
 layout), which gives the same 31.467 mW as closure-4. The window
 configurations include the released one and add only ``[power] from_ns`` and
 ``to_ns``, given as the figures that the testbench prints, so every other
-setting is that of release 1.2. The three runs of commit 107f7d0 read a copy
+setting is that of release 1.2. The three runs of commit 2ce78b9 read a copy
 of the release 1.2 build (routed DEF, GDS and netlist, synthesized netlist
 and views) and each took between 5.6 and 6.4 minutes on two cores.
 power-whole-1 repeats the whole workload and gives 31.467 mW again, with an
@@ -119,7 +119,7 @@ How the power is split
 ``scripts/power_breakdown.py`` reads the ``power/instances.tsv`` of one or
 more sign-off runs, the routed netlist and the clocks of the SDC files, and
 prints the tables below. The tables of this page were made at commit
-d5fa9b4 with::
+ff3b11f with::
 
    python3 scripts/power_breakdown.py \
      --netlist build/flow/results/ihp-sg13g2/ifp/base/6_final.v \
@@ -1234,3 +1234,211 @@ configured. Low-rate power was not measured on its own, because neither
 window holds a rate switch, and the whole workload mixes both rates in its
 last four tiles. Glitch power is left out. The enable rates were compared
 with the activity of power-busy-1 by hand, not by the script.
+
+Eclipse season
+--------------
+
+The low rate is there for the eclipse-season power budget, so we measure the
+block busy at each core rate. The top-level testbench runs its workload at
+the full rate, so it cannot give this figure. The rate power bench
+(``tests/power``) starts the block as the testbench's workload does (resets,
+twiddle load, ``BAND_START``, ``CTRL.RUN``), with one difference: at the low
+rate it sets ``CTRL.RATE_LOW`` before the twiddles go in and keeps it for the
+whole run. It then sends the workload's eight tiles back to back and checks
+every spectrum beat against the expected vectors. The busy window is the one
+of the testbench, from the end of pixel 7 to the end of pixel 31, which is 24
+interferograms in steady state. The run stops at the end of the window.
+
+.. list-table:: Clocks and streams in the two runs
+   :header-rows: 1
+
+   * - Clock or port
+     - Full rate
+     - Low rate
+   * - ``clk_ref``
+     - 120 MHz
+     - 120 MHz
+   * - ``clk_core``
+     - 120 MHz (``clk_ref``)
+     - 60 MHz (``clk_half``)
+   * - ``clk_fab``
+     - 100 MHz
+     - 100 MHz
+   * - ``clk_scan``, ``test_mode``, ``scan_en``
+     - held low
+     - held low
+   * - Frame stream
+     - one beat per ``clk_fab`` cycle while ``frm_tready`` is high
+     - the same
+   * - Spectrum stream
+     - ``spc_tready`` always high
+     - the same
+
+``make power-eclipse`` runs the bench on the RTL to find the window, then on
+the routed netlist at zero delay with the kit's cell and SRAM models, and
+records the activity of every net over the window. The timer (OpenSTA) reads
+that activity with the typical libraries of the cells and of the four SRAM
+macros (1.20 V, 25 C), the typical SPEF from the sign-off extraction and the
+mode's own constraints (modes full and low). The macros are included. This
+follows the sign-off power check, which runs the whole workload instead of
+the busy window. Before any power is reported, the target checks
+that:
+
+- the netlist reaches the window on the same cycles as the RTL and makes
+  exactly the same SRAM accesses in it,
+- the activity lasts as long as the window, within 0.1%,
+- at least 97% of the pins are annotated (99.6% in both runs, and the timer
+  propagates activity to the other 546),
+- the fastest register clock pin of ``clk_core`` and of ``clk_fab`` toggles
+  at the rate of the mode's constraints, within 1%.
+
+Results
+~~~~~~~
+
+Run eclipse-1 is ``make power-eclipse`` at commit 7bc7171 (bench at
+c5a8a2d) on the routed layout of release 1.2 (the closure-4 layout), with
+its final netlist and the typical SPEF of its sign-off extraction. It took
+6 minutes 40 seconds on two CPUs.
+
+.. list-table:: Busy power of eclipse-1 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Full rate
+     - Low rate
+     - Low / full
+   * - Clock
+     - 7.244
+     - 4.066
+     - 0.561
+   * - Sequential
+     - 12.923
+     - 6.690
+     - 0.518
+   * - Combinational
+     - 5.856
+     - 2.928
+     - 0.500
+   * - Macro
+     - 12.045
+     - 6.024
+     - 0.500
+   * - Internal
+     - 27.853
+     - 14.409
+     - 0.517
+   * - Switching
+     - 10.203
+     - 5.287
+     - 0.518
+   * - Leakage
+     - 0.011
+     - 0.011
+     - 1.000
+   * - Total
+     - 38.067
+     - 19.707
+     - 0.518
+
+.. list-table:: Energy per interferogram in eclipse-1
+   :header-rows: 1
+
+   * - Rate
+     - Window (ns)
+     - Time per interferogram (ns)
+     - Energy per interferogram (nJ)
+   * - Full
+     - 473,380
+     - 19,724
+     - 750.8
+   * - Low
+     - 946,770
+     - 39,449
+     - 777.4
+
+Both rates take 2,367 core cycles per interferogram. The low rate halves the
+busy power (0.518 of the full rate) but not the energy of an interferogram,
+which rises by 3.5%. The logic and the macros on ``clk_core`` cost the same
+energy per interferogram at both rates (macros 237.6 nJ, combinational
+115.5 nJ). The difference is in the clock and sequential groups, because the
+``clk_fab`` side (stream FIFOs, register file and their tree) and the
+``clk_ref`` root and divider keep their rate while an interferogram takes
+twice as long. Leakage is 0.03% of the total.
+
+The figures come from one seed at the typical corner only, with
+zero-delay activity, so glitches are not counted. The timer gives the SRAM
+read-data outputs no activity, even when it is set by hand, so the switching
+power of those nets is left out of the macro group. The sign-off power
+report of release 1.2 gives the macros 0.045 mW of switching power over the
+whole workload, so we expect the gap to stay well under 1% of the total. The low rate's idle
+power and a run under rate switches were not measured.
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+The bench counts every rising edge at a macro's clock pin with ``MEN`` high,
+as a read with ``REN`` high and as a write with ``WEN`` high. The table gives
+the counts from the first frame beat to the end of pixel 31, divided by the
+32 interferograms of the run. They are the same at both rates and on the
+netlist. Counted over the 24 interferograms of the busy window instead, the
+figures move with the tile phase, because the window's edges cut through the
+ingest of a tile (``u_ct0`` makes 42.7 writes and 233.8 reads per
+interferogram there, against 64 and 256 over the run).
+
+The needed counts follow from the plan (sections Throughput, ingest,
+resampler, fft and spectral). Each FFT bank pair holds every other pixel,
+and each corner-turn and calibration buffer every other tile, so their
+figure per interferogram is half of what a pixel or a quarter tile costs
+them. For an FFT bank, the nine passes of 256 butterflies read and write
+2,304 words a pixel on each bank of the pair, the load writes 256 words and
+the unload reads 128 words (two per bin, half of them in each bank).
+
+.. list-table:: SRAM accesses per interferogram, measured in eclipse-1 (RTL) and needed
+   :header-rows: 1
+
+   * - Macro
+     - Reads measured
+     - Reads needed
+     - Writes measured
+     - Writes needed
+   * - ``u_fft0`` to ``u_fft3``, each
+     - 1,280
+     - 1,216
+     - 1,280
+     - 1,280
+   * - ``u_tw``
+     - 2,304
+     - 2,304
+     - 0
+     - 0
+   * - ``u_ct0``, ``u_ct1``, each
+     - 256
+     - 256
+     - 64
+     - 64
+   * - ``u_cal0``, ``u_cal1``, each
+     - 64
+     - 64
+     - 64
+     - 64
+   * - ``u_pos``
+     - 256
+     - 256
+     - 64
+     - 64
+
+Only the FFT banks read more than the algorithm needs. An unload read
+enables both banks of the pair and the word is selected afterwards, so each
+bank makes 64 reads per interferogram whose data is dropped. The twiddle
+memory is counted at one read per butterfly, as built. A pass ``s`` uses only
+``256 >> s`` different twiddles (511 over the nine passes), so reuse within
+a pass could cut its reads, but that is a design change and was not tried.
+The 256 twiddle writes happen at start-up, before the first tile.
+
+The bench and each check of the target were seen to fail once on a bad
+input: a flipped expected word (``+flip=100``, ``BENCH FAIL spectrum beat
+100``), a missing SPEF, the low-rate activity read with the full-rate
+constraints (``clk_core runs at 60.00 MHz, the constraints give 120.00
+MHz``) and an activity file with a tenth of its instances removed (``only
+89.5% of the pins have activity``). Each ended with a FAIL line and a
+non-zero exit.
