@@ -467,3 +467,93 @@ for the chip's floorplan freeze and for metal-only changes after tape-out.
        ``u_stream_out.u_fifo.u_rd_pointer_sync.stage1[3]``, against 4.1 ns.
      - ``make rate-switch-routed RATE_EVERY_SINK=1``; run record *Rate
        switch on the routed netlist*
+
+Found in the power and margin review
+------------------------------------
+
+These cases came up when release 1.2 was prepared for the chip's power plan
+and its floorplan freeze. Each RTL change of release 1.3 is listed with the
+figure that asked for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The low rate exists for the eclipse-season power budget, yet no run
+       gave the block's power at low rate. The testbench's workload runs at
+       full rate.
+     - Serious
+     - A rate power bench of its own (``tests/power``) runs the workload's
+       eight tiles at either rate, checks every beat, and gives busy power
+       with the sign-off method. Release 1.2: 38.07 mW full, 19.71 mW low
+       (run eclipse-1).
+     - ``make power-eclipse``; run record *Power*, section *Eclipse season*
+   * - G2
+     - The only power figure was the sign-off total, 31.47 mW, with no
+       breakdown by group, unit, macro or clock.
+     - Serious
+     - The sign-off power of the busy and idle windows, and a breakdown of
+       the per-instance figures by unit, macro, clock domain and gate, with
+       each gate's enable rate.
+     - ``signoff/ifp_power_busy.toml``, ``signoff/ifp_power_idle.toml``,
+       ``scripts/power_breakdown.py``; run record *Power*
+   * - G3
+     - The twiddle memory was read once per butterfly, 2,304 times a pixel,
+       although a pass needs only ``256 >> s`` twiddles. It took 2.25 mW of
+       31.47 (release 1.2).
+     - Moderate
+     - RTL: a pass takes its butterflies in rotated order, so those that
+       share a twiddle follow each other and the twiddle is read once for
+       them (511 reads a pixel).
+     - The testbench (bit-exact spectra); SRAM access counts of the rate
+       power bench
+   * - G4
+     - An unload read enabled both banks of the FFT pair, and one word was
+       thrown away: 64 extra reads a bank and pixel.
+     - Minor
+     - RTL: only the bank that holds the bin is enabled.
+     - The testbench; SRAM access counts of the rate power bench
+   * - G5
+     - Ingest's gate was open 69% of the busy window, the resampler's 93%
+       and nonlin's 92%, because their enables held while they waited for a
+       free set or for the FFT. Ingest works about 12% of a tile's time.
+     - Moderate
+     - RTL: the enables drop while a unit waits with nothing to change, and
+       the resampler's valid into nonlin counts only with its enable.
+     - The testbench at every run; ``make proofs`` (the ingest commit proof
+       runs with the new gating); run record *Power*
+   * - G6
+     - The duty-cycle distortion of ``clk_core`` was 39.8 ps against the
+       40 ps budget, 0.2 ps to spare, from resize rules chosen on one
+       layout. The worst sinks were the spectrum FIFO words behind two gates
+       (-31 ps full, -40 ps low).
+     - Serious
+     - RTL: the FIFO words and write pointer take their gates from the free
+       core clock, so no sink is behind two gates. Flow: a stage measures
+       every layout after the tree in both modes and sizes the root, gate
+       head and leaf cells to centre each branch. Limit now 35 ps.
+     - ``make check-clock`` (35 ps); run record *Duty-cycle distortion of
+       clk_core*
+   * - G7
+     - Three scan outputs (``scan_out[1]``, ``[6]``, ``[7]``) and four
+       spectrum outputs had no buffer at their pin, because repair had
+       replaced those buffers, and 36 output pins were driven by hold delay
+       cells.
+     - Minor
+     - After placement repair, every output port without a buffer next to
+       its pin gets one, found by the port and not by name, and every port
+       buffer and pin net is kept from later repair.
+     - ``make check-port-buffers`` (with an inverted buffer refused);
+       ``make check-views``
+   * - G8
+     - The run records gave no worst paths for the released layout.
+     - Minor
+     - The release record lists the three worst setup and hold paths of
+       each mode and corner, with what dominates each.
+     - ``scripts/worst_paths.py``; run record *Release 1.3*

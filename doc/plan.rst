@@ -332,6 +332,15 @@ outside -8192 to 8191 in either part, and 0 otherwise. The pixel's exponent is
 free, since it changes no result. After pass 8, bin ``k`` lies at address
 ``bitrev9(k)``.
 
+Order. Step ``c`` (0 to 255) of pass ``s`` takes the butterfly whose index is
+``c`` rotated right by ``s`` bits (8 bits wide). The ``2^s`` butterflies of
+pass ``s`` that share a twiddle then follow each other, so the twiddle
+``TW[c & ~(2^s - 1)]`` is read only in the steps where the low ``s`` bits of
+``c`` are 0 and the read register holds it for the rest. For example, pass 1
+reads ``TW[0]`` at step 0 and uses it again at step 1, then ``TW[2]`` at step
+2. A pixel reads 511 twiddles instead of 2,304. The rotation keeps the
+index's parity, so the two operands still lie in different banks.
+
 The sum ``A + B`` needs no saturation. With ``e_s`` = 0 both operands lie
 within -8192 to 8191, and with ``e_s`` = 1 the sum is halved, so it always fits.
 
@@ -349,15 +358,17 @@ cycles and a pixel takes 2,367 cycles.
 Port A of each bank is a two-input select between the FFT's own registers and
 the unload request straight from the spectral stage's registers, switched to
 the unload side while the pair holds a finished pixel. This is what returns
-unload data two cycles after the request. An unload read enables both banks
-of the pair, and the word is selected by pair and ``parity(k)``, registered
-twice. Port B and the twiddle address are plain registers.
+unload data two cycles after the request. An unload read enables only the
+bank ``parity(k)`` of the pair, and the word is selected by pair and
+``parity(k)``, registered twice. Port B and the twiddle address are plain registers.
 
 Load. A pixel ends on ``nl_last``, and its set and pixel index are taken on
 that beat. A pixel must have exactly 512 samples.
 
 Twiddles. ``TW`` holds ``W^k`` for ``k`` = 0 to 255 as loaded over AHB (see the
-interface). The FFT reads it in the same cycle as the banks.
+interface). The FFT reads it in the same cycle as the banks, in the first
+step of each group of butterflies that share it (see Order above), and the
+first step of every pass reads.
 
 Unload port. The spectral stage reads bin ``k`` of the pair that holds the
 previous pixel. The FFT maps ``k`` to address ``bitrev9(k)`` and bank
@@ -542,11 +553,12 @@ on the ungated core clock:
    * - Gate
      - Enable terms
    * - ``u_cg_ingest``
-     - FIFO not empty, ingest busy, a set release, core flush
+     - FIFO not empty and no good header waiting for a free set, ingest
+       busy, a set release, core flush
    * - ``u_cg_resampler``
-     - a set ``READY``, resampler busy, core flush
+     - a set ``READY``, resampler busy, core flush, unless parked
    * - ``u_cg_nonlin``
-     - resampler output valid, nonlin busy, core flush
+     - resampler output valid, nonlin busy, core flush, unless parked
    * - ``u_cg_fft``
      - nonlin output valid, FFT busy (load, pass or unload pending), a pair
        release, ``TW_HOLD`` changed, core flush
@@ -554,6 +566,25 @@ on the ungated core clock:
      - FFT pair ready for unload, spectral busy, core flush
    * - ``u_cg_stream_out``
      - spectral output valid, FIFO not empty, core flush
+
+A unit that waits with nothing to change lets its gate close. Ingest waits
+when a good header meets no free set: ``set_free`` only rises by a release in
+``u_sets``, on the ungated clock, and only ingest takes a set, so nothing
+changes until it rises. The resampler is parked when its output is stalled
+(``rs_valid`` and not ``rs_ready``) in state ``RUN`` with no corner-turn or
+position read issued, requested, in flight or arriving, and nonlin is parked
+when its output is stalled on ``nl_ready``. Every register of a parked unit
+holds, since all of them load only when the pipeline advances or a read
+arrives. The end of the wait opens the gate one cycle later, which costs a
+cycle at each pixel's start of load and leaves the 2,367 cycles a pixel
+unchanged. Because the resampler's gate may now be closed while
+``rs_valid`` is high, nonlin sees ``rs_valid`` only together with the
+resampler's enable, as for every other valid between gated units.
+
+In the busy window of the workload on the release 1.2 layout, ingest's gate
+was open 69% of the time, the resampler's 93% and nonlin's 92%, while ingest
+accepts beats for about 12% of a tile's time and the resampler and nonlin
+move samples for about half of it (run record *Power*).
 
 Register banks that load only on an event have gates of their own too, each
 enabled by exactly the bank's load condition in the same cycle. Synthesis
@@ -569,7 +600,10 @@ infers almost no gates, and these are written in the RTL instead.
      - Enable
    * - ``u_fifo.g_word[i].u_gate`` (both FIFOs)
      - FIFO word ``i``
-     - push and write pointer ``i``
+     - push and write pointer ``i``; in the spectrum FIFO these and the
+       write pointer gate take the free ``clk_core``, and only the read
+       pointer synchronizer stays behind ``u_cg_stream_out``, so that no
+       sink is behind two gates
    * - ``u_fifo.u_wr_pointer_gate``, ``u_fifo.u_rd_pointer_gate``
      - write and read pointers
      - push or clear, pop or clear
@@ -925,19 +959,41 @@ of every ``clk_half`` edge (4.54 ns insertion at low rate). Every clock gate is
 moved to the centroid of its sinks before the tree is built, and an SRAM
 port gate sits just outside the halo in front of the macro's pins. Leaves take
 at most 8 sinks (the library's fanout limit), the skew bound is 0.3 ns, and
-the tree uses sg13g2_buf_8, buf_16, inv_8 and inv_16 only, because the small
-buffers rise about 45 ps slower than they fall under a full leaf load. Every
+the tree builder uses sg13g2_buf_8, buf_16, inv_8 and inv_16 only. The
+duty-cycle stage below may then make a head or leaf cell smaller, since a
+small buffer under a full leaf load rises about 45 ps slower than it falls,
+which is exactly the kind of asymmetry that it uses to centre a branch. Every
 clock net above the leaves has a double-width, double-spacing rule on Metal4
 and Metal5. The SRAM clock pins come out up to about 0.25 ns early from the tree
 itself, within the skew bound, and no deliberate skew is built.
 
-Each clock gate (sg13g2_slgcp_1 driving its first buffer) shortens the high
-phase by about 30 ps and each tree buffer lengthens it by 5 to 9 ps, so gated
-and free sinks drift apart in opposite directions. After the tree is built,
-the inverter below the stream-output gate becomes an inv_4 with an inv_16
-after it, buffers that drive only ungated sinks become buf_4, and both
-combining inverters of the clock unit become inv_4. This keeps the
-distortion within its 40 ps budget. The 4.1 ns minimum pulse width on
+Each clock gate (sg13g2_slgcp_1) shortens the high phase by 20 to 40 ps,
+the more the larger its load, because its output rises slower than it
+falls. The clock unit's output NAND lengthens it, and the tree's buffers
+and inverters move it by a few ps each. Every sink is behind exactly one
+gate or none: the spectrum FIFO's word and write pointer gates take the
+free ``clk_core``, so no sink loses the high phase twice. The offset of
+each gate's branch still depends on its load and on the tree that the
+builder makes, and mode low reads 8 to 10 ps below mode full, from the
+clock unit's two sources.
+
+We therefore measure and correct each layout rather than fix sizes by rule.
+After the tree and the timing repair, a stage (``flow/duty.tcl``) saves a
+snapshot and times every ``clk_core`` sink in modes full and low at the
+slow corner, each in a session of its own with placement estimates. It
+takes the centre between the two modes and then chooses sizes in a trial
+session: first the root cell that the clock unit drives, which moves every
+sink alike, then for each gate the buffers or inverters that it drives,
+upper gates first, and last the leaf drivers whose sinks still lie more
+than 12 ps from the centre. Each choice is the size of the same kind
+(2, 4, 8 or 16) that brings its sinks nearest the centre. The chosen sizes
+are applied, kept from repair, legalized, and the snapshot is measured again.
+The placement estimate reads about 6 ps above the sign-off parasitics
+(5.9 ps on average over the sinks of the release 1.2 layout, both taken on
+its routed DEF), so the stage's centre and figures allow for that. The
+limit is the plan's 40 ps budget less 5 ps kept in hand, 35 ps in each mode
+at the slow corner with the sign-off parasitics, and ``make check-clock``
+judges it on the routed block. The 4.1 ns minimum pulse width on
 ``clk_core`` is checked by sign-off at every corner.
 
 Timing budgets
