@@ -48,7 +48,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--reach", type=float, default=25.0, help="largest distance from pin to buffer, um")
+    parser.add_argument("--reach", type=float, default=80.0, help="largest distance from pin to buffer, um")
     args = parser.parse_args()
 
     units, components, pins, nets = read_def(args.def_file)
