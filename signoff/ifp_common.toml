@@ -1,5 +1,10 @@
 # Settings of the implementation that the base and every metal-only change share
 
+# Release 1.3's power target: 10% below release 1.2's 31.47 mW, same workload
+[[goal]]
+figure = "power_mw"
+max = 28.3
+
 [[mode]]
 name = "full"
 sdc = ["constraints/ifp_full.sdc"]
