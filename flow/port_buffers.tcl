@@ -36,6 +36,7 @@ proc keep_port_buffers {reach_um} {
   set master [[ord::get_db] findMaster sg13g2_buf_4]
   set added {}
   set kept 0
+  set strengthened 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -65,10 +66,17 @@ proc keep_port_buffers {reach_um} {
       $buffer setPlacementStatus PLACED
       lappend added [$bterm getName]
     }
+    # A buf_1 or buf_2 left by repair drives the pin and its 20 fF load
+    # with a slow edge, which the timing models follow less closely
+    if {[regexp {^sg13g2_buf_[12]$} [[$buffer getMaster] getName]]} {
+      $buffer swapMaster $master
+      incr strengthened
+    }
     $buffer setDoNotTouch 1
     [$bterm getNet] setDoNotTouch 1
     incr kept
   }
   global_connect
-  puts "port buffers: $kept output ports with a buffer at the pin, kept from repair; new buffers at [llength $added]: $added"
+  puts "port buffers: $kept output ports with a buffer at the pin, kept from repair, $strengthened made buf_4;\
+    new buffers at [llength $added]: $added"
 }
