@@ -344,3 +344,76 @@ full by +10 ps (worst 33.3 ps) and left mode low as it was. The flow
 therefore gives both sides of the combining gate an inv_4 and keeps them from
 repair. That rule was timed only as a change on the duty-d layout before
 the closure run.
+
+Release 1.3: a stage that measures each layout
+----------------------------------------------
+
+The rules above were chosen by timing changes on the closure-1 and duty-d
+layouts, and the figure moved by 5 ps between releases 1.1 and 1.2 (39.8 ps
+in mode low on closure-4, 0.2 ps under the budget). Release 1.3 replaces
+them with two changes at the cause.
+
+First, no sink sits behind two gates. The spectrum FIFO's word and write
+pointer gates used to hang below ``u_cg_stream_out``, and their 336 sinks
+were the worst of closure-4 (-31.2 ps in mode full, -39.8 ps in mode low,
+from ``make check-clock`` of release 1.2 clone A, classed by gate with the
+routed netlist). They now take the free ``clk_core`` (commit 8510fa7).
+
+Second, the stage of ``flow/duty.tcl`` measures and corrects every layout
+after the tree (plan, section *Clock trees*). It times all 3,935 sinks of a
+snapshot in both modes at the slow corner on placement estimates, sets the
+centre midway between the modes, and sizes the root cell, each gate's head
+cells and the leaf drivers that stay more than 12 ps from the centre. The
+estimate reads 5.9 ps above the sign-off parasitics on average (0.5 to
+9.9 ps over the sinks of the release 1.2 layout, both read on its routed
+DEF, slope 0.96), which the stage allows for.
+
+Each run below is a full layout, measured by ``make check-clock`` with the
+parasitics of ``signoff run signoff/ifp.toml --only parasitics``. The
+stage's own figures are on the estimates less 5.9 ps.
+
+.. list-table:: Duty-cycle distortion at the slow corner (ps), limit 35
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Stage before (full / low)
+     - Stage after (full / low)
+     - Sign-off parasitics (full / low)
+     - Skew (ns)
+   * - trial-2
+     - commit 9c2362c
+     - 41.3 / 50.9
+     - 20.3 / 23.5
+     - 30.2 / 21.9
+     - 0.386
+   * - trial-3
+     - commit 9c2362c, placement density 0.62 instead of 0.60
+     - 44.7 / 55.4
+     - 18.6 / 24.0
+     - 23.7 / 24.9
+     - 0.380
+   * - trial-4
+     - commit 42c49ef
+     - 28.9 / 36.3
+     - 19.9 / 29.8
+     - 21.1 / 26.6
+     - 0.372
+   * - duty-12
+     - release 1.2 (e217cf1) with the stage of 9c2362c in place of the
+       rules
+     - 56.0 / 64.8
+     - 42.0 / 35.6
+     - 40.6 / not run
+     - 0.613
+
+The stage met the limit on every layout of the 1.3 design, among them
+trial-3, whose placement it was not chosen on. The fast corner read 13 to
+19 ps. On the release 1.2 design alone (duty-12) it did not: the FIFO words
+behind two gates stayed at -21 ps on the estimates while the root, moved up
+for them, lifted the SRAM clock pins (gate straight into the macro, no cell
+to size) to +48 ps, and the skew rose to 0.613 ns. The two changes are
+needed together. The stage's centre bias of 5.9 ps was read on one layout,
+and the sign-off figure of mode full came out 10 ps above the stage's
+figure on trial-2 and 1 ps above it on trial-4, so the check on the routed
+layout stays the judge.
