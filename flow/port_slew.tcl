@@ -73,6 +73,44 @@ proc strengthen_port_drivers {limit reach_um} {
     $buffer setDoNotTouch 1
     incr nets
   }
+  # Weak cells further up the port's chain
+  # Repair leaves small inverters and buffers on the long, slack-rich paths
+  # from the scan chain ends, one of them an inv_1 with a 0.9 ns edge into
+  # 175 fF on the 1.3 trial layout. The timing models follow such an edge
+  # worst, so every inv or buf of size 1 or 2 in a port buffer's single-fanout
+  # fan-in chain whose output edge is over the limit becomes size 4.
+  estimate_parasitics -placement
+  set upsized 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set buffer [port_buffer_driver $bterm]
+    if {$buffer eq ""} {
+      continue
+    }
+    set inst $buffer
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set feed [[$inst findITerm A] getNet]
+      if {$feed eq "NULL" || [llength [$feed getITerms]] != 2} break
+      set driver ""
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> kind size]} break
+      set out_pin [expr {$kind eq "inv" ? "Y" : "X"}]
+      if {$size <= 2 && ![$driver isDoNotTouch]
+          && [get_property [get_pins [$driver getName]/$out_pin] slew_max] > $limit} {
+        $driver swapMaster [$db findMaster sg13g2_${kind}_4]
+        incr upsized
+      }
+      set inst $driver
+    }
+  }
+  puts "port slews: $upsized weak cells in the ports' fan-in chains made size 4"
+
   estimate_parasitics -placement
   set worst 0.0
   foreach bterm [$block getBTerms] {
