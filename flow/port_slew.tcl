@@ -81,6 +81,7 @@ proc strengthen_port_drivers {limit reach_um} {
   # fan-in chain whose output edge is over the limit becomes size 4.
   estimate_parasitics -placement
   set upsized 0
+  set heads 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} {
       continue
@@ -108,8 +109,38 @@ proc strengthen_port_drivers {limit reach_um} {
       }
       set inst $driver
     }
+
+    # Where the chain starts at a flop or at a net with other loads, a slow
+    # edge at its first cell comes from the wire behind it: a buf_8 next to
+    # the driver takes that wire (the chain end of scan_out[6] drove 149 fF
+    # from a sdfrbpq_1 with a 0.94 ns edge on the 1.3 trial layout).
+    set feed [[$inst findITerm A] getNet]
+    if {$feed eq "NULL"} continue
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [get_property [get_pins [$inst getName]/A] slew_max] <= $limit} continue
+    lassign [port_slew_centre $driver] x0 y0
+    lassign [port_slew_centre $inst] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) < 30} continue
+    set name "port_head_${heads}"
+    set head [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+    set new [odb::dbNet_create $block "net_$name"]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $new
+    $inst setDoNotTouch $kept
+    [$head findITerm X] connect $new
+    [$head findITerm A] connect $feed
+    $head setLocation $x0 $y0
+    $head setPlacementStatus PLACED
+    incr heads
   }
-  puts "port slews: $upsized weak cells in the ports' fan-in chains made size 4"
+  puts "port slews: $upsized weak cells in the ports' fan-in chains made size 4, $heads buffers put next to the chains' drivers"
 
   estimate_parasitics -placement
   set worst 0.0
