@@ -82,6 +82,7 @@ proc strengthen_port_drivers {limit reach_um} {
   estimate_parasitics -placement
   set upsized 0
   set heads 0
+  set flops 0
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} {
       continue
@@ -123,6 +124,14 @@ proc strengthen_port_drivers {limit reach_um} {
       }
     }
     if {$driver eq "" || [get_property [get_pins [$inst getName]/A] slew_max] <= $limit} continue
+
+    # A scan chain's end flop whose own net is heavy gets the stronger drive
+    # (scan_out[6]: a sdfrbpq_1 with a 0.56 ns edge into 88 fF on trial-6)
+    if {[[$driver getMaster] getName] eq "sg13g2_sdfrbpq_1" && ![$driver isDoNotTouch]} {
+      $driver swapMaster [$db findMaster sg13g2_sdfrbpq_2]
+      incr flops
+    }
+    if {[get_property [get_pins [$inst getName]/A] slew_max] <= $limit} continue
     lassign [port_slew_centre $driver] x0 y0
     lassign [port_slew_centre $inst] x1 y1
     if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) < 30} continue
@@ -140,7 +149,8 @@ proc strengthen_port_drivers {limit reach_um} {
     $head setPlacementStatus PLACED
     incr heads
   }
-  puts "port slews: $upsized weak cells in the ports' fan-in chains made size 4, $heads buffers put next to the chains' drivers"
+  puts "port slews: $upsized weak cells in the ports' fan-in chains made size 4, $flops chain end flops made sdfrbpq_2,\
+    $heads buffers put next to the chains' drivers"
 
   estimate_parasitics -placement
   set worst 0.0
