@@ -874,6 +874,20 @@ Metal3, the AHB port and ``irq`` on the north edge and the clocks, resets and
 test ports on the south edge on Metal4. ``clk_ref`` is the middle pin of the
 south edge. The pin order is given in the flow's pin file.
 
+Every port has a buffer next to its pin, so that a timing model's pin
+carries a few um of wire and one buffer input. Input buffers and the first
+output buffers are moved to their pins after global placement. After the
+placement repair, every output port is checked by the port that it drives,
+not by its cell name: one without a buf_* within 50 um of its pin gets a new
+buf_4 there, a port buffer of size 1 or 2 becomes a buf_4, and every port
+buffer and pin net is then kept from repair. After the tree, a port buffer
+whose input edge is over 0.25 ns gets repeaters on long wires, the weak
+inverters and buffers of its fan-in chain become size 4, a chain that
+starts at a heavily loaded scan chain end flop gets that flop as a
+sdfrbpq_2, and a buf_8 next to the chain's driver takes a long first wire.
+``make check-port-buffers`` holds the routed block to 80 um from pin to
+buffer.
+
 The power grid has Metal1 rails, TopMetal1 stripes running north and south
 (4 um wide at 60 um pitch), which are the block's power pins, and Metal5
 stripes running east and west over every SRAM (2 um at 10 um pitch), which
@@ -995,6 +1009,12 @@ limit is the plan's 40 ps budget less 5 ps kept in hand, 35 ps in each mode
 at the slow corner with the sign-off parasitics, and ``make check-clock``
 judges it on the routed block. The 4.1 ns minimum pulse width on
 ``clk_core`` is checked by sign-off at every corner.
+
+The trees from the clk_core and clk_fab roots to the gates and the ungated
+registers toggle even with every unit gate closed, and they are most of the
+idle power. After the tree is built, each of their leaves that is a size 8
+or 16 becomes a size 4 where its output edge stays within 0.15 ns, before
+the timing repair and the duty-cycle stage.
 
 Timing budgets
 --------------
