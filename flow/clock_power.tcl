@@ -1,15 +1,17 @@
-# Ungated clock tree cells at the smallest size that keeps a sharp edge
+# Ungated clock tree leaves at the smallest size that keeps a sharp edge
 # With every unit gate closed, the trees from the clk_core and clk_fab roots
 # to the gates and the few ungated registers keep toggling, and they took
 # 2.0 of the 2.8 mW of idle power on the 1.3 trial layout, mostly in buf_8
-# and buf_16 cells that drive a handful of gate clock pins. From the leaves
-# up, each cell of the ungated clk_core tree takes the smallest size of its
-# kind (2 or 4 for a leaf, 4 or 8 above) whose output edge stays within
-# 0.15 ns in the placement estimate, else keeps its size. The clk_fab tree
-# only gets its leaves at size 4, because its edges set the timing models'
-# AHB hold figures, which lay 9.9 ps from the flat block on trial-7 against
-# the check's 10 ps. This runs before the
-# timing repair and the duty-cycle stage, which then see the smaller cells.
+# and buf_16 leaves that drive a handful of gate clock pins. Each leaf of
+# the ungated clk_core tree takes the smallest size of its kind (2 or 4)
+# whose output edge stays within 0.15 ns in the placement estimate, else
+# keeps its size, and each leaf of the clk_fab tree a size 4 on the same
+# terms. The clk_fab leaves go no lower, because their edges set the timing
+# models' AHB hold figures, 9.9 ps from the flat block on trial-7 against
+# the check's 10 ps. The cells above the leaves keep their sizes: made
+# smaller as well on trial-8, they slowed the root's edges and the duty-cycle
+# distortion rose to 120 ps. This runs before the timing repair and the
+# duty-cycle stage, which then see the smaller leaves.
 proc clock_power_trees {roots leaves_only} {
   set db [ord::get_db]
   set cells {}
@@ -44,11 +46,11 @@ proc clock_power_trees {roots leaves_only} {
   set changed 0
   foreach entry [lsort -integer -decreasing -index 0 $cells] {
     lassign $entry level inst leaf
-    if {[$inst isDoNotTouch] || ($leaves_only && !$leaf)} continue
+    if {[$inst isDoNotTouch] || !$leaf} continue
     regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size
     set pin [get_pins [$inst getName]/[expr {$kind eq "inv" ? "Y" : "X"}]]
     set chosen $size
-    foreach trial [expr {$leaves_only ? {4} : ($leaf ? {2 4} : {4 8})}] {
+    foreach trial [expr {$leaves_only ? {4} : {2 4}}] {
       if {$trial >= $size} break
       $inst swapMaster [$db findMaster sg13g2_${kind}_$trial]
       if {[get_property $pin slew_max] <= 0.15} {
