@@ -359,3 +359,93 @@ standard-cell area with the utilization of the core.
      - 0
      - 651,723 um2 (53.5%)
      - Release 1.2
+   * - trial-1
+     - 3dc764a
+     - GDS; parasitics, slack, power run
+     - 0.819
+     - 0.000
+     - 0.029
+     - \-
+     - \-
+     - \-
+     - Closure, section *Release 1.3 trials*
+   * - trial-2
+     - 9c2362c
+     - GDS; parasitics, slack, power, clock and view checks
+     - 0.799
+     - 0.000
+     - 0.046
+     - \-
+     - \-
+     - \-
+     - Closure, section *Release 1.3 trials*
+   * - trial-3
+     - 9c2362c, placement density 0.62
+     - GDS; parasitics and clock check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Duty-cycle distortion of clk_core
+   * - duty-12
+     - 913985d (release 1.2 with the duty-cycle stage)
+     - GDS; parasitics and clock check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Duty-cycle distortion of clk_core
+   * - trial-4
+     - 42c49ef
+     - GDS; parasitics, slack, power, clock and view checks
+     - 0.659
+     - 0.000
+     - 0.029
+     - \-
+     - \-
+     - \-
+     - Closure, section *Release 1.3 trials*
+   * - trial-5
+     - 0b1a113
+     - GDS; sign-off subset with record, clock and view checks
+     - 0.643
+     - 0.000
+     - 0.023
+     - \-
+     - 0
+     - 661,581 um2
+     - Closure, section *Release 1.3 trials*
+   * - trial-6
+     - 60f2caa
+     - GDS; sign-off subset with record, clock, view and power-ratio checks
+     - 0.649
+     - 0.000
+     - 0.026
+     - \-
+     - 0
+     - 658,843 um2
+     - Closure, section *Release 1.3 trials*
+   * - trial-7
+     - f4fd783
+     - GDS; sign-off subset with record, clock, view and power-ratio checks
+     - 0.699
+     - 0.000
+     - 0.047
+     - \-
+     - 0
+     - 657,179 um2
+     - Closure, section *Release 1.3 trials*
+   * - trial-8
+     - 99afdfd
+     - global route; stopped, duty-cycle stage read 120.6 ps
+     - 0.637 (global route)
+     - \-
+     - 0.100 (global route)
+     - \-
+     - \-
+     - \-
+     - Closure, section *Release 1.3 trials*

@@ -317,3 +317,47 @@ the 40 ps budget, by 0.2 ps.
    * - ``clk_fab`` reference register, slow, late / early (ns)
      - 1.732 / 1.567
      - 1.564 / 1.415
+
+Release 1.3 trials
+------------------
+
+The RTL changes for power and the new flow steps were taken to GDS in nine
+trials, each a clean clone on eight threads, judged with the sign-off
+parasitics (``signoff run ... --only parasitics,slack,electrical,power`` and
+more), ``make check-clock``, ``make check-liberty`` and ``make power-ratio``
+before the release run.
+
+* trial-1 (3dc764a): the sign-off power check could not run, because its
+  gate-level build refused the netlist: a new port buffer's input and output
+  had been written under one net name (``assign n = n``), since the pin net
+  had a new name and the old net kept the port's. Fixed in 9c2362c. The
+  same netlist passed the simulator's four-state and random-start runs,
+  which treat the loop as a held value.
+* trial-2 (9c2362c): power 22.89 mW, duty-cycle distortion 30.2 and
+  21.9 ps. The timing models missed the flat block by 10.4 ps at
+  ``scan_out[5]`` in mode low at the slow corner, over the 10 ps tolerance.
+* trial-4 (42c49ef, port buffers of size 1 and 2 made buf_4): 11.2 ps at
+  ``scan_out[5]``. The path ran from the chain's end through an inv_1 that
+  drove 175 fF with a 0.9 ns edge.
+* trial-5 (0b1a113, weak chain cells made size 4): 10.2 ps at
+  ``scan_out[6]``, whose chain end flop drove 149 fF of wire.
+* trial-6 (60f2caa, a buf_8 next to the chain's driver): 10.7 ps at
+  ``scan_out[6]``; the flop's own functional net still had 88 fF and a
+  0.56 ns edge. The idle ratio read 15.68% against 15%, because the busy
+  load had dropped by 28% while the idle power stayed at 2.83 mW, 2.0 mW of
+  it in the ungated clock trees.
+* trial-7 (f4fd783, heavy chain end flops made sdfrbpq_2, ungated leaves at
+  size 4): every view check passed (scan outputs 9.0 ps, AHB hold 9.9 ps,
+  both mode low, slow corner), duty 26.1 and 18.4 ps, power 22.74 mW, but
+  the idle ratio read 15.12%.
+* trial-8 (99afdfd, every ungated clk_core tree cell made smaller): the
+  duty-cycle stage read 120.6 ps after its corrections, because the root's
+  edges slowed, and the run was stopped after global routing.
+* trial-9 (8992008, the clk_core leaves to size 2 or 4 and the cells above
+  them kept): the release layout, see *Closure run 5* below and the run
+  record *Release 1.3*.
+
+``make check-liberty`` and ``make power-ratio`` are the project's own
+checks, and each has a planted fault in the release configuration that
+cannot be judged while the clean check fails, so both had to pass before
+the release run.

@@ -1,5 +1,9 @@
-Power of release 1.2
-====================
+Power
+=====
+
+Release 1.2
+-----------
+
 
 The power of the block is measured by the sign-off power check on the routed
 netlist of release 1.2, which is the layout of run closure-4. The check
@@ -19,7 +23,7 @@ and no traffic. The rest of the workload wakes the block for two tiles and
 then runs four tiles under twenty rate switches.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +62,7 @@ power-whole-1 repeats the whole workload and gives 31.467 mW again, with an
 ``instances.tsv`` identical to that of clone A byte for byte.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table:: Power check figures (mW)
    :header-rows: 1
@@ -114,7 +118,7 @@ on the same layout in release 1.2 clone A, from its own simulation of the
 same windows.
 
 How the power is split
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/power_breakdown.py`` reads the ``power/instances.tsv`` of one or
 more sign-off runs, the routed netlist and the clocks of the SDC files, and
@@ -228,7 +232,7 @@ network is 6.058 mW here against 6.045 mW there). The totals agree.
      - 2.849
 
 By unit
--------
+~~~~~~~
 
 Registers include latches. Each SRAM wrapper (``u_fft0`` and the others) is
 a unit of its own, with its read register and its macro.
@@ -508,7 +512,7 @@ a unit of its own, with its read register and its macro.
      - 2.849
 
 By macro
---------
+~~~~~~~~
 
 .. list-table:: Power by SRAM macro (mW)
    :header-rows: 1
@@ -575,7 +579,7 @@ By macro
      - 0.003
 
 Clock network
--------------
+~~~~~~~~~~~~~
 
 The table splits each domain into its ungated part, from the root to the
 clock gates and the ungated sinks, and the part behind clock gates. The
@@ -646,7 +650,7 @@ at the same power as in the busy window. The sinks take 0.690 mW, and all
 but 0.006 mW of that is in the ungated ones.
 
 Clock gating
-------------
+~~~~~~~~~~~~
 
 Registers include the 42 spare flops and the eight scan lockup latches.
 
@@ -1204,7 +1208,7 @@ whole workload. In the idle window every enable rate is 0.
      - 0.001
 
 Where the power goes
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Over the whole workload (closure-4), largest first:
 
@@ -1227,13 +1231,87 @@ In the idle window the ungated clock trees of ``clk_core`` and ``clk_fab``
 take 1.994 mW of the 2.849 mW, and the ungated registers most of the rest.
 
 Not measured
-------------
+~~~~~~~~~~~~
 
 Only the typical corner and mode ``full`` were run, as the power check is
 configured. Low-rate power was not measured on its own, because neither
 window holds a rate switch, and the whole workload mixes both rates in its
 last four tiles. Glitch power is left out. The enable rates were compared
 with the activity of power-busy-1 by hand, not by the script.
+
+Recovery
+--------
+
+The target is ``power_mw`` at most 28.3 mW, 10% below release 1.2, on the
+same workload with the same power settings. We took the candidates in the
+order that the breakdown of release 1.2 ranks them and argued each from its
+figures before changing anything.
+
+SRAM accesses and clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros took 9.334 mW of 31.467. Their Liberty charges the clock pin
+only for an access: a rising ``A_CLK`` with ``MEN``, ``WEN`` and ``REN`` all
+low costs nothing, with ``REN`` or ``WEN`` alone high 0.30 or 0.50 pJ, and a
+read 26.0 pJ, a write 33.4 pJ (``RM_IHPSG13_2P_256x32``, typical corner).
+Every wrapper already gates its macro's clock with ``MEN``, so no macro sees
+an edge with nothing to do, and only accesses count. Against the reads and
+writes that the algorithm needs (section *SRAM accesses* below), two macros
+did more than needed:
+
+* The twiddle memory was read for every butterfly, 2,304 times an
+  interferogram, and its gate was open 96.9% of the busy window (2.248 mW).
+  A pass ``s`` needs only ``256 >> s`` twiddles, 511 in all.
+* Each FFT bank read 1,280 words an interferogram where 1,216 are needed,
+  because an unload read enabled both banks of the pair.
+
+Both were changed in the RTL (plan, section *fft*): the butterflies of a
+pass now run in rotated order and the twiddle is read once for each group
+that shares it, and an unload read enables only the bank of its bin. The
+rate power bench counts 511 twiddle reads and 1,216 reads a bank for each
+interferogram after the change, at both rates.
+
+Clock gating coverage and the place of each gate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gating already covered 3,872 of the 3,920 registers of ``clk_core`` and all
+15 SRAM clock pins, and every gate stands at the centroid of its group with
+its own tree below it (plan, section *Clock trees*), so a closed gate stops
+its subtree too. The loss was in the enables: in the busy window ingest's
+gate was open 69.3% of the time, the resampler's 92.7% and nonlin's 92.4%,
+while ingest accepts beats for about 12% of a tile's time and the resampler
+and nonlin move samples about half the time. A register behind an open gate
+that holds its value still costs its clock pin, about 4.4 uW at 120 MHz
+(the spare flops on an open branch read 4.0 to 4.5 uW), so ingest's 704
+registers alone cost some 1.7 mW of the busy window while waiting. The
+enables now drop while a unit waits with nothing to change (plan, section
+*Clock gating*).
+
+The tree itself
+~~~~~~~~~~~~~~~
+
+The ungated roots of ``clk_core`` and ``clk_fab`` took 2.092 mW of the
+whole workload and the same in the idle window, where they are most of the
+power. Their levels and root buffers follow the tree builder's balance to
+the farthest gates, and we did not rebuild them. The duty-cycle stage of
+release 1.3 makes many head and leaf cells smaller (140 on trial-4), which
+lowers their power, but it was not chosen for that.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+The FFT's multipliers work in every step of every pass (its gate was open
+99.98% of the busy window), and only the 7 drain steps of a pass's 263 carry
+no butterfly, so isolating them would save under 3% of the FFT's
+combinational power. The resampler's products load only when its pipeline
+advances, and nonlin's stages likewise. We did not add isolation.
+
+Downsizing
+~~~~~~~~~~
+
+The flow's power recovery by slack was not run, because the changes above
+met the target with margin and any resize would spend hold margin (+0.03 to
++0.05 ns at the fast corner) and move the duty-cycle figure.
 
 Eclipse season
 --------------
