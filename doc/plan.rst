@@ -1014,7 +1014,9 @@ The trees from the clk_core and clk_fab roots to the gates and the ungated
 registers toggle even with every unit gate closed, and they are most of the
 idle power. After the tree is built, each of their leaves that is a size 8
 or 16 becomes a size 4 where its output edge stays within 0.15 ns, before
-the timing repair and the duty-cycle stage.
+the timing repair and the duty-cycle stage. The 15% limit on idle power is
+still missed by a small margin at release 1.3 (15.12%), because the power
+recovery cut the busy load by 28% and left these trees as they were.
 
 Timing budgets
 --------------
