@@ -399,6 +399,30 @@ stage's own figures are on the estimates less 5.9 ps.
      - 19.9 / 29.8
      - 21.1 / 26.6
      - 0.372
+   * - trial-5
+     - commit 0b1a113
+     - 28.9 / 36.3
+     - 19.9 / 29.8
+     - 20.7 / 27.4
+     - 0.376
+   * - trial-6
+     - commit 60f2caa
+     - 28.9 / 36.3
+     - 19.9 / 29.8
+     - 21.4 / 26.3
+     - 0.368
+   * - trial-7 (release 1.3)
+     - commit f4fd783, ungated leaves at size 4
+     - 54.0 / 63.9
+     - 19.3 / 22.9
+     - 26.1 / 18.4
+     - 0.373
+   * - trial-9
+     - commit 8992008, ungated clk_core leaves down to size 2
+     - 45.5 / 55.5
+     - 19.8 / 22.6
+     - 27.0 / 19.2
+     - 0.376
    * - duty-12
      - release 1.2 (e217cf1) with the stage of 9c2362c in place of the
        rules
@@ -408,8 +432,12 @@ stage's own figures are on the estimates less 5.9 ps.
      - 0.613
 
 The stage met the limit on every layout of the 1.3 design, among them
-trial-3, whose placement it was not chosen on. The fast corner read 13 to
-19 ps. On the release 1.2 design alone (duty-12) it did not: the FIFO words
+trial-3, whose placement it was not chosen on, and trial-7 and trial-9,
+whose ungated leaves a later step made smaller before the stage ran. The
+fast corner read 13 to 19 ps. Trial-8, which also made the cells above
+those leaves smaller, came out of the stage at 120.6 ps on the estimates
+(before 138.3 ps) because the root's edges had slowed, and was stopped:
+the stage sizes heads and leaves, and cannot undo a slow trunk. On the release 1.2 design alone (duty-12) it did not: the FIFO words
 behind two gates stayed at -21 ps on the estimates while the root, moved up
 for them, lifted the SRAM clock pins (gate straight into the macro, no cell
 to size) to +48 ps, and the skew rose to 0.613 ns. The two changes are

@@ -1313,6 +1313,121 @@ The flow's power recovery by slack was not run, because the changes above
 met the target with margin and any resize would spend hold margin (+0.03 to
 +0.05 ns at the fast corner) and move the duty-cycle figure.
 
+Release 1.3
+-----------
+
+The layout of release 1.3 is that of trial-7 (commit f4fd783, whose flow
+sources the release commit carries again as b2d882f), rebuilt by run
+closure-5. The tables of this section come from trial-7's own sign-off runs
+(``--only`` with the power check, the record and the windows), made with
+``scripts/power_breakdown.py`` as above; closure-5 rebuilt the same layout
+(run record *Release 1.3*).
+
+.. list-table:: Power check figures, whole workload (mW), typical corner
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (closure-4)
+     - Release 1.3 (trial-7)
+   * - Total (``power_mw``)
+     - 31.467
+     - 22.736
+   * - Internal
+     - 23.066
+     - 16.385
+   * - Switching
+     - 8.390
+     - 6.339
+   * - Leakage
+     - 0.011
+     - 0.011
+   * - Clock
+     - 6.045
+     - 4.045
+   * - Sequential
+     - 11.165
+     - 7.612
+   * - Combinational
+     - 4.922
+     - 4.154
+   * - Macro
+     - 9.334
+     - 6.925
+
+The target of 28.3 mW is met with 5.6 mW to spare, a cut of 27.7%, in the
+first round of changes, so no further attempt was needed.
+
+.. list-table:: Power by unit, whole workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.2 (closure-4)
+     - Release 1.3 (trial-7)
+     - Change
+   * - ``u_fft``
+     - 6.885
+     - 5.907
+     - -0.978
+   * - ``u_fft0``
+     - 1.955
+     - 1.907
+     - -0.048
+   * - ``u_fft1``
+     - 1.886
+     - 1.818
+     - -0.068
+   * - ``u_fft2``
+     - 1.921
+     - 1.878
+     - -0.043
+   * - ``u_fft3``
+     - 1.849
+     - 1.780
+     - -0.069
+   * - ``u_tw``
+     - 2.470
+     - 0.180
+     - -2.290
+   * - ``u_resampler``
+     - 3.205
+     - 1.670
+     - -1.535
+   * - ``u_ingest``
+     - 1.804
+     - 0.544
+     - -1.260
+   * - ``u_nonlin``
+     - 0.873
+     - 0.477
+     - -0.396
+   * - ``u_spectral``
+     - 0.819
+     - 0.823
+     - +0.004
+   * - Clock network
+     - 6.058
+     - 4.058
+     - -2.000
+   * - All other units and spare cells
+     - 1.742
+     - 1.694
+     - -0.048
+   * - Total
+     - 31.467
+     - 22.736
+     - -8.731
+
+The twiddle memory fell from 2.47 to 0.18 mW. The access count alone would
+give about a fifth of its old power (511 reads against 2,304); the timer
+gives less, because it weighs each clock edge of the macro by the mean
+probability of its enable, which fell from 0.97 to about 0.2 as well. The
+FFT banks fell by 3% (one bank per unload read). Ingest, the resampler and
+nonlin lost 71%, 48% and 45%, almost all in register clock pins, and the
+clock network lost 2.0 mW, both from the closed gates and from the smaller
+ungated leaves.
+
+@WINDOWS@
+
 Eclipse season
 --------------
 

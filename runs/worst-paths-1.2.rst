@@ -8,7 +8,7 @@ from the sign-off output of the release-1.2 base, which ``make signoff`` of a
 clean clone of 6c5eb74 wrote with SIGNOFF PASS. Its layout is that of run
 closure-4 (layout commit 7964682, ``6_final.def`` MD5 363256ce…), and
 release 1.2 is commit e217cf1. The tables and the path excerpts below them
-were written by commit 74f92b4 from that sign-off output with::
+were written by commit 9967a18 from that sign-off output with::
 
    python3 scripts/worst_paths.py build/signoff/full --partial --excerpt
 
