@@ -550,10 +550,29 @@ figure that asked for it.
        its pin gets one, found by the port and not by name, and every port
        buffer and pin net is kept from later repair.
      - ``make check-port-buffers`` (with an inverted buffer refused);
-       ``make check-views``
+       ``make check-views``. Buffers at the pins alone left the timing
+       models 10.2 to 11.2 ps from the flat block at ``scan_out[5]`` and
+       ``[6]`` in mode low, from slow edges further up the chains (a repair
+       inv_1 into 175 fF, a chain end flop into 88 fF). The flow now makes
+       such cells size 4, gives such a flop the stronger drive and puts a
+       buf_8 next to a far driver; release 1.3 reads 9.0 ps (run record
+       *Closure*, section *Release 1.3 trials*).
    * - G8
      - The run records gave no worst paths for the released layout.
      - Minor
      - The release record lists the three worst setup and hold paths of
        each mode and corner, with what dominates each.
      - ``scripts/worst_paths.py``; run record *Release 1.3*
+   * - G9
+     - The power recovery cut the busy load by 28% while the idle power
+       stayed at 2.8 mW, most of it in the ungated clock trees, so the idle
+       ratio rose from 11.13% to 15.68% of full load, over the 15% limit.
+     - Serious
+     - Partly closed. The ungated leaves are made size 4 after the tree
+       (15.12%). Making every ungated clk_core tree cell smaller broke the
+       duty-cycle figure (120 ps), and leaves down to size 2 gave 15.10%.
+       Open, listed as pending; the next step is to gate the clk_fab
+       register file and FIFO pointer clocks and to move the spare flops
+       off ungated nets.
+     - ``make power-ratio``; run record *Closure*, section *Release 1.3
+       trials*

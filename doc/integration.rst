@@ -200,6 +200,55 @@ straps of each net at 180 um pitch and takes the crossings as ideal sources,
 so the chip's own drop to those crossings comes on top of the block's 3% per
 rail and must be budgeted at the chip level.
 
+Power budget
+~~~~~~~~~~~~
+
+Every figure below is the routed block with its extracted parasitics at the
+typical corner (``typ_1p20V_25C``, 1.2 V, 25 C), from zero-delay activity of
+a gate-level run, so glitch power is left out. The SRAM macros are included.
+The timer weighs each macro clock edge by the mean probability of its enable
+rather than by the enable at that edge, which reads a rarely enabled macro
+low (the twiddle memory most of all); the record *Power* gives the access
+counts beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Case
+     - Power
+     - Method and run
+   * - Full rate, busy
+     - @BUSY@ mW
+     - Sign-off power check on the workload's busy window (six tiles in
+       steady state, ``clk_core`` 120 MHz), ``signoff/ifp_power_busy.toml``,
+       run power-busy-2
+   * - Low rate (eclipse), busy
+     - @LOW@ mW
+     - Rate power bench, eight tiles at ``CTRL.RATE_LOW`` = 1 throughout
+       (``clk_core`` 60 MHz, ``clk_ref`` 120 MHz, ``clk_fab`` 100 MHz, the
+       streams at their rate), busy window from the end of pixel 7 to the
+       end of pixel 31, ``make power-eclipse``, run eclipse-2
+   * - Full rate, busy, same bench
+     - @FULLB@ mW
+     - As above at full rate, run eclipse-2; the low rate takes
+       @RATIO@ of it
+   * - Idle, clocks running
+     - @IDLE@ mW
+     - Sign-off power check on the workload's idle window (25 us, no
+       traffic, every unit gate closed), ``signoff/ifp_power_idle.toml``,
+       run power-idle-2
+   * - Leakage
+     - @LEAK@ mW
+     - Leakage of the sign-off power check, whole workload, run closure-5
+   * - Whole workload (the specification's figure)
+     - @WHOLE@ mW
+     - Sign-off power check, whole workload run of the testbench, run
+       closure-5; target at most 28.3 mW
+
+Leakage is small at the typical corner. The chip's worst-case budget should
+add the slow and fast corners' leakage, which no run here gives.
+
 Clocks
 ------
 
