@@ -69,9 +69,11 @@ read register::
 
    Startpoint: u_pos.u_macro (rising edge-triggered flip-flop clocked by clk_core)
    Endpoint: u_pos.g_read_b.u_read.rdata[10]$_DFF_PP0_
-     2.0600   u_pos.u_macro/B_CLK
-     9.0107   u_pos.u_macro/B_DOUT[10]
-     0.6994   slack (MET)
+                       0.1079    0.0009    2.0599 ^ u_pos.u_macro/B_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+        1    9.8541    0.0792    6.9508    9.0107 ^ u_pos.u_macro/B_DOUT[10] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+                                 -0.2500    9.9404   clock uncertainty
+                                 -0.3224    9.7105   library setup time
+                                            0.6994   slack (MET)
 
 We would try to clock the POS macro 0.2 ns earlier than its read registers,
 by a delay buffer on the registers' leaf, which gains what the tree now
