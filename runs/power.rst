@@ -1426,7 +1426,63 @@ nonlin lost 71%, 48% and 45%, almost all in register clock pins, and the
 clock network lost 2.0 mW, both from the closed gates and from the smaller
 ungated leaves.
 
-@WINDOWS@
+.. list-table:: Power check figures of the windows (mW), typical corner
+   :header-rows: 1
+
+   * - Figure
+     - Busy, 1.2 (power-busy-1)
+     - Busy, 1.3 (power-busy-2)
+     - Idle, 1.2 (power-idle-1)
+     - Idle, 1.3 (power-idle-2)
+   * - Total
+     - 37.758
+     - 26.766
+     - 2.849
+     - 2.696
+   * - Internal
+     - 28.053
+     - 19.568
+     - 1.828
+     - 1.678
+   * - Switching
+     - 9.693
+     - 7.187
+     - 1.010
+     - 1.007
+   * - Leakage
+     - 0.011
+     - 0.011
+     - 0.011
+     - 0.011
+   * - Clock
+     - 6.869
+     - 4.413
+     - 2.142
+     - 1.983
+   * - Sequential
+     - 13.090
+     - 8.620
+     - 0.699
+     - 0.704
+   * - Combinational
+     - 5.701
+     - 4.799
+     - 0.006
+     - 0.006
+   * - Macro
+     - 12.097
+     - 8.935
+     - 0.003
+     - 0.003
+
+Runs power-busy-2 and power-idle-2 are ``signoff run
+signoff/ifp_power_busy.toml --only power`` and the same for the idle window,
+on trial-7 at commit f4fd783. The busy window lost 29%, the idle window
+only 5%, because with every unit gate closed the idle power is the ungated
+trees of ``clk_core`` and ``clk_fab`` and their registers, which the
+recovery did not touch except for the leaves. Without the macros, idle is
+15.10% of busy here and 15.12% in ``make power-ratio`` at the slow corner,
+over the 15% limit; this is open (plan, section *Power*; review G9).
 
 Eclipse season
 --------------
