@@ -60,18 +60,19 @@ tree, 5% derates included. The block's port budgets count from the clock
 arrival at a register near the mean of the port registers, so a chip that
 times the models must add that arrival to its input delays and take it off
 its output delays. For example, at the slow corner ``clk_fab`` reaches that
-register 1.564 ns late and 1.415 ns early after the pin (0.758 and
-0.686 ns at the fast corner, run closure-4), so the frame stream's 4.5 ns
-input budget becomes 6.064 ns for setup and 1.415 ns (from 0 ns) for hold at
-the model's pin.
+register 1.841 ns late and 1.666 ns early after the pin (0.852 and
+0.771 ns at the fast corner, release 1.3 layout), so the frame stream's
+4.5 ns input budget becomes 6.341 ns for setup and 1.666 ns (from 0 ns) for
+hold at the model's pin.
 
 ``make check-views`` holds the views to the layout. Each timing model is
 placed in a top-level netlist with the constraints of its mode moved to the
 model's pins, and every port's worst setup and hold slack is compared
 with the flat block's (routed DEF with the sign-off parasitics and the same
 constraints, in OpenROAD). The tolerance is 10 ps on every port. On the
-closure-4 layout the functional ports agree within 3.6 ps and the scan
-outputs within 8.5 ps (run record *Closure*, section *Closure run 4*). The abstract is read back with the die's DEF and its pins must have the DEF's
+release 1.3 layout the functional ports agree within 9.9 ps and the scan
+outputs within 9.0 ps (run record *Closure*, section *Release 1.3
+trials*). The abstract is read back with the die's DEF and its pins must have the DEF's
 shapes, lie on the edge and layer that the pin order gives and in its order,
 and the supply pins must cover the TopMetal1 stripes. Both checks are seen
 to refuse a damaged view in the same target, and the views are written a
@@ -90,15 +91,14 @@ Three differences are known, and the chip must allow for them.
   holds the models to the flat block with the arcs out of constant pins cut,
   and a chip that times the models with that sign-off timer should keep
   12 ps of extra margin on the inputs.
-* Each functional port buffer stands next to its pin, so a model pin's
-  lumped capacitance is that of a few um of wire and one buffer input. On
-  the closure-4 layout every functional port agrees with the flat block
-  within 3.6 ps (``ahb_haddr[0]``, setup, fast corner). The scan outputs
-  agree within 8.5 ps (``scan_out[6]``, mode ``low``, slow corner). Three of
-  them (``scan_out[1]``, ``[6]`` and ``[7]``) are driven by repair buffers
-  away from their pins rather than by a port buffer at the pin, and the
-  models' tables interpolate worst there. A chip that times ``scan_out`` in
-  shift should keep 10 ps of margin on it.
+* Every output port is driven by a buffer next to its pin, found by the
+  port and kept from repair, and every input port buffer stands at its pin,
+  so a model pin's lumped capacitance is that of a few um of wire and one
+  buffer input. On the release 1.3 layout every functional port agrees with
+  the flat block within 9.9 ps (``ahb_haddr[7]``, hold, mode ``low``, slow
+  corner) and the scan outputs within 9.0 ps (``scan_out[0]``, mode
+  ``low``, slow corner), against the check's 10 ps. A chip that times these
+  ports with little margin should keep 10 ps on them.
 * ``rst_ref_n`` is bounded by a maximum delay without clock latency, which a
   model whose arcs count from the clock pin cannot carry. Its model slack is
   too large by the tree's latency (1.4 ns at the slow corner), so the chip
@@ -219,7 +219,7 @@ counts beside it.
      - Power
      - Method and run
    * - Full rate, busy
-     - @BUSY@ mW
+     - 26.77 mW
      - Sign-off power check on the workload's busy window (six tiles in
        steady state, ``clk_core`` 120 MHz), ``signoff/ifp_power_busy.toml``,
        run power-busy-2
@@ -234,15 +234,15 @@ counts beside it.
      - As above at full rate, run eclipse-2; the low rate takes
        @RATIO@ of it
    * - Idle, clocks running
-     - @IDLE@ mW
+     - 2.70 mW
      - Sign-off power check on the workload's idle window (25 us, no
        traffic, every unit gate closed), ``signoff/ifp_power_idle.toml``,
        run power-idle-2
    * - Leakage
-     - @LEAK@ mW
+     - 0.011 mW
      - Leakage of the sign-off power check, whole workload, run closure-5
    * - Whole workload (the specification's figure)
-     - @WHOLE@ mW
+     - 22.74 mW
      - Sign-off power check, whole workload run of the testbench, run
        closure-5; target at most 28.3 mW
 
@@ -276,9 +276,10 @@ Clocks
 
 The block's clock trees start at the ``clk_ref`` and ``clk_fab`` pins. The
 chip should balance its own sinks of these clocks against the measured
-arrivals below (run closure-3, layout of commit f836bd0, sign-off
-parasitics; insertion and skew of ``clk_core`` from the project's clock
-check, which counts the SRAM clock pins).
+arrivals below (release 1.3 layout, run trial-7, sign-off parasitics;
+insertion and skew of ``clk_core`` from the project's clock check, which
+counts the SRAM clock pins; the ``clk_scan`` row is from run closure-3 and
+was not measured again).
 
 .. list-table::
    :header-rows: 1
@@ -289,24 +290,25 @@ check, which counts the SRAM clock pins).
      - Fast corner
      - Specification
    * - ``clk_core`` insertion, mode ``full`` (mean / latest)
-     - 1.998 / 2.132 ns
-     - 0.894 / 0.955 ns
+     - 2.000 / 2.113 ns
+     - 0.915 / 1.001 ns
      - at most 3.0 ns at the slow corner
    * - ``clk_core`` insertion, mode ``low`` (mean / latest)
-     - 2.451 / 2.585 ns
-     - 1.082 / 1.143 ns
+     - 2.466 / 2.579 ns
+     - 1.106 / 1.192 ns
      - at most 3.6 ns at the slow corner
    * - ``clk_core`` skew with the SRAM clock pins
-     - 0.442 ns
-     - 0.206 ns
+     - 0.373 ns
+     - 0.185 ns
      - at most 0.6 ns
    * - ``clk_core`` duty-cycle distortion (full / low)
-     - 33.4 / 34.5 ps
-     - 15.6 / 14.5 ps
-     - 40 ps (the plan's budget)
-   * - ``clk_fab`` mean arrival at the port registers
-     - 1.655 ns
-     - 0.754 ns
+     - 26.1 / 18.4 ps
+     - 19.1 / 17.7 ps
+     - 35 ps (the plan's 40 ps budget less 5 ps in hand)
+   * - ``clk_fab`` arrival at the reference register of the port budgets
+       (late / early)
+     - 1.841 / 1.666 ns
+     - 0.852 / 0.771 ns
      - the reference of the port budgets
    * - ``clk_scan`` mean arrival, mode ``shift``
      - 1.870 ns
@@ -401,9 +403,9 @@ it.
 Open items
 ----------
 
-One item is open in run closure-4: three scan outputs are driven by repair
-buffers away from their pins (see the model differences above). The figures
-nearest their limits are the
-duty-cycle distortion (39.8 ps against 40 ps in mode ``low`` at the slow
-corner), the shortest routed ``clk_core`` pulse (4.131 ns against 4.1 ns)
-and the scan outputs' model difference (8.5 ps against the check's 10 ps).
+One item is open at release 1.3: the idle standard-cell power is 15.12% of
+full load against the specification's 15% (see *Power budget*). The figures
+nearest their limits are the hold slack into the SRAM data pins at the fast
+corner (0.047 ns), the model differences above (9.9 ps against 10 ps) and
+the duty-cycle distortion in mode ``full`` at the slow corner (26.1 ps
+against 35 ps).
