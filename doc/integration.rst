@@ -224,15 +224,15 @@ counts beside it.
        steady state, ``clk_core`` 120 MHz), ``signoff/ifp_power_busy.toml``,
        run power-busy-2
    * - Low rate (eclipse), busy
-     - @LOW@ mW
+     - 14.02 mW
      - Rate power bench, eight tiles at ``CTRL.RATE_LOW`` = 1 throughout
        (``clk_core`` 60 MHz, ``clk_ref`` 120 MHz, ``clk_fab`` 100 MHz, the
        streams at their rate), busy window from the end of pixel 7 to the
        end of pixel 31, ``make power-eclipse``, run eclipse-2
    * - Full rate, busy, same bench
-     - @FULLB@ mW
+     - 26.90 mW
      - As above at full rate, run eclipse-2; the low rate takes
-       @RATIO@ of it
+       52.1% of it
    * - Idle, clocks running
      - 2.70 mW
      - Sign-off power check on the workload's idle window (25 us, no

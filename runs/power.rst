@@ -1292,10 +1292,17 @@ The tree itself
 
 The ungated roots of ``clk_core`` and ``clk_fab`` took 2.092 mW of the
 whole workload and the same in the idle window, where they are most of the
-power. Their levels and root buffers follow the tree builder's balance to
-the farthest gates, and we did not rebuild them. The duty-cycle stage of
-release 1.3 makes many head and leaf cells smaller (140 on trial-4), which
-lowers their power, but it was not chosen for that.
+power. The duty-cycle stage of release 1.3 makes many head and leaf cells
+of the gated branches smaller, which lowers their power, but it was not
+chosen for that. Once the units' gates closed more often, the idle ratio
+rose over its limit (15.68% on trial-6), and we made the ungated trees
+smaller in three steps: every ungated leaf at size 4 where its edge stays
+within 0.15 ns (trial-7: 15.12%), every ungated ``clk_core`` cell above
+the leaves as well (trial-8: the root's edges slowed and the duty-cycle
+stage ended at 120.6 ps, so the run was stopped), and the ``clk_core``
+leaves down to size 2 (trial-9: 15.10%, and 1.7 ps of hold). Release 1.3
+keeps trial-7. The trunk's levels and root buffers follow the tree
+builder's balance to the farthest gates, and rebuilding them was not tried.
 
 Operand isolation
 ~~~~~~~~~~~~~~~~~
@@ -1691,3 +1698,67 @@ constraints (``clk_core runs at 60.00 MHz, the constraints give 120.00
 MHz``) and an activity file with a tenth of its instances removed (``only
 89.5% of the pins have activity``). Each ended with a FAIL line and a
 non-zero exit.
+
+Release 1.3
+~~~~~~~~~~~
+
+Run eclipse-2 is ``make power-eclipse`` on trial-7, the layout of release
+1.3, with its typical SPEF, at commit 2f0ecbc (the bench and scripts of
+eclipse-1). It took 17 minutes on two shared CPUs.
+
+.. list-table:: Busy power of eclipse-2 (mW)
+   :header-rows: 1
+
+   * - Group
+     - Full rate
+     - Low rate
+     - Low / full
+   * - Clock
+     - 4.620
+     - 2.671
+     - 0.578
+   * - Sequential
+     - 8.479
+     - 4.447
+     - 0.524
+   * - Combinational
+     - 4.910
+     - 2.455
+     - 0.500
+   * - Macro
+     - 8.894
+     - 4.449
+     - 0.500
+   * - Total
+     - 26.903
+     - 14.022
+     - 0.521
+
+.. list-table:: Eclipse-1 against eclipse-2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (eclipse-1)
+     - Release 1.3 (eclipse-2)
+     - Change
+   * - Busy power, full rate
+     - 38.07 mW
+     - 26.90 mW
+     - -29.3%
+   * - Busy power, low rate
+     - 19.71 mW
+     - 14.02 mW
+     - -28.9%
+   * - Energy per interferogram, full rate
+     - 750.8 nJ
+     - 530.6 nJ
+     - -29.3%
+   * - Energy per interferogram, low rate
+     - 777.4 nJ
+     - 553.1 nJ
+     - -28.9%
+
+The low-rate figure fell by 28.9%, more than the 27.7% of ``power_mw``. The
+bench counted 511 twiddle reads and 1,216 reads and 1,280 writes per FFT
+bank for each interferogram, at both rates, against 2,304 and 1,280 at
+release 1.2.
