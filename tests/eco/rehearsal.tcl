@@ -8,7 +8,9 @@
 # enable is the drop counter's gate enable (a drop or the clearing write),
 # which stands for the drop itself once the write is excluded. The AND of
 # count[14:0] exists in the counter's logic; tests/eco/find_net.py finds it
-# by simulation. Gates: two inverters, two NOR2, one AOI21 and two NAND2.
+# by simulation. Gates: two inverters, two NOR2, one AOI21 and two NAND2,
+# or, where that AND is found in true polarity, a MUX2 in place of the first
+# inverter and NOR2.
 
 set block [ord::get_db_block]
 
@@ -56,15 +58,16 @@ set found [exec python3 tests/eco/find_net.py --netlist $::env(ECO_BASE)/6_final
   --and {u_ahb.drop_count[6]$*} --and {u_ahb.drop_count[7]$*} --and {u_ahb.drop_count[8]$*} \
   --and {u_ahb.drop_count[9]$*} --and {u_ahb.drop_count[10]$*} --and {u_ahb.drop_count[11]$*} \
   --and {u_ahb.drop_count[12]$*} --and {u_ahb.drop_count[13]$*} --and {u_ahb.drop_count[14]$*}]
-if {![regexp -line {^find net: (\S+) inverted$} $found - low_name]} {
-  error "rehearsal: no net holds the NAND of count\[14:0\]:\n$found"
+# Synthesis may leave the AND of count[14:0] in either polarity
+if {![regexp -line {^find net: (\S+) (inverted|true)$} $found - count_name polarity]} {
+  error "rehearsal: no net holds the AND or NAND of count\[14:0\]:\n$found"
 }
-set low_name [string map {\\ {}} $low_name]
-set count_low_n [$block findNet $low_name]
-if {$count_low_n eq "NULL"} {
-  error "rehearsal: no net $low_name in the database"
+set count_name [string map {\\ {}} $count_name]
+set count_net [$block findNet $count_name]
+if {$count_net eq "NULL"} {
+  error "rehearsal: no net $count_name in the database"
 }
-eco_note "NAND of drop_count\[14:0\] found on $low_name"
+eco_note "[expr {$polarity eq "inverted" ? "NAND" : "AND"}] of drop_count\[14:0\] found on $count_name"
 
 # the spare module nearest to the irq register
 set irq_box [$irq getBBox]
@@ -106,11 +109,19 @@ foreach pin {RESET_B CLK} {
 set sticky [eco_output_net ${spare}_flop_0 Q]
 
 # saturated = !strobe && (sticky || (enable && count[14:0] all ones && count[15]))
-eco_connect ${spare}_inv_0 A $count15_q
-set count15_n [eco_output_net ${spare}_inv_0 Y]
-eco_connect ${spare}_nor2_0 A $count_low_n
-eco_connect ${spare}_nor2_0 B $count15_n
-set all_ones [eco_output_net ${spare}_nor2_0 Y]
+if {$polarity eq "inverted"} {
+  eco_connect ${spare}_inv_0 A $count15_q
+  set count15_n [eco_output_net ${spare}_inv_0 Y]
+  eco_connect ${spare}_nor2_0 A $count_net
+  eco_connect ${spare}_nor2_0 B $count15_n
+  set all_ones [eco_output_net ${spare}_nor2_0 Y]
+} else {
+  # all ones = count[15] ? AND of count[14:0] : 0, in the module's MUX2
+  eco_connect ${spare}_mux2_0 A0 [$block findNet ${spare}_tie_low_0]
+  eco_connect ${spare}_mux2_0 A1 $count_net
+  eco_connect ${spare}_mux2_0 S $count15_q
+  set all_ones [eco_output_net ${spare}_mux2_0 X]
+}
 eco_connect ${spare}_aoi21_0 A1 $drop_enable
 eco_connect ${spare}_aoi21_0 A2 $all_ones
 eco_connect ${spare}_aoi21_0 B1 $sticky
