@@ -449,3 +449,25 @@ standard-cell area with the utilization of the core.
      - \-
      - \-
      - Closure, section *Release 1.3 trials*
+   * - closure-5
+     - 2f0ecbc (layout of f4fd783, trial-7)
+     - ``make signoff`` SIGNOFF PASS; own checks pass but the idle ratio
+       (15.12%)
+     - 0.699 (shift, slow: 5.345)
+     - 0.000
+     - 0.047
+     - \-
+     - 0
+     - 657,179 um2
+     - Release 1.3
+   * - release-1.3
+     - 2f0ecbc (rehearsal at e4461ae)
+     - ``ifp_eco --release`` SIGNOFF PASS; ``ifp --release`` FAIL on one
+       fault; rehearsal stopped in its change script
+     - 0.699
+     - 0.000
+     - 0.047
+     - \-
+     - 0
+     - 657,179 um2
+     - Release 1.3

@@ -14,7 +14,103 @@ limits beside it, ran the release. Clone A ran the base on eight threads
 pinned to CPUs 0 to 7, clone B rebuilt the base on eight threads pinned to
 CPUs 7 to 14, then made metal revision 1 and the rehearsal.
 
-@BASE@
+The base: ``make signoff``
+--------------------------
+
+Clone A's ``make signoff`` rebuilt the layout as the same file as trial-7
+(``6_final.def`` MD5 72f49832…) and its sign-off run gave::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 3 s
+   PASS  faults       5 of 5 items passed, 47 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ifp: 32 passed; not applicable: frozen, levels
+
+Its figures are those of trial-7: ``power_mw`` 22.736, setup +0.699 ns
+(full, slow), hold +0.047 ns (fast). The own checks gave::
+
+   FOUR-STATE PASS: RTL and netlist without delays, seeds 1 2 3
+   RATE-SWITCH PASS: clock unit output only, cell delays of both corners, no wires or clock tree
+   RATE-SWITCH-ROUTED PASS: routed netlist, 2000 switches at each corner, clock gates held open
+   [slow] shortest pulse 4.1390 ns (low) at spare_31_flop_0/CLK
+   [fast] shortest pulse 4.1470 ns (low) at u_ct1.u_read.read_taken$_DFF_PP0_/CLK
+   UNIT-BENCHES PASS
+   PLANTED-MUTANTS PASS
+   PROOF PASS: commit_at_header changes no output of ingest or the buffer sets
+   SCAN-SHIFT PASS: 8 chains, clk_scan at 40 ns
+   pass spares: farthest standard cell _38266_ is 192 um from a module, limit 200
+   port buffers: PASS (86 of 86 within 80 um, farthest 59.7 um)
+   clock: full slow: ... skew 0.373 ns, duty distortion 26.1 ps
+   clock: low slow: ... skew 0.373 ns, duty distortion 18.4 ps
+   POWER-RATIO FAIL: idle at 15.12% of full load, above 15%
+   liberty check: full slow, full fast, low slow, low fast PASS, tolerance 10 ps
+   lef check: PASS
+   check-repeat: the LEF and the four timing models came out the same twice
+
+Every own check passed, each with its negative run, except the idle power
+ratio, which is pending, so the target ended with exit 2. ``make views``
+then passed.
+
+The base: ``signoff run --release``
+-----------------------------------
+
+``signoff run signoff/ifp.toml --release`` in clone A gave ``SIGNOFF FAIL
+ifp (not signed off): 31 passed; failed: faults``. DRC, LVS, the record and
+the rebuilt views passed; seven of the eight planted faults were caught.
+The eighth, ``open_unit_gates``, did not apply: its patch still held the
+unit enables of release 1.2 (``patch exited with 1``). The patch was renewed
+after the run and applies to the 1.3 RTL, but the release run was not made
+again, and the fault would not be judged as long as the idle ratio fails on
+a clean copy. The base of release 1.3 is therefore not signed off with
+``--release``.
+
+The metal-only change
+---------------------
+
+In clone B the base layout came out the same file as trial-7 and clone A
+(``6_final.def`` MD5 72f49832…). ``make build/revision_1/synth/ifp.v`` and
+``make eco`` then made metal revision 1 in metal only::
+
+   eco: _56635_/B1 from _28156_ to _29135_
+   eco: revision bit 0 is 1: 1 loads moved
+   eco: rerouted _28156_
+   eco: rerouted _29135_
+   eco check: 2 nets with new connections: _28156_ _29135_
+   eco check: PASS, only metal and via layers changed
+   eco-check: the moved cell was refused, as it must be
+
+``signoff run signoff/ifp_eco.toml --release`` gave, in 29 minutes::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 275 s
+   PASS  frozen       4 of 4 items passed, 882 s
+   PASS  slack        63 of 63 items passed, 1140 s
+   PASS  power        4 of 4 items passed, 1202 s
+   PASS  rtl          7 of 7 items passed, 1606 s
+   PASS  drc          3 of 3 items passed, 1665 s
+   PASS  lvs          13 of 13 items passed, 1681 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 39 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ifp_eco: 32 passed; not applicable: rebuilt, levels
+
+The frozen check found no change to the base layers, pins, pin order or
+outline, and the power goal of 28.3 mW holds for revision 1 too. Metal
+revision 1 on the 1.3 base is signed off.
+
+The rehearsal
+-------------
+
+``make rehearsal`` did not reach its sign-off on the 1.3 base. The first
+run stopped because synthesis now leaves the AND of ``DROP_COUNT[14:0]`` in
+true polarity (``_28341_``), which the change script did not take; e4461ae
+builds the term with the module's MUX2 then. The second run, in clone B at
+e4461ae, found the AND and module ``spare_42`` (139 um from ``irq``) and
+stopped again: the ``CLK`` nets of all three register file registers that
+the script may borrow a clock leaf from already hold 8 loads. The next step
+is to let the script take the clock leaf of any ``clk_fab`` register near
+the module. The rehearsal is open at 1.3; metal revision 1 is signed off.
+
 
 Worst paths
 -----------
