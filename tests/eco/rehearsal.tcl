@@ -89,21 +89,69 @@ if {$best eq ""} {
 set spare "spare_$best"
 eco_note [format "module %s, %.0f um from the irq register" $spare [expr {$best_distance / 1000.0}]]
 
-# The sticky register takes the reset and the clk_fab leaf of a register
-# file register whose net has a load in hand under the fanout limit of 8.
+# The root of a clock or reset net, through the buffers and inverters of its
+# tree: the first other driver (a gate, a mux or a register) or the port,
+# with the number of inverters passed
+proc rehearsal_root {net} {
+  set inverted 0
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [list [$net getName] $inverted]
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_} $master - kind]} {
+      return [list [$driver getName] $inverted]
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [rehearsal_net $driver A]
+  }
+  error "rehearsal: no root for [$net getName] within 64 cells"
+}
+
+# The sticky register takes the reset and the clock of the irq register: the
+# net nearest to the spare flop, among those that come from the same root in
+# the same polarity (an ungated clk_fab leaf, a buffer of the fabric reset),
+# that holds a load in hand under the fanout limit of 8
 set flop [eco_inst ${spare}_flop_0]
+set flop_box [$flop getBBox]
 foreach pin {RESET_B CLK} {
+  set root [rehearsal_root [rehearsal_net $irq $pin]]
   set chosen ""
-  foreach candidate [list $irq $enable0 $strobe] {
-    set net [rehearsal_net $candidate $pin]
-    if {[rehearsal_loads $net] < 8} {
+  set chosen_distance 1e18
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$inst getName] eq [$flop getName]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[rehearsal_loads $net] >= 8 || [rehearsal_root $net] ne $root} {
+      continue
+    }
+    set box [$inst getBBox]
+    set d [expr {abs([$box xMin] - [$flop_box xMin]) + abs([$box yMin] - [$flop_box yMin])}]
+    if {$d < $chosen_distance} {
       set chosen $net
-      break
+      set chosen_distance $d
     }
   }
   if {$chosen eq ""} {
-    error "rehearsal: every $pin net of the register file holds 8 loads"
+    error "rehearsal: every $pin net from [lindex $root 0] holds 8 loads"
   }
+  eco_note [format "%s from %s on %s, %.0f um from the spare flop" $pin [lindex $root 0] \
+    [$chosen getName] [expr {$chosen_distance / 1000.0}]]
   eco_connect ${spare}_flop_0 $pin $chosen
 }
 set sticky [eco_output_net ${spare}_flop_0 Q]
