@@ -471,3 +471,14 @@ standard-cell area with the utilization of the core.
      - 0
      - 657,179 um2
      - Release 1.3
+   * - rehearsal-3
+     - trial-7 layout, change script of bd50247
+     - ``make rehearsal`` on the 1.3 base: SIGNOFF PASS ifp_eco, 32 passed
+       (working tree, not a clean clone)
+     - 0.699
+     - 0.000
+     - 0.047
+     - \-
+     - 0
+     - \-
+     - Release 1.3

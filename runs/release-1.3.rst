@@ -101,16 +101,37 @@ revision 1 on the 1.3 base is signed off.
 The rehearsal
 -------------
 
-``make rehearsal`` did not reach its sign-off on the 1.3 base. The first
-run stopped because synthesis now leaves the AND of ``DROP_COUNT[14:0]`` in
-true polarity (``_28341_``), which the change script did not take; e4461ae
-builds the term with the module's MUX2 then. The second run, in clone B at
-e4461ae, found the AND and module ``spare_42`` (139 um from ``irq``) and
-stopped again: the ``CLK`` nets of all three register file registers that
-the script may borrow a clock leaf from already hold 8 loads. The next step
-is to let the script take the clock leaf of any ``clk_fab`` register near
-the module. The rehearsal is open at 1.3; metal revision 1 is signed off.
+``make rehearsal`` did not reach its sign-off on the 1.3 base in the first
+two runs. The first run stopped because synthesis now leaves the AND of
+``DROP_COUNT[14:0]`` in true polarity (``_28341_``), which the change
+script did not take; e4461ae builds the term with the module's MUX2 then.
+The second run, in clone B at e4461ae, found the AND and module
+``spare_42`` (139 um from ``irq``) and stopped again: the ``CLK`` nets of
+all three register file registers that the script could borrow a clock
+leaf from hold 8 loads.
 
+bd50247 lets the script trace the ``irq`` register's clock and reset nets
+to their roots, through the tree's buffers and inverters, and take the net
+nearest to the spare flop that comes from the same root in the same
+polarity and holds fewer than 8 loads. Run rehearsal-3, ``make rehearsal``
+with that script on the trial-7 layout (rebuilt as the same
+``6_final.def``, MD5 72f49832…), six threads on CPUs 8 to 13, took
+``clknet_leaf_9`` of ``clk_fab`` (19 um from the spare flop) and ``net9530``
+of the fabric reset (21 um), reconnected the module's cells, routed 20 nets
+again and gave::
+
+   eco: AND of drop_count[14:0] found on _28341_
+   eco: module spare_42, 139 um from the irq register
+   eco: RESET_B from _29856_ on net9530, 21 um from the spare flop
+   eco: CLK from u_clocks.u_tmux_fab.u_cell on clknet_leaf_9__00681_, 19 um from the spare flop
+   PASS  frozen       4 of 4 items passed, 376 s
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  faults       1 of 1 items passed, 25 s
+   SIGNOFF PASS ifp_eco: 32 passed; not applicable: rebuilt, levels
+
+Its setup slack is +0.699 ns (full, slow) and its hold slack +0.047 ns
+(fast), as on the base. The rehearsal on the 1.3 base is signed off. It was
+run in the working tree, not in a clean clone.
 
 Worst paths
 -----------
