@@ -22,11 +22,13 @@ if {[llength $over]} {
   error "clock tree: nets over the fanout limit of 8: $over"
 }
 
-# Ungated leaves at size 4 for idle power, ahead of the repairs
+# Ungated leaves at size 4, and the whole ungated clk_fab tree at the
+# smallest size that keeps its edges, for idle power, ahead of the repairs
 source $::env(FLOW_DIR)/clock_power.tcl
 set block [ord::get_db_block]
 clock_power_leaves [list [[[$block findInst u_clocks.u_tmux_core.u_cell] findITerm Y] getNet] \
   [[[$block findInst u_clocks.u_tmux_fab.u_cell] findITerm Y] getNet]]
+clock_power_fab_tree [[[$block findInst u_clocks.u_tmux_fab.u_cell] findITerm Y] getNet]
 
 # Timing repair with propagated clocks
 estimate_parasitics -placement
