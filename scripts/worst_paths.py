@@ -315,13 +315,28 @@ def analyse(path):
     # Check kind
     checks = [CHECK_ROW[row.description] for row in path.capture_rows if row.description in CHECK_ROW]
     exceptions = [row.description for row in path.capture_rows if row.description in ("max_delay", "min_delay")]
-    if len(checks) != 1:
-        raise ReportError(f"{where}: expected one library check line, found {len(checks)}")
-    path.check = next(row.delay for row in path.capture_rows if row.description in CHECK_ROW)
-    expected = ("setup", "recovery") if path.path_type == "max" else ("hold", "removal")
-    if path.path_type not in ("max", "min") or checks[0] not in expected:
-        raise ReportError(f"{where}: {checks[0]} check in a path of type {path.path_type}")
-    path.kind = checks[0]
+    external_end = [row for row in path.capture_rows if row.description == "output external delay"]
+    if not checks and len(external_end) == 1 and exceptions and "internal path endpoint" in path.end_note:
+        # A maximum or minimum delay to a pin without a timing check: the
+        # timer closes it with an external delay, and no library check applies
+        if path.path_type not in ("max", "min"):
+            raise ReportError(f"{where}: path type {path.path_type} at an internal path endpoint")
+        path.check = 0.0
+        path.kind = "setup" if path.path_type == "max" else "hold"
+    elif (not checks and path.path_type == "max" and "level-sensitive latch" in path.end_note
+          and sum(row.description == "time borrowed from endpoint" for row in path.capture_rows) == 1):
+        # Setup at a latch's closing edge: the timer gives the time borrowed
+        # in place of a library check
+        path.check = 0.0
+        path.kind = "setup"
+    else:
+        if len(checks) != 1:
+            raise ReportError(f"{where}: expected one library check line, found {len(checks)}")
+        path.check = next(row.delay for row in path.capture_rows if row.description in CHECK_ROW)
+        expected = ("setup", "recovery") if path.path_type == "max" else ("hold", "removal")
+        if path.path_type not in ("max", "min") or checks[0] not in expected:
+            raise ReportError(f"{where}: {checks[0]} check in a path of type {path.path_type}")
+        path.kind = checks[0]
     if exceptions:
         path.flag = exceptions[0]
     elif "clock gating" in path.end_note:
@@ -454,6 +469,14 @@ def read_report(report, path_type):
         elif line.startswith("Startpoint:"):
             path, index = parse_path(lines, index, report)
             paths.append(path)
+        elif line == "Time Borrowing Information" and paths and "level-sensitive latch" in paths[-1].end_note:
+            # The latch path's borrowing summary: a rule, rows of a label and
+            # a figure, and rules, up to the next blank line
+            index += 1
+            while index < len(lines) and lines[index].strip():
+                if not re.fullmatch(r"-+|\S.*?\s+-?\d+\.\d+", lines[index]):
+                    raise ReportError(f"{report}:{index + 1}: unexpected line in time borrowing {lines[index]!r}")
+                index += 1
         else:
             raise ReportError(f"{report}:{index + 1}: unexpected line {line!r}")
     if not paths:
