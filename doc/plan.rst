@@ -1013,10 +1013,19 @@ judges it on the routed block. The 4.1 ns minimum pulse width on
 The trees from the clk_core and clk_fab roots to the gates and the ungated
 registers toggle even with every unit gate closed, and they are most of the
 idle power. After the tree is built, each of their leaves that is a size 8
-or 16 becomes a size 4 where its output edge stays within 0.15 ns, before
-the timing repair and the duty-cycle stage. The 15% limit on idle power is
-still missed by a small margin at release 1.3 (15.12%), because the power
-recovery cut the busy load by 28% and left these trees as they were.
+or 16 becomes a size 4 where its output edge stays within 0.15 ns. Then
+every cell of the ungated clk_fab tree, from the root down, takes the
+smallest size of its kind (2, then 4) whose output edge stays within
+0.15 ns. The tree builder balances the 73 ungated clk_fab registers against
+the gated FIFO and register file branches with chains of single-load
+buffers, which need no size 8 to carry one edge, and clk_fab has no
+duty-cycle budget, so its whole ungated tree can be sized by its edges.
+The ungated clk_core tree keeps its sizes above the leaves, because smaller
+cells there slowed the root's edges and broke the duty-cycle figure. Both
+steps run before the timing repair and the duty-cycle stage, which then see
+the smaller cells. The 15% limit on idle power, missed at 15.12% once the
+power recovery had cut the busy load by 28%, is met with the clk_fab step
+(run record *Closure*, section *Release 1.3 trials*).
 
 Timing budgets
 --------------

@@ -354,8 +354,16 @@ before the release run.
   duty-cycle stage read 120.6 ps after its corrections, because the root's
   edges slowed, and the run was stopped after global routing.
 * trial-9 (8992008, the clk_core leaves to size 2 or 4 and the cells above
-  them kept): the release layout, see *Closure run 5* below and the run
-  record *Release 1.3*.
+  them kept): the idle ratio read 15.10%, with 1.7 ps of hold; the flow
+  went back to trial-7 (b2d882f).
+* trial-10 (44735ee, every cell of the ungated clk_fab tree at the smallest
+  size whose edge stays within 0.15 ns): 54 of the tree's 62 cells became
+  smaller, and ``make power-ratio`` read the idle ratio at 13.95%, on the
+  sign-off parasitics of a trial build of the same flow. Its clean rebuild,
+  run closure-6 (``make signoff`` from an empty ``build/``, ``6_final.def``
+  MD5 1351abf1…), gave ``power_mw`` 22.457, setup +0.677 ns (full, slow)
+  and hold +0.027 ns (fast) in the record run; this is the release layout
+  (run record *Release 1.3*).
 
 ``make check-liberty`` and ``make power-ratio`` are the project's own
 checks, and each has a planted fault in the release configuration that

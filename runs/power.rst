@@ -1300,9 +1300,28 @@ smaller in three steps: every ungated leaf at size 4 where its edge stays
 within 0.15 ns (trial-7: 15.12%), every ungated ``clk_core`` cell above
 the leaves as well (trial-8: the root's edges slowed and the duty-cycle
 stage ended at 120.6 ps, so the run was stopped), and the ``clk_core``
-leaves down to size 2 (trial-9: 15.10%, and 1.7 ps of hold). Release 1.3
-keeps trial-7. The trunk's levels and root buffers follow the tree
-builder's balance to the farthest gates, and rebuilding them was not tried.
+leaves down to size 2 (trial-9: 15.10%, and 1.7 ps of hold). The flow
+went back to trial-7.
+
+A breakdown of trial-7's idle window by clock root (power-idle-2 and
+power-busy-2, each instance traced through the tree's buffers to its first
+gate or mux) gave the ungated ``clk_core`` tree 1.158 mW (57 cells), the
+ungated ``clk_fab`` tree 0.592 mW (54 cells), the registers on the two
+roots 0.315 and 0.254 mW and the 17 registers on ``clk_ref`` 0.119 mW, of
+2.696 mW. The ``clk_fab`` tree holds seven chains of three single-load
+buf_8 and buf_16 cells, 8.6 to 15.4 uW each, by which the tree builder
+delays the 73 ungated ``clk_fab`` registers to the latency of the gated FIFO
+and register file branches. One size 8 cell is not needed to carry one
+edge, and ``clk_fab`` has no duty-cycle budget, so the fourth step sizes
+every cell of the ungated ``clk_fab`` tree, from the root down, at the
+smallest size of its kind (2, then 4) whose output edge stays within
+0.15 ns in the placement estimate. On trial-10 it made 54 of 62 cells
+smaller, and the idle window fell from 2.696 to 2.438 mW at the typical
+corner (power-idle-3) while the busy window went from 26.766 to 26.483 mW
+(power-busy-3), so the ratio at the slow corner fell from 15.12% to 13.95%
+(``make power-ratio``, run closure-6). The ungated ``clk_core`` trunk's levels and
+root buffers follow the tree builder's balance to the farthest gates, and
+rebuilding them was not tried.
 
 Operand isolation
 ~~~~~~~~~~~~~~~~~

@@ -4,36 +4,36 @@ ifp,bench_busy_start_ns,205336
 ifp,bench_core_cycles_per_interferogram,2367
 ifp,bench_idle_end_ns,703796
 ifp,bench_idle_start_ns,678796
-ifp,cell_area_um2,657179
+ifp,cell_area_um2,659157
 ifp,core_area_um2,3.43295e+06
 ifp,die_area_um2,3.51544e+06
 ifp,die_aspect_ratio,1.49998
 ifp,excepted_endpoints,10490
 ifp,exceptions,23
-ifp,hold_slack_ns,0.047476
+ifp,hold_slack_ns,0.027384
 ifp,max_delays_ns,8.333
 ifp,period_ns,8.333
-ifp,power_mw,22.736
-ifp,setup_slack_ns,0.699401
+ifp,power_mw,22.4568
+ifp,setup_slack_ns,0.677092
 ifp,synth_cells,33264
 ifp,timed_endpoints,43106
-ifp,wire_length_um,2.8004e+06
+ifp,wire_length_um,2.81368e+06
 ifp_eco,bench_busy_end_ns,678716
 ifp_eco,bench_busy_start_ns,205336
 ifp_eco,bench_core_cycles_per_interferogram,2367
 ifp_eco,bench_idle_end_ns,703796
 ifp_eco,bench_idle_start_ns,678796
-ifp_eco,cell_area_um2,657179
+ifp_eco,cell_area_um2,659157
 ifp_eco,core_area_um2,3.43295e+06
 ifp_eco,die_area_um2,3.51544e+06
 ifp_eco,die_aspect_ratio,1.49998
 ifp_eco,excepted_endpoints,10490
 ifp_eco,exceptions,23
-ifp_eco,hold_slack_ns,0.047476
+ifp_eco,hold_slack_ns,0.027384
 ifp_eco,max_delays_ns,8.333
 ifp_eco,period_ns,8.333
-ifp_eco,power_mw,22.7361
-ifp_eco,setup_slack_ns,0.699401
+ifp_eco,power_mw,22.4568
+ifp_eco,setup_slack_ns,0.677092
 ifp_eco,synth_cells,33292
 ifp_eco,timed_endpoints,43106
-ifp_eco,wire_length_um,2.80072e+06
+ifp_eco,wire_length_um,2.814e+06
