@@ -568,11 +568,11 @@ figure that asked for it.
        stayed at 2.8 mW, most of it in the ungated clock trees, so the idle
        ratio rose from 11.13% to 15.68% of full load, over the 15% limit.
      - Serious
-     - Partly closed. The ungated leaves are made size 4 after the tree
+     - Closed at 44735ee. The ungated leaves are made size 4 after the tree
        (15.12%). Making every ungated clk_core tree cell smaller broke the
        duty-cycle figure (120 ps), and leaves down to size 2 gave 15.10%.
-       Open, listed as pending; the next step is to gate the clk_fab
-       register file and FIFO pointer clocks and to move the spare flops
-       off ungated nets.
+       The ungated clk_fab tree, whose chains of single-load size 8 cells
+       delay its ungated registers, is now sized by its edges: 13.95% on
+       the release layout (run closure-6).
      - ``make power-ratio``; run record *Closure*, section *Release 1.3
        trials*

@@ -60,19 +60,21 @@ tree, 5% derates included. The block's port budgets count from the clock
 arrival at a register near the mean of the port registers, so a chip that
 times the models must add that arrival to its input delays and take it off
 its output delays. For example, at the slow corner ``clk_fab`` reaches that
-register 1.841 ns late and 1.666 ns early after the pin (0.852 and
-0.771 ns at the fast corner, release 1.3 layout), so the frame stream's
-4.5 ns input budget becomes 6.341 ns for setup and 1.666 ns (from 0 ns) for
-hold at the model's pin.
+register 1.911 ns late and 1.725 ns early after the pin (0.868 and
+0.784 ns at the fast corner, release 1.3 layout, run closure-6, each the
+register that the mode's constraints name at that corner), so the frame
+stream's 4.5 ns input budget becomes 6.411 ns for setup and 1.725 ns (from
+0 ns) for hold at the model's pin. These arrivals were read from the
+timer in OpenROAD at the register's clock pin, with the constraints of mode
+``full`` and the sign-off parasitics.
 
 ``make check-views`` holds the views to the layout. Each timing model is
 placed in a top-level netlist with the constraints of its mode moved to the
 model's pins, and every port's worst setup and hold slack is compared
 with the flat block's (routed DEF with the sign-off parasitics and the same
 constraints, in OpenROAD). The tolerance is 10 ps on every port. On the
-release 1.3 layout the functional ports agree within 9.9 ps and the scan
-outputs within 9.0 ps (run record *Closure*, section *Release 1.3
-trials*). The abstract is read back with the die's DEF and its pins must have the DEF's
+release 1.3 layout the functional ports agree within 8.3 ps and the scan
+outputs within 8.9 ps (run closure-6; run record *Release 1.3*). The abstract is read back with the die's DEF and its pins must have the DEF's
 shapes, lie on the edge and layer that the pin order gives and in its order,
 and the supply pins must cover the TopMetal1 stripes. Both checks are seen
 to refuse a damaged view in the same target, and the views are written a
@@ -95,8 +97,8 @@ Three differences are known, and the chip must allow for them.
   port and kept from repair, and every input port buffer stands at its pin,
   so a model pin's lumped capacitance is that of a few um of wire and one
   buffer input. On the release 1.3 layout every functional port agrees with
-  the flat block within 9.9 ps (``ahb_haddr[7]``, hold, mode ``low``, slow
-  corner) and the scan outputs within 9.0 ps (``scan_out[0]``, mode
+  the flat block within 8.3 ps (``ahb_haddr[5]``, hold, modes ``full`` and
+  ``low``, slow corner) and the scan outputs within 8.9 ps (``scan_out[0]``, mode
   ``low``, slow corner), against the check's 10 ps. A chip that times these
   ports with little margin should keep 10 ps on them.
 * ``rst_ref_n`` is bounded by a maximum delay without clock latency, which a
@@ -219,32 +221,32 @@ counts beside it.
      - Power
      - Method and run
    * - Full rate, busy
-     - 26.77 mW
+     - 26.48 mW
      - Sign-off power check on the workload's busy window (six tiles in
        steady state, ``clk_core`` 120 MHz), ``signoff/ifp_power_busy.toml``,
-       run power-busy-2
+       run power-busy-3
    * - Low rate (eclipse), busy
-     - 14.02 mW
+     - 13.75 mW
      - Rate power bench, eight tiles at ``CTRL.RATE_LOW`` = 1 throughout
        (``clk_core`` 60 MHz, ``clk_ref`` 120 MHz, ``clk_fab`` 100 MHz, the
        streams at their rate), busy window from the end of pixel 7 to the
-       end of pixel 31, ``make power-eclipse``, run eclipse-2
+       end of pixel 31, ``make power-eclipse``, run eclipse-3
    * - Full rate, busy, same bench
-     - 26.90 mW
-     - As above at full rate, run eclipse-2; the low rate takes
-       52.1% of it
+     - 26.62 mW
+     - As above at full rate, run eclipse-3; the low rate takes
+       51.6% of it
    * - Idle, clocks running
-     - 2.70 mW
+     - 2.44 mW
      - Sign-off power check on the workload's idle window (25 us, no
        traffic, every unit gate closed), ``signoff/ifp_power_idle.toml``,
-       run power-idle-2
+       run power-idle-3
    * - Leakage
      - 0.011 mW
-     - Leakage of the sign-off power check, whole workload, run closure-5
+     - Leakage of the sign-off power check, whole workload, run closure-6
    * - Whole workload (the specification's figure)
-     - 22.74 mW
+     - 22.46 mW
      - Sign-off power check, whole workload run of the testbench, run
-       closure-5; target at most 28.3 mW
+       closure-6; target at most 28.3 mW
 
 Leakage is small at the typical corner. The chip's worst-case budget should
 add the slow and fast corners' leakage, which no run here gives.
@@ -276,7 +278,7 @@ Clocks
 
 The block's clock trees start at the ``clk_ref`` and ``clk_fab`` pins. The
 chip should balance its own sinks of these clocks against the measured
-arrivals below (release 1.3 layout, run trial-7, sign-off parasitics;
+arrivals below (release 1.3 layout, run closure-6, sign-off parasitics;
 insertion and skew of ``clk_core`` from the project's clock check, which
 counts the SRAM clock pins; the ``clk_scan`` row is from run closure-3 and
 was not measured again).
@@ -290,25 +292,25 @@ was not measured again).
      - Fast corner
      - Specification
    * - ``clk_core`` insertion, mode ``full`` (mean / latest)
-     - 2.000 / 2.113 ns
-     - 0.915 / 1.001 ns
+     - 1.998 / 2.132 ns
+     - 0.915 / 1.010 ns
      - at most 3.0 ns at the slow corner
    * - ``clk_core`` insertion, mode ``low`` (mean / latest)
-     - 2.466 / 2.579 ns
-     - 1.106 / 1.192 ns
+     - 2.464 / 2.599 ns
+     - 1.106 / 1.201 ns
      - at most 3.6 ns at the slow corner
    * - ``clk_core`` skew with the SRAM clock pins
-     - 0.373 ns
-     - 0.185 ns
+     - 0.398 ns
+     - 0.199 ns
      - at most 0.6 ns
    * - ``clk_core`` duty-cycle distortion (full / low)
-     - 26.1 / 18.4 ps
-     - 19.1 / 17.7 ps
+     - 28.2 / 20.4 ps
+     - 18.9 / 17.5 ps
      - 35 ps (the plan's 40 ps budget less 5 ps in hand)
    * - ``clk_fab`` arrival at the reference register of the port budgets
        (late / early)
-     - 1.841 / 1.666 ns
-     - 0.852 / 0.771 ns
+     - 1.911 / 1.725 ns
+     - 0.868 / 0.784 ns
      - the reference of the port budgets
    * - ``clk_scan`` mean arrival, mode ``shift``
      - 1.870 ns
@@ -403,9 +405,9 @@ it.
 Open items
 ----------
 
-One item is open at release 1.3: the idle standard-cell power is 15.12% of
-full load against the specification's 15% (see *Power budget*). The figures
-nearest their limits are the hold slack into the SRAM data pins at the fast
-corner (0.047 ns), the model differences above (9.9 ps against 10 ps) and
-the duty-cycle distortion in mode ``full`` at the slow corner (26.1 ps
-against 35 ps).
+Nothing is open at release 1.3: the idle standard-cell power, which missed
+the specification's 15% on the first 1.3 candidate (15.12%), is 13.95% of
+full load (see *Power budget*). The figures nearest their limits are the
+hold slack into the SRAM data pins at the fast corner (0.027 ns), the model
+differences above (8.9 ps against 10 ps) and the duty-cycle
+distortion in mode ``full`` at the slow corner (28.2 ps against 35 ps).

@@ -482,3 +482,46 @@ standard-cell area with the utilization of the core.
      - 0
      - \-
      - Release 1.3
+   * - trial-10
+     - flow of 44735ee, in a working copy before that commit
+     - GDS; extraction and ``make power-ratio``: idle 13.95%
+     - 0.656 (global route)
+     - 0.000
+     - 0.101 (global route)
+     - \-
+     - \-
+     - \-
+     - Closure, section *Release 1.3 trials*
+   * - closure-6
+     - 44735ee (views and record committed as a879456)
+     - ``make signoff`` from an empty build: 31 passed, rebuilt failed on
+       the views of trial-7 until they were committed; every own check
+       passes, idle ratio 13.95%
+     - 0.677 (shift, slow: 4.751)
+     - 0.000
+     - 0.027
+     - \-
+     - 0
+     - 659,157 um2
+     - Release 1.3
+   * - release-1.3-2
+     - a879456, build of closure-6
+     - ``ifp --release`` SIGNOFF PASS, 32 passed, eight faults caught;
+       ``make eco`` and ``ifp_eco --release`` SIGNOFF PASS, 32 passed
+     - 0.677
+     - 0.000
+     - 0.027
+     - \-
+     - 0
+     - 659,157 um2
+     - Release 1.3
+   * - rehearsal-4
+     - a879456, build of closure-6
+     - ``make rehearsal`` on the release base: SIGNOFF PASS ifp_eco, 32 passed
+     - 0.677
+     - 0.000
+     - 0.027
+     - \-
+     - 0
+     - \-
+     - Release 1.3

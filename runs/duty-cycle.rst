@@ -411,7 +411,7 @@ stage's own figures are on the estimates less 5.9 ps.
      - 19.9 / 29.8
      - 21.4 / 26.3
      - 0.368
-   * - trial-7 (release 1.3)
+   * - trial-7 (first 1.3 candidate)
      - commit f4fd783, ungated leaves at size 4
      - 54.0 / 63.9
      - 19.3 / 22.9
@@ -423,6 +423,12 @@ stage's own figures are on the estimates less 5.9 ps.
      - 19.8 / 22.6
      - 27.0 / 19.2
      - 0.376
+   * - trial-10 (release 1.3, run closure-6)
+     - commit 44735ee, the ungated clk_fab tree sized by its edges
+     - 54.0 / 63.9
+     - 19.3 / 22.9
+     - 28.2 / 20.4
+     - 0.398
    * - duty-12
      - release 1.2 (e217cf1) with the stage of 9c2362c in place of the
        rules
@@ -432,8 +438,10 @@ stage's own figures are on the estimates less 5.9 ps.
      - 0.613
 
 The stage met the limit on every layout of the 1.3 design, among them
-trial-3, whose placement it was not chosen on, and trial-7 and trial-9,
-whose ungated leaves a later step made smaller before the stage ran. The
+trial-3, whose placement it was not chosen on, and trial-7, trial-9 and
+trial-10, whose ungated leaves (and on trial-10 the whole ungated
+``clk_fab`` tree, which no ``clk_core`` sink hangs on) a later step made
+smaller before the stage ran. The
 fast corner read 13 to 19 ps. Trial-8, which also made the cells above
 those leaves smaller, came out of the stage at 120.6 ps on the estimates
 (before 138.3 ps) because the root's edges had slowed, and was stopped:

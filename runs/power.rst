@@ -1308,10 +1308,10 @@ power-busy-2, each instance traced through the tree's buffers to its first
 gate or mux) gave the ungated ``clk_core`` tree 1.158 mW (57 cells), the
 ungated ``clk_fab`` tree 0.592 mW (54 cells), the registers on the two
 roots 0.315 and 0.254 mW and the 17 registers on ``clk_ref`` 0.119 mW, of
-2.696 mW. The ``clk_fab`` tree holds seven chains of three single-load
-buf_8 and buf_16 cells, 8.6 to 15.4 uW each, by which the tree builder
-delays the 73 ungated ``clk_fab`` registers to the latency of the gated FIFO
-and register file branches. One size 8 cell is not needed to carry one
+2.696 mW. Levels 7 to 9 of the ``clk_fab`` tree hold 18 single-load
+buf_8 and buf_16 cells in chains, 8.6 to 15.4 uW each, by which the tree
+builder delays the 73 ungated ``clk_fab`` registers to the latency of the
+gated FIFO and register file branches. One size 8 cell is not needed to carry one
 edge, and ``clk_fab`` has no duty-cycle budget, so the fourth step sizes
 every cell of the ungated ``clk_fab`` tree, from the root down, at the
 smallest size of its kind (2, then 4) whose output edge stays within
@@ -1342,9 +1342,10 @@ met the target with margin and any resize would spend hold margin (+0.03 to
 Release 1.3
 -----------
 
-The layout of release 1.3 is that of trial-7 (commit f4fd783, whose flow
-sources the release commit carries again as b2d882f), rebuilt by run
-closure-5. The tables of this section come from trial-7's own sign-off runs
+The first candidate of release 1.3 (2f0ecbc) had the layout of trial-7
+(commit f4fd783, whose flow sources it carried again as b2d882f), rebuilt
+by run closure-5; the release layout is trial-10, given at the end of this
+section. The tables of this section come from trial-7's own sign-off runs
 (``--only`` with the power check, the record and the windows), made with
 ``scripts/power_breakdown.py`` as above; closure-5 rebuilt the same layout
 (run record *Release 1.3*).
@@ -1508,7 +1509,61 @@ only 5%, because with every unit gate closed the idle power is the ungated
 trees of ``clk_core`` and ``clk_fab`` and their registers, which the
 recovery did not touch except for the leaves. Without the macros, idle is
 15.10% of busy here and 15.12% in ``make power-ratio`` at the slow corner,
-over the 15% limit; this is open (plan, section *Power*; review G9).
+over the 15% limit (plan, section *Power*; review G9).
+
+The release layout (trial-10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial-10 adds the sizing of the ungated ``clk_fab`` tree by its edges
+(44735ee, section *The tree itself*), and run closure-6 rebuilt it from an
+empty ``build/``. Runs power-busy-3 and power-idle-3 are the two window runs
+above on closure-6's layout, at commit 44735ee.
+
+.. list-table:: Power check figures of trial-10 (mW), typical corner
+   :header-rows: 1
+
+   * - Figure
+     - Whole workload (closure-6)
+     - Busy (power-busy-3)
+     - Idle (power-idle-3)
+   * - Total
+     - 22.457
+     - 26.483
+     - 2.438
+   * - Internal
+     - 16.171
+     - 19.353
+     - 1.467
+   * - Switching
+     - 6.274
+     - 7.119
+     - 0.960
+   * - Leakage
+     - 0.011
+     - 0.011
+     - 0.011
+   * - Clock
+     - 3.793
+     - 4.161
+     - 1.728
+   * - Sequential
+     - 7.607
+     - 8.615
+     - 0.701
+   * - Combinational
+     - 4.131
+     - 4.773
+     - 0.006
+   * - Macro
+     - 6.925
+     - 8.935
+     - 0.003
+
+Against trial-7 the clock group fell by 0.255 mW in the idle window and by
+0.252 mW in the busy window, the ungated ``clk_fab`` tree toggling alike in
+both; the other groups moved by less than 0.03 mW. ``power_mw`` fell from
+22.736 to 22.457 mW. Without the macros, idle is 13.95% of full load at the
+slow corner in ``make power-ratio`` (closure-6), under the 15% limit.
 
 Eclipse season
 --------------
@@ -1781,3 +1836,10 @@ The low-rate figure fell by 28.9%, more than the 27.7% of ``power_mw``. The
 bench counted 511 twiddle reads and 1,216 reads and 1,280 writes per FFT
 bank for each interferogram, at both rates, against 2,304 and 1,280 at
 release 1.2.
+
+Run eclipse-3 is ``make power-eclipse`` on trial-10, the release layout,
+with the typical SPEF of closure-6's extraction, at commit 44735ee, on two
+shared CPUs at low priority. It gave 26.617 mW at full rate and 13.747 mW
+at low rate (0.517 of full), 525.0 and 542.3 nJ per interferogram: the low
+rate is 30.2% below release 1.2's 19.71 mW, and ``power_mw`` 28.6% below
+its 31.47 mW.
