@@ -14,7 +14,7 @@ FOUR_STATE_SEEDS ?= 1 2 3
 RATE_SWITCH_SEED ?= 1
 UNIT_SEED ?= 1
 SCAN_NETLIST ?= $(FLOW_RESULTS)/3_place.v
-SCAN_STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/ifp/base/3_1_place_gp_skip_io.log
+SCAN_STITCH_LOG ?= $(FLOW_WORK)/logs/ihp-sg13g2/ifp/$(FLOW_VARIANT)/3_1_place_gp_skip_io.log
 
 # Power ratio inputs: the final netlist and SPEF replace the placed ones once
 # the layout is routed
@@ -30,7 +30,7 @@ POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # Busy power at each core rate: the routed netlist and its typical
 # parasitics, which a later layout replaces
 ECLIPSE_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-ECLIPSE_SPEF ?= $(BUILD)/signoff/full/parasitics/typ_1p20V_25C.spef
+ECLIPSE_SPEF ?= $(SIGNOFF_FULL)/parasitics/typ_1p20V_25C.spef
 ECLIPSE_FULL_SDC ?= constraints/ifp_full.sdc
 ECLIPSE_LOW_SDC ?= constraints/ifp_low.sdc
 ECLIPSE_SEED ?= 1
@@ -42,7 +42,7 @@ ECLIPSE_WORK = $(CHECKS_WORK)/power_eclipse
 # Rate switch inputs on the routed block
 RATE_ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
 RATE_ROUTED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
-RATE_ROUTED_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
+RATE_ROUTED_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 RATE_ROUTED_THREADS ?= 1
 
 .PHONY: four-state rate-switch rate-switch-routed unit-benches scan-shift power-ratio power-eclipse

@@ -7,7 +7,8 @@ SIM_EXE ?= poppy
 
 # Runs take at most FLOW_CORES threads, pinned to FLOW_CPUS
 FLOW_WORK ?= $(CURDIR)/$(BUILD)/flow
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ifp/base
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ifp/$(FLOW_VARIANT)
 FLOW_CORES ?= 8
 FLOW_CPUS ?= 0-7
 # Clock tree options of the place and route tool. The skew bound keeps the
