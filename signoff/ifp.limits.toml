@@ -5,10 +5,14 @@ cells = 66000                   # ceiling: twice the planned 33,000 cells
 
 [limits]
 ir_drop_pct = 3                 # static drop per rail
+size_ratio = 1.0                # with cells above, synthesis may give at most 66,000 logic cells
 
 [routing]
 top_layer = "Metal5"            # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1"  # grid on Metal5 and TopMetal1; TopMetal2 is the chip's
+
+[timing]
+max_delay_ns = 8.333              # crossings and asynchronous inputs: at most one clk_ref period
 
 # Clocks: setup uncertainty 3% of each period, hold uncertainty 50 ps.
 [[timing.clock]]
