@@ -1,4 +1,4 @@
-# Mode low: clk_core runs from clk_half at 60 MHz
+# Mode low: clk_core runs from clk_half (60 MHz, or 66.7 MHz at the faster grade)
 
 source constraints/ifp_clocks.sdc
 
@@ -7,12 +7,13 @@ source constraints/ifp_clocks.sdc
 # because case analysis on the rate select cannot pass its synchronizers.
 create_generated_clock -name clk_core -combinational -master_clock clk_half \
   -source [get_pins u_clocks.u_half_buf.u_cell/X] [get_pins u_clocks.u_combine.u_cell/Y]
-set_clock_uncertainty -setup 0.5 [get_clocks clk_core]
+set_clock_uncertainty -setup [ifp_setup_uncertainty $::ifp_half_period] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
-# Both phases of clk_core must last 4.1 ns at every sink, which leaves 67 ps
-# for duty-cycle distortion
-set_min_pulse_width 4.1 [get_clocks clk_core]
+# Both phases of clk_core must last 4.1 ns at every sink at 120 MHz (3.690 ns at
+# 133 MHz, scaled by the period), which leaves 67 ps (60 ps) for duty-cycle
+# distortion
+set_min_pulse_width $::ifp_min_pulse [get_clocks clk_core]
 
 # Functional mode, scan off
 set_case_analysis 0 [get_ports test_mode]

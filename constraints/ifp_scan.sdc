@@ -21,11 +21,11 @@ set_output_delay {*}$tester -min 0.0 $functional_outputs
 # clk_half from a scan flop. These paths are bounded by one clk_ref period and
 # hold is not checked, as in the functional modes.
 set reference_family [get_clocks {clk_ref clk_half}]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_scan] -to $reference_family
+set_max_delay $::ifp_max_delay -ignore_clock_latency -from [get_clocks clk_scan] -to $reference_family
 set_false_path -hold -from [get_clocks clk_scan] -to $reference_family
 
 # The rate in use leaves the clock unit's clk_half register for a
 # two-register synchronizer of the register file, which runs on clk_scan in
 # shift. It is bounded and left without hold like every other crossing.
-set_max_delay 8.333 -ignore_clock_latency -from $reference_family -to [get_clocks clk_scan]
+set_max_delay $::ifp_max_delay -ignore_clock_latency -from $reference_family -to [get_clocks clk_scan]
 set_false_path -hold -from $reference_family -to [get_clocks clk_scan]

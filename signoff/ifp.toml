@@ -1,4 +1,4 @@
-include = ["signoff/ifp.limits.toml", "signoff/ifp_power_sources.toml", "signoff/ifp_common.toml"]
+include = ["signoff/ifp.limits.toml", "signoff/ifp_power_sources.toml", "signoff/ifp_common.toml", "signoff/ifp_120.toml"]
 design = "design.json"
 
 [files]

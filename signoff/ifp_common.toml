@@ -1,21 +1,6 @@
-# Settings of the implementation that the base and every metal-only change share
-
-# Release 1.3's power target: 10% below release 1.2's 31.47 mW, same workload
-[[goal]]
-figure = "power_mw"
-max = 28.3
-
-[[mode]]
-name = "full"
-sdc = ["constraints/ifp_full.sdc"]
-
-[[mode]]
-name = "low"
-sdc = ["constraints/ifp_low.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ifp_shift.sdc"]
+# Settings of the implementation that every level shares: the 120 MHz base,
+# its metal-only changes and the 133 MHz grade. The modes and the power goal
+# of each speed grade stand in a file of their own.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,7 +2,7 @@
 # is metal revision 1. The spare-cell rehearsal runs the same configuration
 # with -D change=rehearsal -D design=build/rehearsal/design.json
 # -D synth=build/rehearsal/synth/ifp.v (make rehearsal).
-include = ["signoff/ifp_eco.limits.toml", "signoff/ifp_power_sources.toml", "signoff/ifp_common.toml"]
+include = ["signoff/ifp_eco.limits.toml", "signoff/ifp_power_sources.toml", "signoff/ifp_common.toml", "signoff/ifp_120.toml"]
 design = "$design"
 
 [vars]
