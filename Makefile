@@ -3,6 +3,31 @@ PYTHON ?= python3
 BUILD  ?= build
 SIGNOFF_OUT = $(BUILD)/signoff
 
+# Speed grade
+# GRADE=120 is the level ifp, GRADE=133 the level ifp_133. The grade picks
+# the flow variant, the sign-off configuration, the folders of its sign-off
+# runs, views and checks, and the clk_core pulse limit of the rate-switch
+# runs. Its clk_ref period reaches the constraints through IFP_CLK_REF_PERIOD.
+GRADE ?= 120
+ifeq ($(GRADE),120)
+LEVEL = ifp
+GRADE_SUFFIX =
+RATE_REF_PERIOD_NS = 8.333
+RATE_PULSE_LIMIT_NS = 4.1
+else ifeq ($(GRADE),133)
+LEVEL = ifp_133
+GRADE_SUFFIX = _133
+FLOW_VARIANT = grade_133
+export IFP_CLK_REF_PERIOD = 7.5
+RATE_REF_PERIOD_NS = 7.5
+RATE_PULSE_LIMIT_NS = 3.69
+else
+$(error GRADE is 120 or 133)
+endif
+export RATE_REF_PERIOD_NS RATE_PULSE_LIMIT_NS
+LEVEL_CONFIG = signoff/$(LEVEL).toml
+CHECKS_WORK = $(BUILD)/checks$(GRADE_SUFFIX)
+
 .PHONY: all test ci-function ci-layout model-test cases-check planted-mutants proofs
 
 all: test
@@ -29,6 +54,9 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory place GRADE=133
+	$(MAKE) --no-print-directory check-floorplan GRADE=133
+	$(MAKE) --no-print-directory early GRADE=133
 
 # Model and vectors
 model-test:
@@ -38,6 +66,7 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/gen_resampler_table.py --check
 	$(PYTHON) scripts/design_revision.py --revision 1 --out designs/ifp_rev1.json --check
+	$(PYTHON) scripts/design_revision.py --revision 0 --clk-ref-period 7.5 --out designs/ifp_133.json --check
 
 # Mutations that the top-level bench cannot see, planted one at a time in a
 # copy of the RTL, each of which a unit check must catch
@@ -48,30 +77,65 @@ planted-mutants:
 proofs:
 	scripts/prove_commit_at_header.sh $(CHECKS_WORK)/proofs/commit_at_header
 
-# Full rebuild to GDS, the sign-off run and the project's own checks. The
+# Every level from the RTL: the 120 MHz base layout and the 133 MHz grade
+# side by side, each on eight CPUs of its own but one, then the metal-only
+# change on the base. Each level's log is in the build folder. A failing
+# step does not stop the ones after it, and the target fails at the end if
+# any step failed.
+SIGNOFF_CPUS_120 = 0-7
+SIGNOFF_CPUS_133 = 7-14
+
+.PHONY: signoff signoff-grade signoff-eco own-checks views
+
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory $(FLOW_WORK)/floorplan/floorplan.mk
+	status=0; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=120 FLOW_CPUS=$(SIGNOFF_CPUS_120) FLOW_CORES=8 \
+	  > $(BUILD)/signoff_120.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=133 FLOW_CPUS=$(SIGNOFF_CPUS_133) FLOW_CORES=8 \
+	  > $(BUILD)/signoff_133.log 2>&1 & grade=$$!; \
+	wait $$base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco FLOW_CPUS=0-6 FLOW_CORES=7 > $(BUILD)/signoff_eco.log 2>&1 || status=1; \
+	wait $$grade || status=1; \
+	for level in 120 133 eco; do \
+	  echo "== $$level"; grep -E "^(SIGNOFF|make.*Error|[a-z-]+: .*(FAIL|refused|not refused))" $(BUILD)/signoff_$$level.log; \
+	done; \
+	exit $$status
+
+# One grade: full rebuild to GDS, the sign-off run and the own checks. The
 # sign-off run compares the committed views with the ones built from this
 # layout, so the views are written first, from parasitics that a run of the
 # extraction alone gives; the whole run then extracts the same layout again.
-# A failing step does not stop the ones after it, and the target fails at the
-# end if any step failed.
-SIGNOFF_FULL = $(SIGNOFF_OUT)/full
-SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction
-OWN_CHECKS = four-state rate-switch rate-switch-routed unit-benches planted-mutants proofs scan-shift \
-  check-floorplan check-port-buffers check-clock power-ratio check-views
+SIGNOFF_FULL = $(SIGNOFF_OUT)/full$(GRADE_SUFFIX)
+SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction$(GRADE_SUFFIX)
 
-.PHONY: signoff own-checks views
-
-signoff:
+signoff-grade:
 	$(MAKE) --no-print-directory place
 	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --out signoff/ifp_power_sources.toml \
 	  --name "the layout's power grid" --check
 	$(MAKE) --no-print-directory finish
 	status=0; \
-	taskset -c $(FLOW_CPUS) signoff run signoff/ifp.toml --only parasitics -j $(FLOW_CORES) --out $(SIGNOFF_EXTRACTION) || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) --only parasitics -j $(FLOW_CORES) --out $(SIGNOFF_EXTRACTION) || status=1; \
 	$(MAKE) --no-print-directory views VIEW_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics || status=1; \
-	taskset -c $(FLOW_CPUS) signoff run signoff/ifp.toml -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+# The metal-only change on the base layout and its sign-off
+signoff-eco:
+	$(MAKE) --no-print-directory eco
+	taskset -c $(FLOW_CPUS) signoff run signoff/ifp_eco.toml -j $(FLOW_CORES) --out $(SIGNOFF_OUT)/eco
+
+# Own checks of a grade: the RTL and netlist checks once, at the base, the
+# clock unit's rate-switch run and the layout's checks at each grade's own
+# figures
+LAYOUT_CHECKS = rate-switch-routed scan-shift check-floorplan check-port-buffers check-clock power-ratio check-views
+ifeq ($(GRADE),120)
+OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs $(LAYOUT_CHECKS)
+else
+OWN_CHECKS = rate-switch $(LAYOUT_CHECKS)
+endif
 
 own-checks: $(OWN_CHECKS)
 
@@ -85,7 +149,7 @@ own-checks: SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
 # extraction. Each timing view is written in a session of its own, because
 # with several corners loaded the fast view takes the slow corner's delays.
 # The views name the last commit that changed the layout's sources.
-VIEWS = $(BUILD)/views
+VIEWS = $(BUILD)/views$(GRADE_SUFFIX)
 VIEW_DEF = $(FLOW_RESULTS)/6_final.def
 VIEW_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C
@@ -93,6 +157,7 @@ LAYOUT_SOURCES = rtl constraints flow tools design.json Makefile
 LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))
 LAYOUT_CHANGED = $(if $(shell git status --porcelain -- $(LAYOUT_SOURCES)),--changed)
 STAMP = $(PYTHON) flow/stamp_view.py --commit $(LAYOUT_COMMIT) $(LAYOUT_CHANGED)
+VIEW_GRADE_TITLE = $(if $(GRADE_SUFFIX), at the 133 MHz grade)
 
 views:
 	test -n "$(LAYOUT_COMMIT)"
@@ -107,7 +172,7 @@ views:
 	cp $(VIEW_SPEF_DIR)/slow_1p08V_125C.spef $(VIEWS)/ifp_slow.spef
 	cp $(VIEW_SPEF_DIR)/fast_1p32V_m40C.spef $(VIEWS)/ifp_fast.spef
 	for mode in full low shift; do cp constraints/ifp_$$mode.sdc $(VIEWS)/; done
-	cp constraints/ifp_clocks.sdc constraints/ifp_boundary.sdc constraints/ifp_ports.sdc \
+	cp constraints/ifp_period.sdc constraints/ifp_clocks.sdc constraints/ifp_boundary.sdc constraints/ifp_ports.sdc \
 	  constraints/ifp_crossings.sdc constraints/ifp_resets.sdc constraints/ifp_scan.sdc $(VIEWS)/
 	cp flow/ifp.pins $(VIEWS)/
 	lef=$(VIEWS)/raw/ifp.lef; for mode in full low; do for triple in $(VIEW_CORNERS); do \
@@ -115,28 +180,32 @@ views:
 	  PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
 	  VIEW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_$$cells.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$$macros.lib)" \
 	  VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_SPEF_DIR)/$$cells.spef \
-	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS)/raw VIEW_LEF=$$lef \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LEVEL=$(LEVEL) VIEW_OUT=$(VIEWS)/raw VIEW_LEF=$$lef \
 	  taskset -c $(FLOW_CPUS) $(PNR_EXE) -threads $(FLOW_CORES) -exit flow/views.tcl > $(VIEWS)/raw/view_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/raw/view_$${mode}_$$corner.log; exit 1; }; \
-	  $(STAMP) --title "Timing model of ifp, mode $$mode, $$corner corner" \
+	  $(STAMP) --title "Timing model of ifp$(VIEW_GRADE_TITLE), mode $$mode, $$corner corner" \
 	    $(VIEWS)/raw/ifp_$${mode}_$$corner.lib $(VIEWS)/ifp_$${mode}_$$corner.lib; \
 	  lef=""; \
 	done; done
 	$(STAMP) --title "Abstract of ifp" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
 	ls -l $(VIEWS)
 
-# The committed LEF and timing models, renewed from the views just built
+# The committed LEF and timing models, renewed from the views just built. The
+# grade's timing models go to a folder of their own, and its abstract must
+# be the base's.
+COMMITTED_VIEWS = views$(if $(GRADE_SUFFIX),/ifp$(GRADE_SUFFIX))
 .PHONY: commit-views
 commit-views:
-	mkdir -p views
-	cp $(VIEWS)/ifp.lef $(VIEWS)/ifp_full_slow.lib $(VIEWS)/ifp_full_fast.lib \
-	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib views/
+	mkdir -p $(COMMITTED_VIEWS)
+	cp $(VIEWS)/ifp_full_slow.lib $(VIEWS)/ifp_full_fast.lib \
+	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib $(COMMITTED_VIEWS)/
+	$(if $(GRADE_SUFFIX),cmp views/ifp.lef $(VIEWS)/ifp.lef,cp $(VIEWS)/ifp.lef views/)
 
 # View checks: each timing model in a top-level run against the flat block,
 # and the abstract against the die and the pin order. The flat block is timed
 # with the parasitics that the views were written from, as copied into them. Each check is then run
 # on a damaged copy of its view, which it must refuse.
-VIEW_CHECK = $(BUILD)/view_check
+VIEW_CHECK = $(BUILD)/view_check$(GRADE_SUFFIX)
 # Ports without a long pin net agree within 8.5 ps, the residue of the
 # models' table interpolation and of the two timers' delay calculation
 VIEW_TOLERANCE_PS = 10

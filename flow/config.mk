@@ -82,3 +82,16 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
 # Fill cells without decap, because the decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fillcell.tcl
+
+# The 133 MHz grade
+# The same netlist, floorplan, pins and grid, with the grade's clk_ref period
+# from make GRADE=133. The POS read port's clock is taken one buffer earlier
+# than its read registers' clock, and hold repair keeps 0.1 ns more at every
+# SRAM input than elsewhere.
+ifeq ($(FLOW_VARIANT),grade_133)
+ifeq ($(IFP_CLK_REF_PERIOD),)
+$(error the grade's layout takes its clk_ref period from IFP_CLK_REF_PERIOD: run it with make GRADE=133)
+endif
+export IFP_ADVANCED_MACRO_CLOCKS = u_pos.u_gate_b.u_cell:u_pos.g_read_b.u_read.rdata*/CLK
+export IFP_SRAM_HOLD_UNCERTAINTY = 0.15
+endif

@@ -6,6 +6,8 @@ SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
         RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
+# Scratch files of the checks, apart for each grade
+CHECK_OUT = $(FLOW_WORK)$(if $(GRADE_SUFFIX),/checks$(GRADE_SUFFIX))
 
 # The flow's own make file runs its stages one at a time: its side files
 # (such as 2_1_floorplan.sdc) have no rules of their own, so a parallel make
@@ -23,24 +25,25 @@ $(FLOW_WORK)/floorplan/floorplan.mk: flow/floorplan.py flow/ifp.pins $(FLOW_WORK
 	$(PYTHON) flow/floorplan.py --netlist $(FLOW_WORK)/synth/ifp.v --pins flow/ifp.pins --out $(@D)
 
 floorplan: $(FLOW_WORK)/floorplan/floorplan.mk
-	$(ORFS) floorplan
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) floorplan
 
 place: $(FLOW_WORK)/floorplan/floorplan.mk
-	$(ORFS) place
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) place
 
 # Clock tree, global and detailed routing, fill and GDS
 cts grt route finish: $(FLOW_WORK)/floorplan/floorplan.mk
-	$(ORFS) $@
+	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) $@
 
 # Every mode's constraints on the placed design
 check-constraints:
+	mkdir -p $(CHECK_OUT)
 	for mode in full low shift; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
 	  SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)" \
 	  CHECK_DEF=$(PLACED_DEF) CHECK_SDC=constraints/ifp_$$mode.sdc \
-	  $(PNR_EXE) -exit flow/check_constraints.tcl > $(FLOW_WORK)/check_$$mode.log 2>&1 \
-	    || { tail -20 $(FLOW_WORK)/check_$$mode.log; exit 1; }; \
-	  grep "^constraints:" $(FLOW_WORK)/check_$$mode.log; \
+	  $(PNR_EXE) -exit flow/check_constraints.tcl > $(CHECK_OUT)/check_$$mode.log 2>&1 \
+	    || { tail -20 $(CHECK_OUT)/check_$$mode.log; exit 1; }; \
+	  grep "^constraints:" $(CHECK_OUT)/check_$$mode.log; \
 	done
 
 # Floorplan, scan and spare-cell targets, then the same check on a copy with
@@ -50,18 +53,19 @@ LAYOUT_CHECK = $(PYTHON) flow/check_layout.py --pins flow/ifp.pins --config flow
   --fastroute flow/fastroute.tcl --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
 
 check-floorplan:
+	mkdir -p $(CHECK_OUT)
 	$(LAYOUT_CHECK) --def $(PLACED_DEF)
-	sed -E 's/^(\s*- u_tw\.u_macro .* FIXED \( [0-9]+ [0-9]+ \)) \w+ ;/\1 W ;/' $(PLACED_DEF) > $(FLOW_WORK)/turned.def
-	if $(LAYOUT_CHECK) --def $(FLOW_WORK)/turned.def; then \
+	sed -E 's/^(\s*- u_tw\.u_macro .* FIXED \( [0-9]+ [0-9]+ \)) \w+ ;/\1 W ;/' $(PLACED_DEF) > $(CHECK_OUT)/turned.def
+	if $(LAYOUT_CHECK) --def $(CHECK_OUT)/turned.def; then \
 	  echo "check-floorplan: a turned macro was not refused"; exit 1; \
 	else \
 	  echo "check-floorplan: the turned macro was refused, as it must be"; \
 	fi
-	grep -v -E '^\s*- spare_7_\w+ ' $(PLACED_DEF) > $(FLOW_WORK)/spareless.def
-	if $(LAYOUT_CHECK) --def $(FLOW_WORK)/spareless.def > $(FLOW_WORK)/spareless.log; then \
+	grep -v -E '^\s*- spare_7_\w+ ' $(PLACED_DEF) > $(CHECK_OUT)/spareless.def
+	if $(LAYOUT_CHECK) --def $(CHECK_OUT)/spareless.def > $(CHECK_OUT)/spareless.log; then \
 	  echo "check-floorplan: a missing spare module was not refused"; exit 1; \
 	else \
-	  grep "FAIL spares" $(FLOW_WORK)/spareless.log; echo "check-floorplan: the missing spare module was refused, as it must be"; \
+	  grep "FAIL spares" $(CHECK_OUT)/spareless.log; echo "check-floorplan: the missing spare module was refused, as it must be"; \
 	fi
 
 # Output port buffers of the routed block, found by the ports that they
@@ -70,15 +74,15 @@ check-floorplan:
 PORT_DEF ?= $(FLOW_RESULTS)/6_final.def
 
 check-port-buffers:
-	mkdir -p $(FLOW_WORK)
+	mkdir -p $(CHECK_OUT)
 	$(PYTHON) flow/check_port_buffers.py --def $(PORT_DEF)
 	name=$$(cd flow && $(PYTHON) -c 'import sys, check_port_buffers as c; u, comps, pins, nets = c.read_def(sys.argv[1]); print(*[i for i, t in nets[pins["scan_out[0]"]["net"]] if i != "PIN"])' $(abspath $(PORT_DEF))); \
 	[ -n "$$name" ] || { echo "check-port-buffers: no buffer found at scan_out[0] for the negative run"; exit 1; }; \
-	awk -v name="$$name" '$$1 == "-" && $$2 == name && $$3 ~ /^sg13g2_buf_/ {$$3 = "sg13g2_inv_4"} {print}' $(PORT_DEF) > $(FLOW_WORK)/port_inverted.def; \
-	if $(PYTHON) flow/check_port_buffers.py --def $(FLOW_WORK)/port_inverted.def > $(FLOW_WORK)/port_inverted.log; then \
+	awk -v name="$$name" '$$1 == "-" && $$2 == name && $$3 ~ /^sg13g2_buf_/ {$$3 = "sg13g2_inv_4"} {print}' $(PORT_DEF) > $(CHECK_OUT)/port_inverted.def; \
+	if $(PYTHON) flow/check_port_buffers.py --def $(CHECK_OUT)/port_inverted.def > $(CHECK_OUT)/port_inverted.log; then \
 	  echo "check-port-buffers: an inverter at scan_out[0] was not refused"; exit 1; \
 	else \
-	  grep "FAIL scan_out" $(FLOW_WORK)/port_inverted.log; echo "check-port-buffers: the inverter at scan_out[0] was refused, as it must be"; \
+	  grep "FAIL scan_out" $(CHECK_OUT)/port_inverted.log; echo "check-port-buffers: the inverter at scan_out[0] was refused, as it must be"; \
 	fi
 
 # Insertion delay, skew and duty-cycle distortion of clk_core in each
@@ -90,26 +94,26 @@ check-port-buffers:
 # 33.4 ps on the layout of run closure-3, so a planted-fault copy, which
 # holds no sign-off folder, must find the views' copies.
 CLOCK_DEF ?= $(FLOW_RESULTS)/6_final.def
-CLOCK_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
+CLOCK_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 CLOCK_CORNERS = slow:slow_1p08V_125C fast:fast_1p32V_m40C
 CLOCK_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
   SLOW_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)" \
   FAST_LIB_FILES="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)"
 
 check-clock:
-	mkdir -p $(FLOW_WORK)/clock
+	mkdir -p $(CHECK_OUT)/clock
 	status=0; for mode in full low; do for pair in $(CLOCK_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$(CLOCK_SPEF_DIR)/$${pair#*:}.spef; \
-	  [ "$$spef" -nt $(CLOCK_DEF) ] || spef=$(BUILD)/views/ifp_$$corner.spef; \
+	  [ "$$spef" -nt $(CLOCK_DEF) ] || spef=$(VIEWS)/ifp_$$corner.spef; \
 	  [ "$$spef" -nt $(CLOCK_DEF) ] || spef=""; \
 	  $(CLOCK_CHECK) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
-	    CLOCK_REPORT=$(FLOW_WORK)/clock/$${mode}_$${corner}.tsv \
-	    openroad -exit flow/clock_report.tcl > $(FLOW_WORK)/clock/$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep "^clock:" $(FLOW_WORK)/clock/$${mode}_$${corner}.log || tail -5 $(FLOW_WORK)/clock/$${mode}_$${corner}.log; \
+	    CLOCK_REPORT=$(CHECK_OUT)/clock/$${mode}_$${corner}.tsv \
+	    openroad -exit flow/clock_report.tcl > $(CHECK_OUT)/clock/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep "^clock:" $(CHECK_OUT)/clock/$${mode}_$${corner}.log || tail -5 $(CHECK_OUT)/clock/$${mode}_$${corner}.log; \
 	done; done; \
-	$(CLOCK_CHECK) CLOCK_DEF=$(PLACED_DEF) CLOCK_MODE=full CLOCK_CORNER=slow CLOCK_REPORT=$(FLOW_WORK)/clock/untreed.tsv \
-	  openroad -exit flow/clock_report.tcl > $(FLOW_WORK)/clock/untreed.log 2>&1; \
-	if grep "^clock: full slow misses" $(FLOW_WORK)/clock/untreed.log; then \
+	$(CLOCK_CHECK) CLOCK_DEF=$(PLACED_DEF) CLOCK_MODE=full CLOCK_CORNER=slow CLOCK_REPORT=$(CHECK_OUT)/clock/untreed.tsv \
+	  openroad -exit flow/clock_report.tcl > $(CHECK_OUT)/clock/untreed.log 2>&1; \
+	if grep "^clock: full slow misses" $(CHECK_OUT)/clock/untreed.log; then \
 	  echo "check-clock: the placed design without a tree was refused, as it must be"; \
 	else \
 	  echo "check-clock: the placed design without a tree was not refused"; status=1; \
@@ -119,7 +123,7 @@ check-clock:
 # global routing, one corner a session, as the flow's hooks judge them.
 # MODE_RESULTS can name the results folder of another run.
 MODE_RESULTS ?= $(FLOW_RESULTS)
-MODE_OUT ?= $(FLOW_WORK)/modes
+MODE_OUT ?= $(CHECK_OUT)/modes
 MODE_STAGES = 4_cts:placement 5_1_grt:global_routing
 
 mode-timing:
@@ -139,14 +143,14 @@ mode-timing:
 # The same distortion stage by stage, with the worst sink of each class
 # (ungated, one gate, two gates in series, SRAM port) and its path
 clock-trace:
-	mkdir -p $(FLOW_WORK)/trace
+	mkdir -p $(CHECK_OUT)/trace
 	for mode in full low; do for pair in $(CLOCK_CORNERS); do \
 	  corner=$${pair%%:*}; spef=$(CLOCK_SPEF_DIR)/$${pair#*:}.spef; \
 	  [ "$$spef" -nt $(CLOCK_DEF) ] || spef=""; \
 	  $(CLOCK_CHECK) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
-	    TRACE_DIR=$(FLOW_WORK)/trace openroad -exit flow/clock_trace.tcl > $(FLOW_WORK)/trace/$${mode}_$${corner}.log 2>&1 \
-	    || { tail -5 $(FLOW_WORK)/trace/$${mode}_$${corner}.log; exit 1; }; \
-	  grep "^trace:" $(FLOW_WORK)/trace/$${mode}_$${corner}.log; \
+	    TRACE_DIR=$(CHECK_OUT)/trace openroad -exit flow/clock_trace.tcl > $(CHECK_OUT)/trace/$${mode}_$${corner}.log 2>&1 \
+	    || { tail -5 $(CHECK_OUT)/trace/$${mode}_$${corner}.log; exit 1; }; \
+	  grep "^trace:" $(CHECK_OUT)/trace/$${mode}_$${corner}.log; \
 	done; done
 
 picture:
@@ -163,7 +167,7 @@ layout-picture:
 	convert $(FLOW_WORK)/ifp_routed.png -colors 64 doc/layout.png
 
 early:
-	signoff run signoff/ifp.toml --early $(PLACED_DEF)
+	signoff run $(LEVEL_CONFIG) --early $(PLACED_DEF)
 
 flow-ci: place check-constraints check-floorplan equivalence early
 

@@ -30,6 +30,20 @@ clock_power_leaves [list [[[$block findInst u_clocks.u_tmux_core.u_cell] findITe
   [[[$block findInst u_clocks.u_tmux_fab.u_cell] findITerm Y] getNet]]
 clock_power_fab_tree [[[$block findInst u_clocks.u_tmux_fab.u_cell] findITerm Y] getNet]
 
+# Deliberate skew at the SRAMs whose read path needs it, ahead of the repairs
+# Each entry names a macro's clock gate and its read registers.
+if {[info exists ::env(IFP_ADVANCED_MACRO_CLOCKS)]} {
+  source $::env(FLOW_DIR)/macro_skew.tcl
+  foreach entry $::env(IFP_ADVANCED_MACRO_CLOCKS) {
+    lassign [split $entry :] gate registers
+    estimate_parasitics -placement
+    report_macro_skew $gate $registers
+    advance_macro_clock $gate
+    estimate_parasitics -placement
+    report_macro_skew $gate $registers
+  }
+}
+
 # Timing repair with propagated clocks
 estimate_parasitics -placement
 repair_timing_helper

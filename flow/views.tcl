@@ -27,7 +27,7 @@ read_sdc constraints/ifp_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
-write_timing_model -library_name ifp_${mode}_${corner} -cell_name ifp $out/ifp_${mode}_${corner}.lib
+write_timing_model -library_name $::env(VIEW_LEVEL)_${mode}_${corner} -cell_name ifp $out/ifp_${mode}_${corner}.lib
 
 if {$::env(VIEW_LEF) ne ""} {
   write_abstract_lef $::env(VIEW_LEF)

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Write the design description of a metal revision from design.json.
+"""Write the design description of a metal revision or a speed grade from
+design.json.
 
-The revision differs from the base only in the define IFP_METAL_REVISION,
+A revision differs from the base only in the define IFP_METAL_REVISION,
 which sets bits 3:0 of ID in the RTL and in the bench, and with --rtl in the
-folder of the RTL files. With --check the file on disk must equal the one
-that would be written.
+folder of the RTL files. A speed grade (--clk-ref-period) differs only in the
+period and target of clk_ref. With --check the file on disk must equal the
+one that would be written.
 """
 import argparse
 import json
@@ -17,6 +19,7 @@ def main():
     parser.add_argument("--revision", type=int, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--rtl", help="folder that takes the place of rtl/, for a patched copy")
+    parser.add_argument("--clk-ref-period", type=float, help="clk_ref period of a speed grade, in ns")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
@@ -27,6 +30,12 @@ def main():
         sys.exit(f"design revision: {args.base} does not set IFP_METAL_REVISION to 0")
     defines["IFP_METAL_REVISION"] = str(args.revision)
     design["defines"] = defines
+    if args.clk_ref_period is not None:
+        clocks = [clock for clock in design.get("clocks") or [] if clock.get("port") == "clk_ref"]
+        if len(clocks) != 1:
+            sys.exit(f"design revision: {args.base} does not name clk_ref once among its clocks")
+        clocks[0]["period_ns"] = args.clk_ref_period
+        clocks[0]["target_ns"] = args.clk_ref_period
     if args.rtl:
         design["files"] = [args.rtl.rstrip("/") + path[len("rtl"):] if path.startswith("rtl/") else path
                            for path in design["files"]]
@@ -39,7 +48,8 @@ def main():
         except OSError as error:
             sys.exit(f"design revision: {error}")
         if old != text:
-            sys.exit(f"design revision: {args.out} differs from {args.base} with revision {args.revision}")
+            sys.exit(f"design revision: {args.out} differs from {args.base} with revision {args.revision}"
+                     + (f" and a clk_ref period of {args.clk_ref_period} ns" if args.clk_ref_period is not None else ""))
         print(f"design revision: {args.out} is up to date")
         return
     with open(args.out, "w") as handle:
