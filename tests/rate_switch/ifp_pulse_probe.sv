@@ -5,12 +5,12 @@ module ifp_pulse_probe #(
   parameter string PIN     = "",
   parameter string KIND    = "",
   parameter string UNIT    = "",
-  parameter string ARRIVAL = "",
-  parameter real   LIMIT_NS = 4.1
+  parameter string ARRIVAL = ""
 ) (
-  input logic clk,
-  input logic measuring,
-  input logic report
+  input logic    clk,
+  input logic    measuring,
+  input logic    report,
+  input var real limit_ns
 );
 
   realtime last_rise = -1.0;
@@ -33,7 +33,7 @@ module ifp_pulse_probe #(
             min_low = $realtime - last_fall;
             min_low_at = last_fall;
           end
-          if ($realtime - last_fall < LIMIT_NS) short_pulses++;
+          if ($realtime - last_fall < limit_ns) short_pulses++;
           if (first_low == 0.0) first_low = $realtime - last_fall;
         end
         last_rise = $realtime;
@@ -44,7 +44,7 @@ module ifp_pulse_probe #(
             min_high = $realtime - last_rise;
             min_high_at = last_rise;
           end
-          if ($realtime - last_rise < LIMIT_NS) short_pulses++;
+          if ($realtime - last_rise < limit_ns) short_pulses++;
           if (first_high == 0.0) first_high = $realtime - last_rise;
         end
         last_fall = $realtime;
@@ -62,7 +62,7 @@ module ifp_pulse_probe #(
              PIN, KIND, UNIT, ARRIVAL, min_high, min_high_at, min_low, min_low_at,
              edges, unknown_edges, short_pulses, first_high, first_low);
     if (short_pulses > 0 || unknown_edges > 0 || edges < 100) begin
-      $error("%s: %0d pulses under %.1f ns, %0d unknown edges, %0d edges", PIN, short_pulses, LIMIT_NS,
+      $error("%s: %0d pulses under %g ns, %0d unknown edges, %0d edges", PIN, short_pulses, limit_ns,
              unknown_edges, edges);
     end
   end

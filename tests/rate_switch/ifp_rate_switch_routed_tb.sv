@@ -4,13 +4,20 @@
 // clk_core pulse at each probed pin
 module ifp_rate_switch_routed_tb;
 
-  localparam real REF_HIGH_NS  = 4.167;
-  localparam real REF_LOW_NS   = 4.166;
   localparam real FAB_HALF_NS  = 5.0;
   localparam real RESET_MIN_NS = 300.0;
 
-  // A high phase longer than this at the source is one of clk_half
-  localparam real HALF_PHASE_NS = 6.0;
+  // The clk_ref period and the pulse limit of the level come from the
+  // plusargs, and the figures below follow from the period.
+  real ref_period_ns  = 8.333;
+  real pulse_limit_ns = 4.1;
+  real ref_high_ns;
+  real ref_low_ns;
+  bit  level_read = 1'b0;
+
+  // A high phase at the source longer than the midpoint between those of
+  // clk_ref and clk_half is one of clk_half
+  real half_phase_ns;
 
   // One request in this many also starts a reset
   localparam int RESET_ONE_IN = 20;
@@ -58,9 +65,12 @@ module ifp_rate_switch_routed_tb;
   );
 
   // clocks
+  // clk_ref starts only once the stimulus has read the level at time 0, so
+  // that its first phase is already the level's.
   always begin
-    #(REF_LOW_NS) clk_ref = 1'b1;
-    #(REF_HIGH_NS) clk_ref = 1'b0;
+    wait (level_read);
+    #(ref_low_ns) clk_ref = 1'b1;
+    #(ref_high_ns) clk_ref = 1'b0;
   end
 
   always #(FAB_HALF_NS) clk_fab = !clk_fab;
@@ -81,10 +91,10 @@ module ifp_rate_switch_routed_tb;
     if (`RATE_SWITCH_SOURCE === 1'b1) begin
       source_rise = $realtime;
     end else if (`RATE_SWITCH_SOURCE === 1'b0 && measuring && source_rise >= 0.0) begin
-      if (!source_low_rate && $realtime - source_rise > HALF_PHASE_NS) begin
+      if (!source_low_rate && $realtime - source_rise > half_phase_ns) begin
         source_low_rate = 1'b1;
         low_entries++;
-      end else if (source_low_rate && $realtime - source_rise < HALF_PHASE_NS) begin
+      end else if (source_low_rate && $realtime - source_rise < half_phase_ns) begin
         source_low_rate = 1'b0;
         low_exits++;
       end
@@ -112,7 +122,7 @@ module ifp_rate_switch_routed_tb;
 
   task automatic reset_pulse();
     in_reset = 1'b1;
-    #(random_ns(0.001, 8.333));
+    #(random_ns(0.001, ref_period_ns));
     rst_ref_n = 1'b0;
     #(random_ns(RESET_MIN_NS, 2.0 * RESET_MIN_NS));
     rst_ref_n = 1'b1;
@@ -120,12 +130,30 @@ module ifp_rate_switch_routed_tb;
   endtask
 
   initial begin
+    int period_ps;
+
     void'($value$plusargs("switches=%d", switches));
     void'($value$plusargs("delays=%s", delays));
+
+    // level
+    // The high phase is half the period rounded up to the picosecond, and the
+    // low phase the rest (4.167 and 4.166 ns at 8.333 ns).
+    void'($value$plusargs("ref_period_ns=%f", ref_period_ns));
+    void'($value$plusargs("pulse_limit_ns=%f", pulse_limit_ns));
+    period_ps = $rtoi(ref_period_ns * 1000.0 + 0.5);
+    if (period_ps < 2 || pulse_limit_ns <= 0.0) begin
+      $fatal(1, "rate-switch: no usable clk_ref period (%g ns) or pulse limit (%g ns)", ref_period_ns, pulse_limit_ns);
+    end
+    ref_period_ns = period_ps / 1000.0;
+    ref_high_ns   = ((period_ps + 1) / 2) / 1000.0;
+    ref_low_ns    = (period_ps - (period_ps + 1) / 2) / 1000.0;
+    half_phase_ns = (ref_high_ns + ref_period_ns) / 2.0;
+    level_read    = 1'b1;
+
     $display("rate-switch: routed netlist, delays of the %s corner", delays);
 
     // power-up reset from unknown state
-    #(random_ns(RESET_MIN_NS, RESET_MIN_NS + 8.333));
+    #(random_ns(RESET_MIN_NS, RESET_MIN_NS + ref_period_ns));
     rst_fab_n = 1'b1;
     rst_ref_n = 1'b1;
     repeat (16) @(posedge clk_ref);

@@ -3,31 +3,36 @@
 // Random-phase rate switches and resets of the clock unit, with the shortest clk_core pulse
 module ifp_rate_switch_tb;
 
-  localparam real PULSE_LIMIT_NS     = 4.1;
-  localparam real REF_HIGH_NS        = 4.167;
-  localparam real REF_LOW_NS         = 4.166;
   localparam real FAB_HALF_NS        = 5.0;
   localparam real SCAN_HALF_NS       = 20.0;
   localparam real RESET_MIN_NS       = 300.0;
   localparam real SYNC_CLOCK_TO_Q_NS = 0.35;
 
-  // Outside a reset clk_core stops for at most 10 clk_ref periods in a switch
-  localparam real STOP_LIMIT_NS = 10.0 * (REF_HIGH_NS + REF_LOW_NS);
-
-  // A reset may begin in the middle of a switch, so stops are judged again
-  // only this long after it ends
-  localparam real RESET_SETTLE_NS = 8 * 2.0 * (REF_HIGH_NS + REF_LOW_NS);
-
   // Every clk_core edge follows a clk_ref rising edge by the unit's own delay
   // at most, which is well under a nanosecond at both corners
   localparam real EDGE_DELAY_NS = 1.0;
 
+  // The clk_ref period and the pulse limit of the level come from the
+  // plusargs, and the figures below follow from the period.
+  real ref_period_ns  = 8.333;
+  real pulse_limit_ns = 4.1;
+  real ref_high_ns;
+  real ref_low_ns;
+  bit  level_read = 1'b0;
+
+  // Outside a reset clk_core stops for at most 10 clk_ref periods in a switch
+  real stop_limit_ns;
+
+  // A reset may begin in the middle of a switch, so stops are judged again
+  // only this long after it ends
+  real reset_settle_ns;
+
   // A high phase this long can only come from clk_half
-  localparam real HALF_PULSE_NS = REF_HIGH_NS + 1.0;
+  real half_pulse_ns;
 
   // A high phase longer than that of clk_half, with some room for distortion,
   // means that both source gates were open at once.
-  localparam real OVERLAP_LIMIT_NS = REF_HIGH_NS + REF_LOW_NS + 0.25;
+  real overlap_limit_ns;
 
   // One request in this many also starts a reset
   localparam int RESET_ONE_IN = 20;
@@ -56,9 +61,12 @@ module ifp_rate_switch_tb;
   );
 
   // clocks
+  // clk_ref starts only once the stimulus has read the level at time 0, so
+  // that its first phase is already the level's.
   always begin
-    #(REF_LOW_NS) clk_ref = 1'b1;
-    #(REF_HIGH_NS) clk_ref = 1'b0;
+    wait (level_read);
+    #(ref_low_ns) clk_ref = 1'b1;
+    #(ref_high_ns) clk_ref = 1'b0;
   end
 
   always #(FAB_HALF_NS) clk_fab = !clk_fab;
@@ -117,7 +125,7 @@ module ifp_rate_switch_tb;
             min_low = $realtime - last_fall;
             min_low_at = last_fall;
           end
-          if ($realtime - last_fall < PULSE_LIMIT_NS) short_pulses++;
+          if ($realtime - last_fall < pulse_limit_ns) short_pulses++;
           if (first_low == 0.0) first_low = $realtime - last_fall;
           if ($realtime - last_fall > max_stop) begin
             max_stop = $realtime - last_fall;
@@ -136,17 +144,17 @@ module ifp_rate_switch_tb;
             min_high = $realtime - last_rise;
             min_high_at = last_rise;
           end
-          if ($realtime - last_rise < PULSE_LIMIT_NS) short_pulses++;
+          if ($realtime - last_rise < pulse_limit_ns) short_pulses++;
           if (first_high == 0.0) first_high = $realtime - last_rise;
           if ($realtime - last_rise > max_high) begin
             max_high = $realtime - last_rise;
             max_high_at = last_rise;
           end
-          if ($realtime - last_rise > HALF_PULSE_NS && !rise_with_half) begin
+          if ($realtime - last_rise > half_pulse_ns && !rise_with_half) begin
             phase_faults++;
             if (phase_faults <= 10) $display("%.3f ns: low-rate pulse of clk_core did not start with clk_half", last_rise);
           end
-          if ($realtime - last_rise > OVERLAP_LIMIT_NS) begin
+          if ($realtime - last_rise > overlap_limit_ns) begin
             overlaps++;
             if (overlaps <= 10) $display("%.3f ns: both source gates open, high phase %.3f ns", last_rise, $realtime - last_rise);
           end
@@ -169,7 +177,7 @@ module ifp_rate_switch_tb;
   always @(posedge clk_core) begin
     if (measuring && !in_reset && last_fall >= 0.0 && last_fall > reset_quiet_from) begin
       if ($realtime - last_fall > max_switch_stop) max_switch_stop = $realtime - last_fall;
-      if ($realtime - last_fall > STOP_LIMIT_NS) begin
+      if ($realtime - last_fall > stop_limit_ns) begin
         stop_faults++;
         if (stop_faults <= 10) $display("%.3f ns: clk_core stopped for %.3f ns", $realtime, $realtime - last_fall);
       end
@@ -185,7 +193,7 @@ module ifp_rate_switch_tb;
 `ifdef CLOCK_UNIT_RTL
   always @(posedge dut.half_clear_n) begin
     clear_releases++;
-    #(0.5 * REF_HIGH_NS);
+    #(0.5 * ref_high_ns);
     if (measuring && dut.clk_half !== 1'b0) begin
       clear_faults++;
       if (clear_faults <= 10) $display("%.3f ns: clk_half register clear released with a clk_half edge", $realtime);
@@ -222,18 +230,39 @@ module ifp_rate_switch_tb;
 
   task automatic reset_pulse();
     in_reset = 1'b1;
-    #(random_ns(0.001, 8.333));
+    #(random_ns(0.001, ref_period_ns));
     rst_ref_n = 1'b0;
     #(random_ns(RESET_MIN_NS, 2.0 * RESET_MIN_NS));
     rst_ref_n = 1'b1;
-    #(RESET_SETTLE_NS);
+    #(reset_settle_ns);
     reset_quiet_from = $realtime;
     in_reset = 1'b0;
   endtask
 
   initial begin
+    int period_ps;
+
     void'($value$plusargs("switches=%d", switches));
     void'($value$plusargs("delays=%s", delays));
+
+    // level
+    // The high phase is half the period rounded up to the picosecond, and the
+    // low phase the rest (4.167 and 4.166 ns at 8.333 ns).
+    void'($value$plusargs("ref_period_ns=%f", ref_period_ns));
+    void'($value$plusargs("pulse_limit_ns=%f", pulse_limit_ns));
+    period_ps = $rtoi(ref_period_ns * 1000.0 + 0.5);
+    if (period_ps < 2 || pulse_limit_ns <= 0.0) begin
+      $fatal(1, "rate-switch: no usable clk_ref period (%g ns) or pulse limit (%g ns)", ref_period_ns, pulse_limit_ns);
+    end
+    ref_period_ns    = period_ps / 1000.0;
+    ref_high_ns      = ((period_ps + 1) / 2) / 1000.0;
+    ref_low_ns       = (period_ps - (period_ps + 1) / 2) / 1000.0;
+    stop_limit_ns    = 10.0 * (ref_high_ns + ref_low_ns);
+    reset_settle_ns  = 8 * 2.0 * (ref_high_ns + ref_low_ns);
+    half_pulse_ns    = ref_high_ns + 1.0;
+    overlap_limit_ns = ref_high_ns + ref_low_ns + 0.25;
+    level_read       = 1'b1;
+
     if (delays == "none") begin
       $display("rate-switch: zero delay, no cell or wire delays are annotated");
     end else begin
@@ -241,7 +270,7 @@ module ifp_rate_switch_tb;
     end
 
     // power-up reset from unknown state
-    #(random_ns(RESET_MIN_NS, RESET_MIN_NS + 8.333));
+    #(random_ns(RESET_MIN_NS, RESET_MIN_NS + ref_period_ns));
     rst_ref_n = 1'b1;
     @(negedge clock_reset);
     repeat (8) @(posedge clk_ref);
@@ -259,7 +288,7 @@ module ifp_rate_switch_tb;
       end
     end
     wait (!in_reset);
-    #(STOP_LIMIT_NS);
+    #(stop_limit_ns);
     measuring = 1'b0;
 
     $display("requests %0d, resets %0d, low rate entered %0d times and left %0d times",
@@ -285,8 +314,8 @@ module ifp_rate_switch_tb;
         && low_entries > switches / 10 && low_exits > switches / 10) begin
       $display("RATE-SWITCH PASS (%s)", delays);
     end else begin
-      $display("RATE-SWITCH FAIL (%s): %0d pulses under %.1f ns, %0d unknown edges, %0d stops, %0d overlaps of the source gates, %0d edges late on clk_ref, %0d low-rate pulses off clk_half, %0d clears at a clk_half edge, %0d switches done",
-               delays, short_pulses, PULSE_LIMIT_NS, unknown_edges, stop_faults, overlaps, edge_faults, phase_faults, clear_faults,
+      $display("RATE-SWITCH FAIL (%s): %0d pulses under %g ns, %0d unknown edges, %0d stops, %0d overlaps of the source gates, %0d edges late on clk_ref, %0d low-rate pulses off clk_half, %0d clears at a clk_half edge, %0d switches done",
+               delays, short_pulses, pulse_limit_ns, unknown_edges, stop_faults, overlaps, edge_faults, phase_faults, clear_faults,
                low_entries + low_exits);
       $error("rate switch check failed");
     end

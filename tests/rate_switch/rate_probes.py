@@ -60,7 +60,7 @@ def write_probes(network, path):
         for index, (pin, kind, arrival, unit) in enumerate(network["probe"]):
             out.write(f"ifp_pulse_probe #(.PIN(\"{unescape(pin)}\"), .KIND(\"{kind}\"), .UNIT(\"{unit}\"), "
                       f".ARRIVAL(\"{arrival}\")) probe_{index} (.clk({reference(pin)}), "
-                      f".measuring(measuring), .report(report));\n")
+                      f".measuring(measuring), .report(report), .limit_ns(pulse_limit_ns));\n")
         out.write(f"`define RATE_SWITCH_SOURCE {reference(source[0][0])}\n")
         out.write("initial begin\n")
         out.write(f"  force {reference(network['request'][0][0])} = rate_request;\n")
