@@ -2,6 +2,7 @@
 # Rate switch pulse run of the clock unit: RTL, netlist without delays, and
 # netlist with the slow and fast corners' cell delays.
 # Usage: tools/rate_switch.sh WORK_DIR RTL_DIR SEED THREADS
+# RATE_REF_PERIOD_NS (8.333) and RATE_PULSE_LIMIT_NS (4.1) set the level.
 set -u
 
 work=$1
@@ -15,6 +16,24 @@ sim_exe=${SIM_EXE:-poppy}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 cell_models="$kit/verilog/sg13g2_stdcell.v $kit/verilog/sg13g2_udp.v"
 bench=tests/rate_switch/ifp_rate_switch.f
+
+# Level of the run, in ns to the picosecond
+ref_period=${RATE_REF_PERIOD_NS:-8.333}
+limit_ns=${RATE_PULSE_LIMIT_NS:-4.1}
+for value in "$ref_period" "$limit_ns"; do
+  if ! [[ $value =~ ^[0-9]+([.][0-9]{1,3})?$ ]] || ! awk -v value="$value" 'BEGIN { exit !(value > 0) }'; then
+    echo "RATE-SWITCH FAIL: clk_ref period $ref_period ns or pulse limit $limit_ns ns is not a time in ns"
+    exit 1
+  fi
+done
+if [ -n "${IFP_CLK_REF_PERIOD:-}" ] \
+   && ! awk -v flow="$IFP_CLK_REF_PERIOD" -v bench="$ref_period" 'BEGIN { exit !(flow == bench) }'; then
+  echo "RATE-SWITCH FAIL: IFP_CLK_REF_PERIOD is $IFP_CLK_REF_PERIOD ns, but the run is for $ref_period ns"
+  exit 1
+fi
+if [ "$ref_period" != 8.333 ] || [ "$limit_ns" != 4.1 ]; then
+  echo "rate-switch: clk_ref period $ref_period ns, pulse limit $limit_ns ns"
+fi
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -55,7 +74,7 @@ run() {
   shift
   local log=$work/$name.log
   timeout 120 "$sim_exe" sim --threads "$threads" --top ifp_rate_switch_tb --seed "$seed" \
-    -f "$bench" "$@" $cell_models > "$log" 2>&1
+    "+ref_period_ns=$ref_period" "+pulse_limit_ns=$limit_ns" -f "$bench" "$@" $cell_models > "$log" 2>&1
   local status=$?
   local summary="^(rate-switch|requests|full rate|shortest|longest|clk_half register|RATE-SWITCH|FIGURE)"
   grep -E "$summary" "$log" | grep -v "^FIGURE" | sed "s/^/[$name] /"

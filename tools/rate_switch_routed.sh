@@ -5,6 +5,7 @@
 # Usage: tools/rate_switch_routed.sh WORK_DIR DEF NETLIST SPEF_DIR SEED THREADS
 # RATE_EVERY_SINK=1 watches every sink, which takes about ten minutes a corner
 # on idle cores; RATE_TIMEOUT_S (900 s) bounds each corner's simulation.
+# RATE_REF_PERIOD_NS (8.333) and RATE_PULSE_LIMIT_NS (4.1) set the level.
 set -u
 
 work=$1
@@ -20,7 +21,6 @@ python=${PYTHON:-python3}
 switches=${RATE_SWITCHES:-2000}
 damaged_switches=${RATE_DAMAGED_SWITCHES:-100}
 timeout_s=${RATE_TIMEOUT_S:-900}
-limit_ns=4.1
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 for sram in $SRAMS; do
@@ -29,6 +29,24 @@ done
 models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 bench="-f tests/rate_switch/ifp_rate_switch_routed.f"
+
+# Level of the run, in ns to the picosecond
+ref_period=${RATE_REF_PERIOD_NS:-8.333}
+limit_ns=${RATE_PULSE_LIMIT_NS:-4.1}
+for value in "$ref_period" "$limit_ns"; do
+  if ! [[ $value =~ ^[0-9]+([.][0-9]{1,3})?$ ]] || ! awk -v value="$value" 'BEGIN { exit !(value > 0) }'; then
+    echo "RATE-SWITCH-ROUTED FAIL: clk_ref period $ref_period ns or pulse limit $limit_ns ns is not a time in ns"
+    exit 1
+  fi
+done
+if [ -n "${IFP_CLK_REF_PERIOD:-}" ] \
+   && ! awk -v flow="$IFP_CLK_REF_PERIOD" -v bench="$ref_period" 'BEGIN { exit !(flow == bench) }'; then
+  echo "RATE-SWITCH-ROUTED FAIL: IFP_CLK_REF_PERIOD is $IFP_CLK_REF_PERIOD ns, but the run is for $ref_period ns"
+  exit 1
+fi
+if [ "$ref_period" != 8.333 ] || [ "$limit_ns" != 4.1 ]; then
+  echo "rate-switch-routed: clk_ref period $ref_period ns, pulse limit $limit_ns ns"
+fi
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -55,6 +73,7 @@ simulate() {
   timeout "$timeout_s" "$sim_exe" sim --threads "$threads" --top ifp_rate_switch_routed_tb --seed "$seed" \
     +incdir+"$dir" -sdf "max:ifp_rate_switch_routed_tb.dut=$sdf" +no_notifier \
     -tchk_report "$dir/checks_$name.txt" "+delays=$name" "+switches=$count" \
+    "+ref_period_ns=$ref_period" "+pulse_limit_ns=$limit_ns" \
     $bench "$netlist" $models > "$dir/$name.log" 2>&1
 }
 
@@ -77,12 +96,13 @@ for corner in slow fast; do
   mkdir -p "$dir"
   cells=${cell_corner[$corner]}
 
-  # Delays and the clk_core network from the timer
+  # Delays and the clk_core network from the timer, under the constraints of
+  # the run's clk_ref period
   libs="$PLATFORM_DIR/lib/sg13g2_stdcell_$cells.lib"
   for sram in $SRAMS; do
     libs="$libs $kit/sg13g2_sram/lib/${sram}_${macro_corner[$corner]}.lib"
   done
-  if ! RATE_LIB_FILES="$libs" RATE_DEF=$def RATE_SPEF=$spef_dir/$cells.spef \
+  if ! IFP_CLK_REF_PERIOD=$ref_period RATE_LIB_FILES="$libs" RATE_DEF=$def RATE_SPEF=$spef_dir/$cells.spef \
        RATE_SDF=$dir/ifp.sdf RATE_NETWORK=$dir/network.tsv \
        timeout 300 "$pnr_exe" -threads 1 -exit tests/rate_switch/routed_clock.tcl > "$dir/timer.log" 2>&1 \
      || [ ! -s "$dir/ifp.sdf" ] || [ ! -s "$dir/network.tsv" ]; then
