@@ -79,7 +79,7 @@ scan-shift:
 # zero-delay runs of the workload on the netlist
 power-ratio:
 	test "$(POWER_CORNER)" = slow -o "$(POWER_CORNER)" = typ
-	SIM_EXE=$(SIM_EXE) PYTHON=$(PYTHON) \
+	SIM_EXE=$(SIM_EXE) PYTHON=$(PYTHON) BENCH_PLUSARGS=+period_ns=$(RATE_REF_PERIOD_NS) \
 	  tools/power_activity.sh $(CHECKS_WORK)/power_ratio $(POWER_NETLIST) $(CHECKS_RTL_DIR) $(CHECKS_THREADS) $(POWER_SEED)
 	POWER_NETLIST=$(POWER_NETLIST) POWER_SDC=$(POWER_SDC) POWER_SPEF="$(POWER_SPEF)" \
 	  POWER_LIBERTY=$(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(POWER_CORNER_NAME).lib \
@@ -96,7 +96,7 @@ power-eclipse:
 	for file in $(ECLIPSE_NETLIST) $(ECLIPSE_SPEF) $(ECLIPSE_FULL_SDC) $(ECLIPSE_LOW_SDC); do \
 	  [ -s $$file ] || { echo "RATE-POWER FAIL: $$file is missing"; exit 1; }; \
 	done
-	SIM_EXE=$(SIM_EXE) PYTHON=$(PYTHON) BENCH_PLUSARGS="$(ECLIPSE_PLUSARGS)" taskset -c $(ECLIPSE_CPUS) \
+	SIM_EXE=$(SIM_EXE) PYTHON=$(PYTHON) BENCH_PLUSARGS="+period_ns=$(RATE_REF_PERIOD_NS) $(ECLIPSE_PLUSARGS)" taskset -c $(ECLIPSE_CPUS) \
 	  tools/rate_power_activity.sh $(ECLIPSE_WORK) $(ECLIPSE_NETLIST) $(CHECKS_RTL_DIR) $(ECLIPSE_SEED) full low
 	for rate in full low; do \
 	  sdc=$(ECLIPSE_FULL_SDC); [ $$rate = full ] || sdc=$(ECLIPSE_LOW_SDC); \

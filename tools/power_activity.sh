@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Activity of the workload's busy and idle windows on a gate-level netlist
 # Usage: tools/power_activity.sh WORK_DIR NETLIST RTL_DIR THREADS SEED
+# BENCH_PLUSARGS go to every run, such as the level's +period_ns=.
 set -u
 
 work=$1
@@ -10,6 +11,7 @@ threads=$4
 seed=$5
 
 sim_exe=${SIM_EXE:-poppy}
+plusargs=${BENCH_PLUSARGS:-}
 python=${PYTHON:-python3}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_models="$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
@@ -40,7 +42,7 @@ figure() {
 # Windows from the workload on the RTL
 rtl_log=$work/rtl.log
 timeout 300 "$sim_exe" sim --threads "$threads" --top ifp_tb --seed "$seed" +define+FUNCTIONAL \
-  $bench "$rtl_dir"/*.sv $sram_models $cell_models +test=workload "+seed=$seed" > "$rtl_log" 2>&1
+  $bench "$rtl_dir"/*.sv $sram_models $cell_models +test=workload "+seed=$seed" $plusargs > "$rtl_log" 2>&1
 status=$?
 if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$rtl_log"; then
   grep -E "^(BENCH|ERROR)" "$rtl_log" | head -5
@@ -61,7 +63,7 @@ for part in busy idle; do
   from=$(( window[${part}_start_ns] * 1000 ))
   to=$(( window[${part}_end_ns] * 1000 ))
   timeout 3600 "$sim_exe" sim --threads "$run_threads" --top ifp_tb --seed "$seed" +define+FUNCTIONAL -nospecify \
-    $bench "$netlist" $sram_models $cell_models +test=workload "+seed=$seed" \
+    $bench "$netlist" $sram_models $cell_models +test=workload "+seed=$seed" $plusargs \
     --activity "$work/${part}_nets.saif" --activity-from "$from" -timeout "$to" \
     --status "$work/$part.status" --status-ended > "$work/$part.log" 2>&1 &
   eval "${part}_job=$!"
