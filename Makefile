@@ -190,16 +190,14 @@ views:
 	$(STAMP) --title "Abstract of ifp" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
 	ls -l $(VIEWS)
 
-# The committed LEF and timing models, renewed from the views just built. The
-# grade's timing models go to a folder of their own, and its abstract must
-# be the base's.
+# The committed LEF and timing models, renewed from the views just built.
+# The grade's views go to a folder of their own.
 COMMITTED_VIEWS = views$(if $(GRADE_SUFFIX),/ifp$(GRADE_SUFFIX))
 .PHONY: commit-views
 commit-views:
 	mkdir -p $(COMMITTED_VIEWS)
-	cp $(VIEWS)/ifp_full_slow.lib $(VIEWS)/ifp_full_fast.lib \
+	cp $(VIEWS)/ifp.lef $(VIEWS)/ifp_full_slow.lib $(VIEWS)/ifp_full_fast.lib \
 	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib $(COMMITTED_VIEWS)/
-	$(if $(GRADE_SUFFIX),cmp views/ifp.lef $(VIEWS)/ifp.lef,cp $(VIEWS)/ifp.lef views/)
 
 # View checks: each timing model in a top-level run against the flat block,
 # and the abstract against the die and the pin order. The flat block is timed

@@ -140,6 +140,15 @@ mode-timing:
 	  done; done; \
 	done
 
+# Hold at the SRAM inputs in mode full at the fast corner, as the flow reads
+# it after global routing, beside sign-off's figure at those pins
+.PHONY: sram-hold
+sram-hold:
+	$(CLOCK_CHECK) SRAM_DB=$(FLOW_RESULTS)/5_1_grt.odb SRAM_SDC=constraints/ifp_full.sdc SRAM_PARASITICS=-global_routing \
+	  taskset -c $(FLOW_CPUS) $(PNR_EXE) -exit -no_init flow/sram_hold.tcl 2>&1 | grep "^sram hold"
+	awk -F'\t' '$$1 == "slack" && $$2 == "min" && $$6 ~ /[.]u_macro\// {print $$5, $$6}' \
+	  $(SIGNOFF_FULL)/timing/full/fast_1p32V_m40C/sta.tsv | sort -g | head -5 | sed 's/^/sram hold at sign-off: /' | grep . 
+
 # The same distortion stage by stage, with the worst sink of each class
 # (ungated, one gate, two gates in series, SRAM port) and its path
 clock-trace:

@@ -36,9 +36,10 @@ sdc = ["constraints/ifp_shift.sdc"]
 vars = { IFP_CLK_REF_PERIOD = "7.5" }
 
 # Hand-off views of the grade, rebuilt by make views GRADE=133. Its abstract
-# is the base's.
+# has the base's outline and pins, with obstructions and antenna figures of
+# its own routing.
 [[rebuilt]]
-committed = "views/ifp.lef"
+committed = "views/ifp_133/ifp.lef"
 built = "build/views_133/ifp.lef"
 
 [[rebuilt]]

@@ -37,7 +37,8 @@ module ifp_rate_power_tb;
   localparam int BUDGET      = 2400;
 
   localparam real FAB_PERIOD_NS = 10.0;
-  localparam real REF_PERIOD_NS = 8.333;
+  // clk_ref period of the level under test (+period_ns=), 8.333 ns by default
+  real REF_PERIOD_NS = 8.333;
   localparam real STALL_NS      = 250000.0;
   localparam real WATCHDOG_NS   = 4.0e6;
 
@@ -431,6 +432,7 @@ module ifp_rate_power_tb;
   // Main
   initial begin : main
     real fab_phase_ns;
+    void'($value$plusargs("period_ns=%f", REF_PERIOD_NS));
     void'($value$plusargs("rate=%s", rate));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("flip=%d", flip));
@@ -440,8 +442,8 @@ module ifp_rate_power_tb;
     if (rate != "full" && rate != "low") fail({"+rate must be full or low, not '", rate, "'"});
     low_rate = rate == "low";
     fab_phase_ns = random_ns(0.0, FAB_PERIOD_NS);
-    $display("ifp_rate_power_tb: rate %s, seed %0d, clk_fab phase %0.3f ns, vectors %s", rate, seed,
-             fab_phase_ns, folder);
+    $display("ifp_rate_power_tb: rate %s, seed %0d, clk_ref %0.3f ns, clk_fab phase %0.3f ns, vectors %s", rate,
+             seed, REF_PERIOD_NS, fab_phase_ns, folder);
 
     fork
       run_ref_clock();
