@@ -14,12 +14,12 @@
 # release 1.2 layout, both measured on its routed DEF), so the centre and the
 # figures here are taken that much higher.
 
-proc duty_session {mode snapshot choose centre tag} {
+proc duty_session {mode snapshot choose centre tag {band 12}} {
   set ::env(DUTY_MODE) $mode
   set ::env(DUTY_DB) $snapshot
   set ::env(DUTY_CHOOSE) $choose
   set ::env(DUTY_CENTRE) $centre
-  set ::env(DUTY_BAND) 12
+  set ::env(DUTY_BAND) $band
   set ::env(DUTY_OUT) $::env(OBJECTS_DIR)/duty_${tag}_changes.txt
   set ::env(DUTY_REPORT) $::env(OBJECTS_DIR)/duty_${tag}_$mode.tsv
   set log $::env(LOG_DIR)/4_cts_duty_${tag}_$mode.txt
@@ -94,13 +94,41 @@ proc correct_duty {target_ps bias_ps} {
   set full [duty_session full $snapshot 0 0 after]
   set low [duty_session low $snapshot 0 0 after]
   set after [format "full %.1f ps, low %.1f ps" [duty_worst $full $bias_ps] [duty_worst $low $bias_ps]]
-  file delete $snapshot
-
   set worst [expr {max([duty_worst $full $bias_ps], [duty_worst $low $bias_ps])}]
   set lines [list \
     "duty: slow corner, placement estimates less $bias_ps ps, mode low [format %+.1f $shift] ps from mode full, centre $centre ps" \
     "duty: before $before" \
     "duty: after [llength [lsearch -all -inline -not $changes {}]] head changes, $after, target $target_ps ps"]
+
+  # Delay chains, only where the heads and leaves leave the target missed
+  if {$worst > $target_ps} {
+    # Only sinks well outside the band that the heads leave, so that the
+    # branches already inside the target keep their tree
+    duty_session full $snapshot 2 $centre chains 20
+    set in [open $::env(OBJECTS_DIR)/duty_chains_changes.txt]
+    set chains [lsearch -all -inline -not [split [string trim [read $in]] \n] {}]
+    close $in
+    foreach change $chains {
+      lassign $change name old new
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+        error "duty: $name is not a $old here"
+      }
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      $inst setDoNotTouch 1
+      puts "duty: chain $name $old to $new"
+    }
+    detailed_placement
+    check_placement
+    write_db $snapshot
+    set full [duty_session full $snapshot 0 0 chained]
+    set low [duty_session low $snapshot 0 0 chained]
+    set worst [expr {max([duty_worst $full $bias_ps], [duty_worst $low $bias_ps])}]
+    lappend lines [format "duty: after %d chain changes, full %.1f ps, low %.1f ps" [llength $chains] \
+      [duty_worst $full $bias_ps] [duty_worst $low $bias_ps]]
+  }
+  file delete $snapshot
   if {$worst > $target_ps} {
     lappend lines "duty: the target of $target_ps ps is not met on the estimates"
   }

@@ -1,6 +1,8 @@
 # Duty-cycle distortion of clk_core in one mode at the slow corner, on a saved
-# stage of the flow, and for DUTY_CHOOSE = 1 the head cell sizes of each gate
-# branch that centre its sinks in the window
+# stage of the flow, for DUTY_CHOOSE = 1 the head cell sizes of each gate
+# branch that centre its sinks in the window, and for DUTY_CHOOSE = 2 the
+# sizes of the buffers and inverters above the leaves of sinks still off
+# the centre
 
 set mode $::env(DUTY_MODE)
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -118,7 +120,7 @@ proc summary {values} {
 set values [measure_all]
 puts "duty: $mode before: [llength $sinks] sinks in [dict size $branches] branches, [summary $values]"
 
-if {$::env(DUTY_CHOOSE)} {
+if {$::env(DUTY_CHOOSE) == 1} {
   set centre $::env(DUTY_CENTRE)
 
   # Head cells of a branch: the buffers and inverters that its gate drives,
@@ -343,6 +345,124 @@ if {$::env(DUTY_CHOOSE)} {
     puts [format "duty: branch %-45s %5d sinks %7.1f to %7.1f ps" $branch [llength $list] \
       [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
   }
+}
+
+# Delay chains
+# The tree builder delays a branch near the root with a string of buffers
+# that each drive one cell of about 10 fF. A sg13g2_buf_8 at that load
+# lengthens the high phase by 8 to 9 ps, so four of them put a branch 35 ps
+# off the others, which neither the gate heads nor the leaf driver can take
+# back, and a buf_4 that drives a gate alone shortens it by 28 ps. Each
+# buffer or inverter above a sink off the centre, through unit gates, with
+# 64 sinks below it at most, is sized for those sinks.
+if {$::env(DUTY_CHOOSE) == 2} {
+  set centre $::env(DUTY_CENTRE)
+  set band $::env(DUTY_BAND)
+  set is_sink {}
+  foreach pin $sinks {
+    dict set is_sink $pin 1
+  }
+
+  proc output_net {inst} {
+    set master [[$inst getMaster] getName]
+    set pin [expr {[string match sg13g2_inv_* $master] ? "Y" : [string match sg13g2_*lgcp_1 $master] ? "GCLK" : "X"}]
+    [$inst findITerm $pin] getNet
+  }
+
+  proc unit_gate {inst} {
+    expr {[string match sg13g2_*lgcp_1 [[$inst getMaster] getName]] && ![string match u_clocks.* [$inst getName]]}
+  }
+
+  proc sinks_below {inst limit} {
+    global is_sink
+    set found {}
+    set front [list $inst]
+    while {[llength $front]} {
+      set next {}
+      foreach cell $front {
+        foreach term [[output_net $cell] getITerms] {
+          if {[$term isOutputSignal]} continue
+          set load [$term getInst]
+          set name [string map {\\ {}} "[$load getName]/[[$term getMTerm] getName]"]
+          if {[dict exists $is_sink $name]} {
+            lappend found $name
+          } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} [[$load getMaster] getName]] || [unit_gate $load]} {
+            lappend next $load
+          } else {
+            return {}
+          }
+        }
+      }
+      if {[llength $found] > $limit} {
+        return {}
+      }
+      set front $next
+    }
+    return $found
+  }
+
+  proc chain_cost {pins centre} {
+    set worst 0.0
+    foreach pin $pins {
+      set worst [expr {max($worst, abs([distortion $pin] - $centre))}]
+    }
+    return $worst
+  }
+
+  # Cells above each sink off the centre, leaf first, up to its gate or the
+  # clock unit, with 64 sinks below them at most
+  set root_net [[[$block findInst u_clocks.u_tmux_core.u_cell] findITerm Y] getNet]
+  set cells {}
+  foreach pin $sinks {
+    if {abs([distortion $pin] - $centre) <= $band} continue
+    lassign [split $pin /] inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    while {$net ne $root_net} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[unit_gate $inst]} {
+        set net [[$inst findITerm CLK] getNet]
+        continue
+      }
+      if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} break
+      if {[dict exists $cells [$inst getName]]} break
+      set below [sinks_below $inst 64]
+      if {![llength $below]} break
+      dict set cells [$inst getName] $below
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+
+  set changes {}
+  dict for {name pins} $cells {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    regexp {^sg13g2_(buf|inv)_} $master -> kind
+    set best $master
+    set best_cost [chain_cost $pins $centre]
+    if {$best_cost <= $band} continue
+    foreach size {2 4 8 16} {
+      swap $inst sg13g2_${kind}_$size
+      set trial [chain_cost $pins $centre]
+      if {$trial < $best_cost - 1.0} {
+        set best_cost $trial
+        set best sg13g2_${kind}_$size
+      }
+    }
+    swap $inst $best
+    puts [format "duty: chain cell %s %s, %d sinks below, chosen %s at %.1f ps from the centre" \
+      $name $master [llength $pins] $best $best_cost]
+    if {$best ne $master} {
+      lappend changes "$name $master $best"
+    }
+  }
+
+  set out [open $::env(DUTY_OUT) w]
+  puts $out [join $changes \n]
+  close $out
+  set values [measure_all]
+  puts "duty: $mode after [llength $changes] chain changes of [dict size $cells] cells: [summary $values] (centre $centre ps)"
 }
 
 set out [open $::env(DUTY_REPORT) w]

@@ -80,3 +80,29 @@ proc keep_port_buffers {reach_um} {
   puts "port buffers: $kept output ports with a buffer at the pin, kept from repair, $strengthened made buf_4;\
     new buffers at [llength $added]: $added"
 }
+
+# Legalization after the tree can carry a kept port buffer away from its pin
+# (one went 130 um at the 133 MHz grade), so each one farther than reach_um
+# goes back to its pin.
+proc return_port_buffers {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set returned {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set buffer [port_buffer_driver $bterm]
+    if {$buffer eq ""} continue
+    lassign [port_pin_site $bterm [$buffer getMaster]] x y
+    lassign [$buffer getLocation] bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+    if {$distance <= $reach_um} continue
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend returned "[$bterm getName] ([format %.0f $distance] um)"
+  }
+  if {[llength $returned]} {
+    detailed_placement
+    check_placement
+  }
+  puts "port buffers: [llength $returned] returned to their pins from over $reach_um um: $returned"
+}

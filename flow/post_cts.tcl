@@ -63,6 +63,7 @@ source $::env(FLOW_DIR)/duty.tcl
 correct_duty 28 6.0
 detailed_placement
 check_placement
+return_port_buffers 70
 estimate_parasitics -placement
 report_modes 4_cts -placement
 
