@@ -196,7 +196,7 @@ ECO_CHANGE_rehearsal = tests/eco/rehearsal.tcl
 ECO_CHANGE_overload = tests/eco/overload.tcl
 
 .PHONY: eco eco-check
-eco: $(FLOW_WORK)/floorplan/floorplan.mk
+eco: $(FLOW_WORK)/floorplan/floorplan.mk $(BUILD)/revision_1/synth/ifp.v
 	test -f $(FLOW_RESULTS)/6_final.odb
 	test -n "$(ECO_CHANGE_$(ECO))"
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS)
