@@ -18,6 +18,25 @@ ifp,setup_slack_ns,0.677092
 ifp,synth_cells,33264
 ifp,timed_endpoints,43106
 ifp,wire_length_um,2.81368e+06
+ifp_133,bench_busy_end_ns,612016
+ifp_133,bench_busy_start_ns,185956
+ifp_133,bench_core_cycles_per_interferogram,2367
+ifp_133,bench_idle_end_ns,637096
+ifp_133,bench_idle_start_ns,612096
+ifp_133,cell_area_um2,658850
+ifp_133,core_area_um2,3.43295e+06
+ifp_133,die_area_um2,3.51544e+06
+ifp_133,die_aspect_ratio,1.49998
+ifp_133,excepted_endpoints,10490
+ifp_133,exceptions,23
+ifp_133,hold_slack_ns,0.084167
+ifp_133,max_delays_ns,7.5
+ifp_133,period_ns,7.5
+ifp_133,power_mw,24.6054
+ifp_133,setup_slack_ns,0.100297
+ifp_133,synth_cells,33264
+ifp_133,timed_endpoints,43106
+ifp_133,wire_length_um,2.78897e+06
 ifp_eco,bench_busy_end_ns,678716
 ifp_eco,bench_busy_start_ns,205336
 ifp_eco,bench_core_cycles_per_interferogram,2367
