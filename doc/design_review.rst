@@ -576,3 +576,183 @@ figure that asked for it.
        the release layout (run closure-6).
      - ``make power-ratio``; run record *Closure*, section *Release 1.3
        trials*
+
+Review of the 133 MHz speed grade
+---------------------------------
+
+The plan's section *The 133 MHz speed grade* was reviewed against the
+requirements and the worst-path record of release 1.3, by recomputing its
+budgets and working cases through it. The review was made after the first
+trial layout of the grade (run signoff-14a), not before it. The derived
+periods, uncertainties and crossing bounds, the 30 failing endpoints and the
+POS row of the margin table were recomputed and agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - At 7.5 ns the ``clk_ref`` high phase is 3.75 ns, so the requirements'
+       4.1 ns minimum pulse of ``clk_core`` fails on every cycle, and the plan
+       sets 3.69 ns in its place. Its split of the 60 ps of room gives the
+       block 35 ps and the pin 25 ps, while the plan's duty-cycle budget is
+       40 ps, which would leave 20 ps at the pin. Nothing times the pin's
+       share, and the SRAM clock pins' own pulse limits were not checked.
+     - Serious
+     - The 4.1 ns target stays met at 120 MHz and is stated as not met at
+       the grade, which takes 3.69 ns (the README's grade table and the
+       integration notes). The 35 ps is the limit of the clock check on the
+       sign-off parasitics, where the 40 ps budget was the estimate's, so the
+       pin keeps 25 ps only while the block measures 35 ps or less; the
+       grade measures 31.4 ps. The macros' Liberty asks a pulse of 0.4 ns.
+       The pin's share is not timed, because ``clk_ref`` keeps an ideal
+       waveform at both grades.
+     - ``make rate-switch-routed GRADE=133`` (3.69 ns, 2,000 switches at
+       both corners); ``make check-clock GRADE=133``; run record *Speed
+       grade at 133 MHz*
+   * - V2
+     - The read table did not add up for seven macros: budget, credit and
+       derated skew gave CT0 0.339 ns where its slack is 0.112 ns, and the
+       FFT banks 0.50 to 0.65 ns too much. The margin before skew of CT0 and
+       CAL0 was taken from those slacks.
+     - Serious
+     - The table left out the data path from the macro's output to the read
+       register (a repair buffer of 0.227 ns at CT0, 0.154 ns at CAL0, up to
+       0.65 ns of logic at the FFT banks). It now has a column of its own,
+       and the report script rebuilds every slack from its figures and stops
+       on a difference over 1 ps. It was seen to refuse a report with one
+       access altered by 10 ps and one with a setup altered by 10 ps.
+     - ``scripts/macro_margins.py``; run grade-margins-1
+   * - V3
+     - The skew at POS is one fixed move sized on the 1.3 tree, while the
+       grade builds a tree of its own. POS needs a lead of about 0.1 ns
+       without derates; the move gave 0.14 ns in the flow's estimate. CT0
+       would not close by the same move if its tree lost its order, and the
+       duty-cycle stage runs after the move and can shift the arrivals.
+     - Serious
+     - Each read is judged on the grade's routed layout by its sign-off
+       slack, with the lead measured there (run record *Speed grade at 133
+       MHz*, table of the grade's reads). On the grade's layout the POS read
+       has +0.109 ns and every other read more, CT0 keeps its order, and the
+       check of the clock tree counts the moved pin in the skew. No margin
+       beyond zero slack is asked, and the move is not sized for each macro.
+     - Sign-off timing of ``ifp_133``; ``make check-clock GRADE=133``;
+       run grade-margins-2
+   * - V4
+     - Static IR drop follows the current, which grows by 8.333/7.5 at the
+       grade, and the plan did not rescale the 1.3 figure.
+     - Moderate
+     - The grade's sign-off IR check runs with the grade's own activity at
+       7.5 ns: 0.042% on VDD and 0.036% on VSS (run grade-record-1),
+       against 0.037% and 0.036% at 120 MHz.
+     - Sign-off IR check of ``ifp_133``
+   * - V5
+     - Smaller points: ``clk_half`` was given as 16.666 ns in one table and
+       16.667 ns in another; the derates cost POS 0.105 ns net of the credit,
+       not 0.2 ns; the grade differs from the 120 MHz level in its flow
+       settings and scan order too, not in one number.
+     - Minor
+     - The plan's text is corrected. Both tables derive ``clk_half`` as twice
+       the period, and the uncertainty of 16.666 ns is 0.5 ns.
+     - Sign-off sdc check of ``ifp`` and ``ifp_133``
+
+Found in reading release 1.3
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The 1.3 record puts the POS macro's clock pin 0.23 ns after its read
+       register's, which reads as a tree fault. Without derates the two pins
+       are 0.03 ns apart, and most of the 0.23 ns is the 5% derate on the
+       clock paths below the shared point.
+     - Moderate
+     - The condition for a read is its sign-off slack. The margin table gives
+       the arrivals with and without derates side by side.
+     - Runs grade-measure-2 and grade-margins-1
+   * - H2
+     - The 4.1 ns minimum pulse cannot hold at 7.5 ns.
+     - Serious
+     - As V1.
+     - As V1
+   * - H3
+     - The crossings, ``rst_ref_n`` and the scan crossings were bounded by
+       8.333 ns written out in five places, which a faster ``clk_ref`` would
+       leave one period too long.
+     - Moderate
+     - Every bound is one ``clk_ref`` period, derived in the constraints, and
+       the specification's limits hold every ``set_max_delay`` to it.
+     - Sign-off sdc check (8.333 ns at ``ifp``, 7.5 ns at ``ifp_133``)
+   * - H4
+     - 3% of 8.333 ns is 0.24999 ns, under the specification's 0.25 ns, so a
+       derived uncertainty that is only rounded to the femtosecond fails the
+       sdc check.
+     - Minor
+     - Each derived uncertainty is rounded up to the next picosecond.
+     - Sign-off sdc check of ``ifp`` (34 of 34 items, 0.25 ns)
+   * - H5
+     - The cell ceiling of 66,000 was multiplied by a size ratio of 1.5.
+     - Minor
+     - The specification's limits now give a ratio of 1.0. The size check
+       counts 31,987 logic cells, buffers and ties aside, against 66,000.
+     - Sign-off size check
+   * - H6
+     - The release 1.3 runs at the release commit reused the build of an
+       earlier commit.
+     - Moderate
+     - Release 1.4 is made from a clean checkout of its release commit with
+       an empty ``build/``.
+     - Run record *Release 1.4*
+   * - H7
+     - The README gave 33,239 cells and 42 spare modules in its opening and
+       33,264 and 43 in its table.
+     - Minor
+     - Both give 33,264 cells after synthesis (the sign-off size check) and
+       43 spare modules (the floorplan check), with their runs.
+     - README
+   * - H8
+     - The integration notes said that the timer reads a rarely enabled
+       macro's power low but gave the chip no bound.
+     - Moderate
+     - An upper figure for the macros, from the measured accesses and each
+       macro's energy per access in its typical Liberty, stands beside the
+       timer's figure at both grades.
+     - ``scripts/macro_power_bound.py``; integration notes, section *Power
+       budget*
+   * - H9
+     - From an empty ``build/`` the sign-off of the metal revision failed its
+       size, equivalence and gate-level checks, because nothing built the
+       revision's reference netlist (run signoff-14a).
+     - Moderate
+     - ``make eco`` builds that netlist first.
+     - ``make signoff``; run record *Release 1.4*
+   * - H10
+     - On the grade's first layout one spectrum port buffer lay 144 um from
+       its pin, carried there by legalization after the tree.
+     - Minor
+     - After the tree's last legalization, a port buffer more than 70 um
+       from its pin goes back to it.
+     - ``make check-port-buffers GRADE=133``
+   * - H11
+     - On the grade's first layout the duty-cycle distortion was 51.8 ps in
+       mode full at the slow corner, from a delay chain of four buf_8 cells
+       at about 10 fF above 49 ungated registers, and from a buf_4 feeding a
+       unit gate alone.
+     - Serious
+     - Where the gate heads leave the target missed, the duty-cycle stage
+       sizes the cells above each sink still more than 20 ps off the centre:
+       31.4 ps at the grade. The 120 MHz layout meets its target before this
+       pass and is unchanged.
+     - ``make check-clock GRADE=133``

@@ -1038,3 +1038,310 @@ placement of the frozen RTL the worst read slack was +0.45 ns (CT0 and CAL0),
 POS had +0.67 ns and TW +1.92 ns. The FFT banks give data after about 5.4 ns
 and had at least 1.39 ns to spare. The stream and AHB port paths had at least
 2.2 ns, and the reset inputs 1.3 ns.
+
+The 133 MHz speed grade
+-----------------------
+
+The block has a second level, ``ifp_133``, with ``clk_ref`` at 133 MHz. It
+is the same RTL, netlist and floorplan as the 120 MHz level ``ifp``, laid out
+again against the faster clock, and it keeps the outline, the pins and the
+pin order of the 120 MHz layout, so that it drops into the chip's floorplan
+unchanged. ``clk_fab`` and ``clk_scan`` and every port budget stay as they
+are at 120 MHz.
+
+Both grades read the same mode constraints. The constraints take the
+``clk_ref`` period from ``IFP_CLK_REF_PERIOD`` (8.333 ns unless it is set)
+and derive every figure that follows from it, so the grade's constraints
+differ from the 120 MHz level's in that one number. Its layout differs more:
+the flow adds the skew at POS and a hold margin at the SRAM pins, described
+below, and the scan chains are stitched on the grade's own placement.
+
+.. list-table:: Figures of the two grades, as the constraints derive them
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Rule
+     - 120 MHz
+     - 133 MHz
+   * - ``clk_ref`` and ``clk_core`` at full rate
+     - period
+     - 8.333 ns
+     - 7.5 ns
+   * - ``clk_half`` and ``clk_core`` at low rate
+     - twice the period
+     - 16.666 ns
+     - 15.0 ns
+   * - Setup uncertainty of ``clk_ref`` and full-rate ``clk_core``
+     - 3%, rounded up to the next ps
+     - 0.25 ns
+     - 0.225 ns
+   * - Setup uncertainty of ``clk_half`` and low-rate ``clk_core``
+     - 3%, rounded up to the next ps
+     - 0.5 ns
+     - 0.45 ns
+   * - Hold uncertainty
+     - fixed
+     - 0.05 ns
+     - 0.05 ns
+   * - Crossings, ``rst_ref_n``, scan crossings (``set_max_delay``)
+     - one ``clk_ref`` period
+     - 8.333 ns
+     - 7.5 ns
+   * - Minimum pulse of ``clk_core``
+     - 4.1 ns scaled by the period, to the ps
+     - 4.100 ns
+     - 3.690 ns
+   * - Room for duty-cycle error, half period less the minimum pulse
+     - 
+     - 67 ps
+     - 60 ps
+
+The rounding matters at 120 MHz, because 3% of 8.333 ns is 0.24999 ns,
+which lies under the specification's 0.25 ns. The 4.1 ns minimum pulse of the
+requirements belongs to the 120 MHz block and cannot hold at 7.5 ns, where
+the ``clk_ref`` high phase is 3.75 ns. The grade takes 3.69 ns, the same
+share of the period. Of its 60 ps of room, the block's duty-cycle budget
+takes 35 ps, which leaves 25 ps for the duty-cycle error of ``clk_ref`` at
+the pin. The other targets of the grade are those of the 120 MHz level:
+insertion delay of 3.0 ns at full rate and 3.6 ns through the divider,
+``clk_core`` skew of 0.6 ns with the SRAM clock pins and any deliberate skew
+counted in, idle standard-cell power at most 15% of full load (at 133 MHz),
+at most 2,400 core cycles an interferogram, and the same IR drop, layers
+and decks.
+
+Timing at 7.5 ns
+~~~~~~~~~~~~~~~~
+
+The release 1.3 layout, timed by sign-off under the grade's constraints
+(run grade-measure-1), misses setup only in mode full at the slow corner:
+30 endpoints, 3.485 ns in all. Twenty-eight are the POS read registers, by
+0.119 to 0.131 ns, and two are ``u_spectral.product_b`` bits, by 7 ps, from
+a path of logic depth. No macro input, crossing into ``clk_core`` or path
+of the clock unit misses, and hold is unchanged (+0.027 ns at the fast
+corner). The record *Speed grade* gives every mode and corner.
+
+The table gives each macro's worst read path at 7.5 ns on the same layout,
+from the timer's reports of the sign-off parasitics (``scripts/macro_margins.tcl``
+and ``scripts/macro_margins.py``, run grade-margins-1). The access is the
+macro's clock-to-data delay with the 5% derate, as sign-off applies it. The
+budget is 7.5 ns less the 0.225 ns of uncertainty, the read register's setup,
+the access and the data path from the macro's output to the read register. The macro pin is the late arrival of the launching edge and
+the read register the early arrival of the capturing one, both derated; the
+two columns after them give the same pins without derates. The margin before
+skew is the slack that the read would have with the two pins at the same
+arrival without derates: the slack less the read register's nominal arrival
+after the macro's.
+
+.. list-table:: Read paths of the ten macros at 7.5 ns, mode full, slow corner, on the release 1.3 layout (run grade-margins-1); times in ns
+   :header-rows: 1
+
+   * - Macro (read port)
+     - Access
+     - After the macro
+     - Setup
+     - Budget
+     - CRPR
+     - Macro pin, derated
+     - Read register, derated
+     - Macro pin, no derate
+     - Read register, no derate
+     - Slack
+     - Margin before skew
+   * - ``u_pos`` B
+     - 6.950
+     - 0.000
+     - 0.321
+     - 0.003
+     - 0.092
+     - 2.079
+     - 1.853
+     - 1.980
+     - 1.951
+     - -0.131
+     - -0.101
+   * - ``u_ct0`` A
+     - 6.845
+     - 0.227
+     - 0.355
+     - -0.152
+     - 0.144
+     - 1.869
+     - 1.989
+     - 1.780
+     - 2.093
+     - 0.112
+     - -0.202
+   * - ``u_ct1`` A
+     - 6.821
+     - 0.001
+     - 0.328
+     - 0.126
+     - 0.124
+     - 1.824
+     - 1.946
+     - 1.737
+     - 2.037
+     - 0.371
+     - 0.071
+   * - ``u_cal0`` A
+     - 6.806
+     - 0.154
+     - 0.336
+     - -0.021
+     - 0.134
+     - 1.931
+     - 1.879
+     - 1.839
+     - 1.978
+     - 0.061
+     - -0.078
+   * - ``u_cal1`` A
+     - 6.810
+     - 0.000
+     - 0.327
+     - 0.137
+     - 0.138
+     - 2.025
+     - 1.801
+     - 1.929
+     - 1.896
+     - 0.051
+     - 0.084
+   * - ``u_fft0`` A
+     - 5.587
+     - 0.497
+     - 0.487
+     - 0.703
+     - 0.103
+     - 2.100
+     - 1.893
+     - 2.000
+     - 1.993
+     - 0.600
+     - 0.607
+   * - ``u_fft1`` A
+     - 5.590
+     - 0.613
+     - 0.510
+     - 0.561
+     - 0.105
+     - 2.048
+     - 1.929
+     - 1.951
+     - 2.030
+     - 0.547
+     - 0.467
+   * - ``u_fft2`` A
+     - 5.584
+     - 0.654
+     - 0.517
+     - 0.520
+     - 0.092
+     - 2.047
+     - 1.889
+     - 1.949
+     - 1.988
+     - 0.455
+     - 0.416
+   * - ``u_fft3`` A
+     - 5.585
+     - 0.524
+     - 0.488
+     - 0.678
+     - 0.105
+     - 2.031
+     - 1.931
+     - 1.934
+     - 2.033
+     - 0.682
+     - 0.584
+   * - ``u_tw`` A
+     - 5.460
+     - 0.220
+     - 0.366
+     - 1.228
+     - 0.092
+     - 2.016
+     - 1.917
+     - 1.920
+     - 2.018
+     - 1.222
+     - 1.124
+
+CT0 and CAL0 have no margin before skew (-0.20 and -0.08 ns), because a
+repair buffer between the macro and the read register takes 0.227 and
+0.154 ns of their budget, but the tree already clocks their read registers
+0.31 and 0.14 ns after the macro without derates, so their reads close at
++0.112 and +0.061 ns. The slack of each row equals its budget and credit
+less the derated arrival of the macro pin after the read register, and the
+report script checks that to the picosecond. POS has neither: its
+clock pin arrives 0.03 ns after its read register's without derates and
+0.23 ns after with them.
+
+The POS read is the only one that needs help. It is a 512x32 two-port macro,
+and its access at the load of one read register is 6.95 ns at the slow
+corner, with the 5% derate. The reconvergence credit covers only the part of
+the two clock paths above the point that they share, which is three levels
+below the root, so the 5% derates on the rest of the two paths cost 0.197 ns,
+0.105 ns net of the 0.092 ns credit, although the two clock pins arrive
+within 0.03 ns of each other. Its budget is only 3 ps.
+The condition for a read is its sign-off slack, not the order of its clock
+pins. The 512x64 macros (CT0, CT1, CAL0, CAL1) close at +0.05 to +0.37 ns
+with the tree's own arrivals, CT0 and CAL0 only through the order that the
+tree happened to give them, and the 256-word macros keep at least +0.45 ns.
+The grade's layout builds a tree of its own, so each read is judged again on
+it by its sign-off slack; a 512x64 macro whose read misses there takes the
+same move as POS below.
+
+We build the skew at POS alone, and only on its read port. After the tree is
+built, the port's clock gate (``u_pos.u_gate_b``), whose only load is the
+macro's ``B_CLK``, is moved from its leaf net to the input net of the buffer
+that drives that leaf. That takes one leaf buffer (about 0.14 ns at the slow
+corner) off the macro's clock, and the read registers stay where they are.
+The move is below the point that the two paths share, so the reconvergence
+credit stays. The read closes once the macro's clock leads its read
+registers by about 0.1 ns without derates, since its margin before skew is
+-0.101 ns and each ps of lead gains about 1.05 ps of slack. The write port and the other nine macros
+keep the tree's own arrivals. On the first layout of the grade the flow's
+placement estimate read 0.044 ns before the move and 0.184 ns after it.
+
+The move costs little elsewhere:
+
+- Macro inputs of the read port (``B_ADDR``, ``B_MEN``, ``B_REN``) are
+  captured about 0.14 ns earlier. They had at least 5.67 ns of setup slack at
+  7.5 ns on the 1.3 layout.
+- Hold at those pins gains the same 0.14 ns, since the capture edge comes
+  earlier. No register is delayed, so the read registers' scan inputs keep
+  their hold.
+- The gate's enable check (``u_pos.u_gate_b`` ``GATE``) loses 0.14 ns of
+  setup, against several ns of slack.
+- Insertion delay does not grow, because the macro gets earlier and no sink
+  later. The POS read port was among the latest ``clk_core`` sinks on the
+  1.3 layout (2.08 ns against a latest sink of 2.13 ns), so moving it
+  earlier keeps it inside the spread, and the skew figure (SRAM pins
+  included) is judged on the routed block by ``make check-clock``.
+
+The move comes before the timing repair and the duty-cycle stage, so both
+work on the moved tree, and the stage may resize the buffer above the gate.
+The lead, each read's slack and the skew are therefore judged on the routed
+layout, not on the flow's estimate. The grade's own tree also has delay
+chains that the 120 MHz tree lacks: strings of buf_8 cells, each driving one
+cell of about 10 fF, which lengthen the high phase by 8 to 9 ps apiece, and
+buf_4 cells that feed a unit gate alone and shorten it by 28 ps. Where the
+gate heads and leaf drivers leave the duty-cycle target missed, the stage
+sizes the cells above every sink still more than 20 ps off the centre, for
+the sinks below each of them. A kept port buffer that legalization after the
+tree has carried more than 70 um from its pin goes back to it.
+
+The two ``u_spectral.product_b`` bits, 7 ps short, are logic depth, and
+close by the flow's timing repair against the grade's constraints, which the
+grade's layout runs from the same netlist. The macro inputs, the crossings
+into ``clk_core`` (each held to one 7.5 ns period by ``set_max_delay``) and
+the paths of the clock unit had room at 7.5 ns on the 1.3 layout and need
+nothing of their own. The repair keeps a hold margin of its own at the SRAM inputs. The flow read
+0.1 ns there on the 1.3 layout where sign-off read +0.027 ns (``u_ct1``
+``A_DIN``, fast corner), because the flow's last repair sees global-route
+parasitics. The grade's flow gives every SRAM clock pin a hold uncertainty
+of 0.15 ns instead of 0.05 ns, so the repair leaves 0.1 ns more at each
+SRAM input than elsewhere.
