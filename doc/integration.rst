@@ -213,6 +213,99 @@ rather than by the enable at that edge, which reads a rarely enabled macro
 low (the twiddle memory most of all); the record *Power* gives the access
 counts beside it.
 
+For the chip's budget the table below gives an upper figure for the macros
+beside the timer's. Each macro's accesses per interferogram, counted on the
+routed netlist at full rate (run eclipse-4, the same at low rate), are
+weighed by its energy per read and per write in its typical Liberty (the
+internal power of a rising clock edge with that port's enables, such as
+26.0 pJ a read and 33.5 pJ a write for the 256-word two-port macro), at the
+full-rate throughput of one interferogram every 2,367 core cycles, with the
+macro's leakage added. ``scripts/macro_power_bound.py`` makes the table; the
+timer's figures are the sign-off power check of the busy window at each
+grade (runs power-busy-4 and power-busy-133), and the script refuses a
+timer run at the other grade's period. The bound is the figure to budget,
+since the timer reads the macros at less than half of it. With the bound in
+place of the timer's macro figure, the busy power at full rate would be
+26.48 - 8.94 + 19.65 = 37.2 mW at 120 MHz and 29.38 - 9.93 + 21.83 = 41.3 mW
+at 133 MHz.
+
+.. list-table:: Upper bound of the SRAM macros' power from their accesses, beside the timer's figure, busy window, typical corner
+   :header-rows: 1
+
+   * - Macro
+     - Reads, writes per interferogram
+     - Bound at 120 MHz (mW)
+     - Timer at 120 MHz (mW)
+     - Bound at 133 MHz (mW)
+     - Timer at 133 MHz (mW)
+   * - ``u_fft0.u_macro``
+     - 1,216.09, 1,280
+     - 3.774
+     - 2.050
+     - 4.193
+     - 2.279
+   * - ``u_fft1.u_macro``
+     - 1,215.91, 1,280
+     - 3.774
+     - 2.052
+     - 4.193
+     - 2.281
+   * - ``u_fft2.u_macro``
+     - 1,216.09, 1,280
+     - 3.774
+     - 2.108
+     - 4.193
+     - 2.341
+   * - ``u_fft3.u_macro``
+     - 1,215.91, 1,280
+     - 3.774
+     - 2.107
+     - 4.193
+     - 2.341
+   * - ``u_tw.u_macro``
+     - 511, 0
+     - 0.674
+     - 0.150
+     - 0.749
+     - 0.167
+   * - ``u_ct0.u_macro``
+     - 256, 64
+     - 1.154
+     - 0.134
+     - 1.282
+     - 0.148
+   * - ``u_ct1.u_macro``
+     - 256, 64
+     - 1.154
+     - 0.171
+     - 1.282
+     - 0.190
+   * - ``u_cal0.u_macro``
+     - 64, 64
+     - 0.484
+     - 0.048
+     - 0.537
+     - 0.054
+   * - ``u_cal1.u_macro``
+     - 64, 64
+     - 0.484
+     - 0.056
+     - 0.537
+     - 0.062
+   * - ``u_pos.u_macro``
+     - 256, 64
+     - 0.605
+     - 0.059
+     - 0.672
+     - 0.065
+   * - Total
+     - 6,271, 5,440
+     - 19.651
+     - 8.935
+     - 21.833
+     - 9.928
+
+
 .. list-table::
    :header-rows: 1
    :widths: 26 14 60
@@ -402,12 +495,107 @@ DRC and LVS. The hand-off views are those of the base. A metal revision
 gets views of its own from ``make views`` on its layout if the chip takes
 it.
 
+The 133 MHz grade
+-----------------
+
+The block comes in a second speed grade, ``ifp_133``, with ``clk_ref`` at
+7.5 ns (133.3 MHz), so ``clk_core`` at 7.5 ns at full rate and 15.0 ns at low
+rate, and ``clk_fab`` and ``clk_scan`` unchanged. It has the outline, pins,
+pin order and power pins of the 120 MHz layout, so the chip's floorplan is
+the same for both. Its layout is routed again, so its GDS, netlist, SPEF and
+timing models are its own, and its abstract differs from the 120 MHz one
+only inside the outline: the obstructions and the antenna figures of its pins
+follow its own routing, while the size, every pin's shapes, layers and order
+and the supply pins are the same (compared shape by shape on the committed
+abstracts). The views are built by ``make views GRADE=133`` into
+``build/views_133`` and committed in ``views/ifp_133``. The grade's port
+budgets are those of the 120 MHz level. Its scan outputs are timed against
+``clk_core`` at 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Figure (run grade-try-2)
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - ``clk_core`` insertion, mode ``full`` (mean / latest)
+     - 1.968 / 2.136 ns
+     - 0.910 / 1.009 ns
+     - at most 3.0 ns at the slow corner
+   * - ``clk_core`` insertion, mode ``low`` (mean / latest)
+     - 2.433 / 2.600 ns
+     - 1.099 / 1.198 ns
+     - at most 3.6 ns at the slow corner
+   * - ``clk_core`` skew with the SRAM clock pins
+     - 0.452 ns
+     - 0.244 ns
+     - at most 0.6 ns
+   * - ``clk_core`` duty-cycle distortion (full / low)
+     - 31.4 / 22.7 ps
+     - 19.5 / 17.8 ps
+     - 35 ps
+   * - Shortest ``clk_core`` pulse in 2,000 rate switches
+     - 3.719 ns
+     - 3.730 ns
+     - 3.69 ns
+
+``clk_ref`` at the pin. The requirements' minimum pulse of 4.1 ns cannot be
+met at 7.5 ns, whose half period is 3.75 ns, and the grade does not meet it.
+The grade takes 3.69 ns instead, 4.1 ns scaled by the period. The block
+distorts the duty cycle by at most 35 ps (31.4 ps measured), so each phase
+of ``clk_ref`` at the pin must be at least 3.725 ns: the duty-cycle error
+of ``clk_ref`` at the pin may be at most 25 ps, a duty cycle of 49.67% to
+50.33%. The block's constraints time ``clk_ref`` with an ideal waveform, so
+this share is not timed inside the block.
+
+Timing models. ``views/ifp_133`` holds ``ifp_full_slow.lib``,
+``ifp_full_fast.lib``, ``ifp_low_slow.lib`` and ``ifp_low_fast.lib`` of the
+grade, with library names ``ifp_133_MODE_CORNER``, written as for the
+120 MHz level and checked against the grade's flat block by ``make
+check-views GRADE=133`` (10 ps tolerance). The chip must time the grade with
+its own models, because the clock tree and the port paths differ.
+
+Power of the grade, at the typical corner with the same method as the
+120 MHz level (the grade has no power goal):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Case
+     - Power
+     - Method and run
+   * - Full rate, busy
+     - 29.38 mW
+     - Sign-off power check on the workload's busy window at 7.5 ns,
+       ``signoff/ifp_133_power_busy.toml``, run power-busy-133
+   * - Low rate (eclipse), busy
+     - 15.18 mW
+     - Rate power bench at 7.5 ns (``clk_core`` 66.7 MHz), ``make
+       power-eclipse GRADE=133``, run eclipse-133
+   * - Idle, clocks running
+     - 2.56 mW
+     - Sign-off power check on the workload's idle window,
+       ``signoff/ifp_133_power_idle.toml``, run power-idle-133
+   * - Idle standard-cell power against full load, slow corner
+     - 13.24%
+     - ``make power-ratio GRADE=133`` (15% at most), run grade-try-2
+
+A metal-only change on the grade is not part of release 1.4. The grade
+carries the same 43 spare modules, but ``make eco`` and its sign-off run on
+the 120 MHz layout only.
+
 Open items
 ----------
 
-Nothing is open at release 1.3: the idle standard-cell power, which missed
-the specification's 15% on the first 1.3 candidate (15.12%), is 13.95% of
-full load (see *Power budget*). The figures nearest their limits are the
-hold slack into the SRAM data pins at the fast corner (0.027 ns), the model
-differences above (8.9 ps against 10 ps) and the duty-cycle
-distortion in mode ``full`` at the slow corner (28.2 ps against 35 ps).
+At release 1.4 the 120 MHz level is the layout of release 1.3, unchanged
+(``6_final.def`` MD5 1351abf1), and its figures above stand. The grade does
+not meet the requirements' 4.1 ns minimum pulse, which cannot hold at
+7.5 ns; it holds 3.69 ns, and ``clk_ref`` must keep its duty-cycle error at
+the pin within 25 ps (see *The 133 MHz grade*). The figures nearest their
+limits are the hold slack into the SRAM data pins at the fast corner
+(0.027 ns at 120 MHz, 0.089 ns at 133 MHz), the grade's setup slack
+(+0.100 ns), its duty-cycle distortion (31.4 ps against 35 ps) and the model
+differences (8.9 ps against 10 ps at 120 MHz).

@@ -525,3 +525,106 @@ standard-cell area with the utilization of the core.
      - 0
      - \-
      - Release 1.3
+   * - signoff-14a
+     - 1270370
+     - ``make signoff`` from an empty build: the base rebuilt as release
+       1.3's ``6_final.def`` (MD5 1351abf1); ``ifp`` FAIL on the views
+       (stamps) only; first grade layout: ``ifp_133`` FAIL on the views and
+       the record, duty-cycle 51.8 ps and one port buffer at 144 um;
+       ``ifp_eco`` FAIL without the revision netlist
+     - 0.677 (ifp), 0.109 (ifp_133)
+     - 0.000
+     - 0.027, 0.077
+     - \-
+     - 0
+     - 659,157 um2
+     - Speed grade at 133 MHz
+   * - eco-14b
+     - 1270370 with the revision netlist built
+     - ``signoff run signoff/ifp_eco.toml`` on the base of signoff-14a:
+       SIGNOFF PASS ifp_eco, 32 passed
+     - 0.677
+     - 0.000
+     - 0.027
+     - \-
+     - 0
+     - \-
+     - Speed grade at 133 MHz
+   * - grade-measure-2
+     - 892097a
+     - ``signoff run signoff/ifp_133.toml -D variant=base --only timing``
+       on the release 1.3 layout: 30 endpoints fail in full at slow
+     - -0.131
+     - -3.485
+     - 0.027
+     - \-
+     - \-
+     - \-
+     - Speed grade at 133 MHz
+   * - grade-margins-1
+     - 5f3e741
+     - Read margins of the ten macros at 7.5 ns on the release 1.3 layout
+     - -0.131 (POS)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Speed grade at 133 MHz
+   * - grade-try-2
+     - the changes of 4bee5ae, committed after the run
+     - Grade layout from the tree on, with the delay chains sized and the
+       port buffers returned: ``ifp_133`` 31 passed, FAIL on the views and
+       record only; every own check passes (duty 31.4 ps, port buffers
+       74.1 um)
+     - 0.100
+     - 0.000
+     - 0.088 (0.084 in shift)
+     - 0
+     - 0
+     - 658,850 um2
+     - Speed grade at 133 MHz
+   * - grade-margins-2
+     - 5f3e741
+     - Read margins on the grade's layout: POS leads its read registers by
+       0.209 ns without derates
+     - 0.113 (POS)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Speed grade at 133 MHz
+   * - grade-record-1
+     - 892097a
+     - ``signoff run signoff/ifp_133.toml --record`` on grade-try-2 with its
+       views committed: SIGNOFF PASS ifp_133, 32 passed
+     - 0.100
+     - 0.000
+     - 0.088 (0.084 in shift)
+     - \-
+     - 0
+     - 658,850 um2
+     - Speed grade at 133 MHz
+   * - power-busy-4, power-idle-4, eclipse-4
+     - 1270370
+     - Power of the 120 MHz layout again: busy 26.483 mW, idle 2.438 mW,
+       eclipse 26.617 and 13.747 mW, with the access counts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Speed grade at 133 MHz
+   * - power-busy-133, power-idle-133, eclipse-133
+     - 892097a
+     - Power of the grade: busy 29.381 mW, idle 2.563 mW, rate bench
+       29.538 mW at full rate and 15.185 mW at low rate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Speed grade at 133 MHz

@@ -370,7 +370,7 @@ constraints.
        43.1 ps in mode low at the slow corner, over 35 ps. ``make
        check-port-buffers`` failed: the buffer of ``spc_tdata[28]`` 144.3 um
        from its pin.
-   * - grade-try-2, 4bee5ae
+   * - grade-try-2, the changes of 4bee5ae (committed after the run)
      - Delay chains sized in the duty-cycle stage; port buffers returned to
        their pins after the tree
      - All met: distortion 31.4 and 22.7 ps, port buffers within 74.1 um,
@@ -583,6 +583,55 @@ is a repair chain. Next on the worst setup path we would try a retimed
 split of the butterfly's multiply, which is an RTL change and is not made
 here, or a seed or density change of the layout; on hold, a margin of its
 own on the synchronizer's first stages.
+
+Power
+-----
+
+All at the typical corner with the sign-off parasitics of the grade's
+layout, from zero-delay activity of gate-level runs at 7.5 ns. The grade
+has no power goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 120 MHz
+     - 133 MHz
+     - Runs
+   * - Busy window, sign-off power check
+     - 26.483 mW
+     - 29.381 mW
+     - power-busy-4, power-busy-133
+   * - Idle window, sign-off power check
+     - 2.438 mW
+     - 2.563 mW
+     - power-idle-4, power-idle-133
+   * - Whole workload (``power_mw``)
+     - 22.46 mW
+     - 24.61 mW
+     - closure-6, grade-record-1
+   * - Rate bench, full rate, busy
+     - 26.617 mW
+     - 29.538 mW
+     - eclipse-4, eclipse-133
+   * - Rate bench, low rate, busy
+     - 13.747 mW
+     - 15.185 mW (51.4% of full)
+     - eclipse-4, eclipse-133
+   * - Idle standard-cell power against full load, slow corner
+     - 13.95%
+     - 13.24%
+     - signoff-14a, grade-try-2
+   * - SRAM macros, upper bound from the accesses (timer)
+     - 19.651 mW (8.935)
+     - 21.833 mW (9.928)
+     - eclipse-4 counts; power-busy-4, power-busy-133
+
+The busy power grows by 10.9%, a little less than the clock's 11.1%,
+because leakage and the clock-independent part stay. The grade's runs are
+``signoff run signoff/ifp_133_power_busy.toml --only power`` (and
+``_idle``), ``make power-eclipse GRADE=133`` and ``make power-ratio
+GRADE=133``, whose benches run ``clk_ref`` at 7.5 ns (``+period_ns=7.5``).
 
 What was not run
 ----------------
