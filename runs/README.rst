@@ -628,3 +628,16 @@ standard-cell area with the utilization of the core.
      - \-
      - \-
      - Speed grade at 133 MHz
+   * - release-1.4
+     - 4df86b9, clean clone, empty build
+     - ``make signoff``: SIGNOFF PASS ifp (32), ifp_133 (33), ifp_eco (32),
+       every own check passing; ``make views`` equal to the committed views;
+       ``--release``: SIGNOFF PASS ifp (32, eight faults), ifp_133 (33,
+       seven faults), ifp_eco (32)
+     - 0.677 (ifp), 0.100 (ifp_133)
+     - 0.000
+     - 0.027, 0.084
+     - \-
+     - 0
+     - 659,157 and 658,850 um2
+     - Release 1.4
