@@ -24,3 +24,8 @@ The release run failed on its planted faults alone::
 The fault of the clock check cannot be judged while that check fails on a
 clean copy, which is the open duty-cycle item. The release bars therefore
 fail, and release 1.0 is not signed off.
+
+From the README
+---------------
+
+Release 1.1 superseded release 1.0.

@@ -67,3 +67,10 @@ are nominal, with the corners scaled from them; ``rst_ref_n`` is timed by
 its maximum delay alone; power activity comes from a run without cell
 delays. The mutant score is 26 of 30 and 16 of 20, with the survivors
 listed in the report.
+
+From the README
+---------------
+
+At the release the views of closure-3 were committed and nothing was
+pending. Release 1.2 superseded release 1.1, which stays buildable from its
+commit.

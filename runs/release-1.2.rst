@@ -135,3 +135,8 @@ hold ``scan_en`` at 0 and leave the scan outputs out; the extraction rules
 are nominal, with the corners scaled from them; ``rst_ref_n`` is timed by
 its maximum delay alone; power activity comes from a run without cell
 delays. The mutant score is 26 of 30 and 16 of 20.
+
+From the README
+---------------
+
+Release 1.3 superseded release 1.2, which stays buildable from its commit.

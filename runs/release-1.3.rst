@@ -363,3 +363,9 @@ again and gave::
 Its setup slack is +0.699 ns (full, slow) and its hold slack +0.047 ns
 (fast), as on the base. The rehearsal on the 1.3 base is signed off. It was
 run in the working tree, not in a clean clone.
+
+From the README
+---------------
+
+Release 1.4 superseded release 1.3 and carries its 120 MHz layout
+unchanged.

@@ -97,3 +97,38 @@ A metal-only change on the grade was not made, and is not part of this
 release. The release runs were made on one machine. ``.ci/run`` passed on a
 clean clone of eb01589 (the release commit with documents only added) with
 ``HOME`` unset, in 17 minutes at low priority beside ``make signoff``.
+
+From the README
+---------------
+
+Release 1.4 is signed off at both grades. The committed views name the last
+commit that changed the layout's sources (974e2ab); those of the 120 MHz
+level differ from the views of release 1.3 in that line only.
+
+What the release closed: the grade is laid out and signed off
+(``SIGNOFF PASS ifp_133``, run grade-record-1) with every own check at its
+own figures: the routed 2,000-switch run at 3.69 ns, insertion delay,
+skew, duty-cycle distortion, the idle ratio, port buffers, scan shift and
+the floorplan check. The POS read, 0.131 ns short on the 1.3 layout at 7.5 ns, closes by
+moving the clock gate of its read port ahead of its leaf buffer
+(+0.113 ns). The duty-cycle stage now sizes the delay chains of a tree that
+misses its target, and port buffers that legalization carries away go back
+to their pins. Both grades read one set of constraints with the period as a
+variable, and the 120 MHz level gives exactly its old figures and the same
+``6_final.def`` as release 1.3. ``make signoff`` builds and signs off
+``ifp``, ``ifp_133`` and ``ifp_eco``. The plan's section *The 133 MHz speed
+grade* was reviewed; its findings and those of reading release 1.3 are in
+the design review (sections *Review of the 133 MHz speed grade* and *Found
+in reading release 1.3*). The SRAM macros' power has an upper bound beside
+the timer's at both grades (integration notes, section *Power budget*).
+
+The grade's other figures, from run grade-try-2, which the README's table
+of the grade leaves out since they pass as at ``ifp``: throughput 2,367
+core cycles an interferogram (``test=workload``, limit 2,400), and the
+bench and gate-level runs pass (bit-exact); the frozen check passes against
+the 120 MHz ``6_final.def``, and the abstract has the same size and pin
+shapes (outline, pins and pin order as the 120 MHz layout); utilization
+52.9% with the spare cells (limit 53%, 50 to 56), 43 modules, floorplan
+check passing; the sign-off IR drop (3% per rail), routing (Metal1 to
+Metal5), DRC, LVS and antenna checks pass; 8 chains shift bit-exact in the
+routed netlist; the LEF and Liberty checks pass at the 10 ps tolerance.
