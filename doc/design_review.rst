@@ -756,3 +756,120 @@ Found in reading release 1.3
        31.4 ps at the grade. The 120 MHz layout meets its target before this
        pass and is unchanged.
      - ``make check-clock GRADE=133``
+
+Review of the square derivative
+-------------------------------
+
+The plan's section *The square derivative* was reviewed against the
+requirements and the records of release 1.4, by a reviewer who took no part
+in it. The reviewer recomputed the outline, every macro place and channel
+width, the pin capacity of each edge, the macros' pin sides from their LEF
+views, the read strips, the FFT loop's geometry, the grid's stripes and feed
+points, and the insertion estimate, and found those figures right but for
+the cases below. The review was committed before the derivative's first
+layout. Trial runs of the flow on the derivative were made before it, and
+their findings are in the next table. Rows Q1, Q2, Q4 and Q5 are cases
+raised on the floorplan generator's rules and on release 1.4 before the
+section was written. The review's own cases are Q3 and Q6 to Q8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - TW has no legal place between CT1 and CAL1: the gap is 285 um, 205 um
+       between halos, for a 416.64 um macro. The generator of release 1.4
+       puts it 140 um above the core's south edge, over both macros, and
+       does not notice, because it checks no pair that includes TW.
+     - Serious
+     - Where TW does not fit between the south pair, it goes 140 um above
+       them (a halo and a 30 um read strip for each side), with the FFT
+       block above it. The generator checks every pair of macros for
+       overlap and two halos and every macro for the core, and stops on a
+       violation.
+     - ``make check-floorplan``, which runs the generator on an arrangement
+       with TW sunk into the south pair and must see it stop; floorplan
+       check of ``ifp_square``
+   * - Q2
+     - POS moved down by one channel (80 um) lies under 21 of the 64
+       read-data pins of CT0 and of CAL0, the two tightest 512x64 reads, and
+       its halo seals the north pocket to about 205 x 232 um for the 98 AHB
+       pins.
+     - Serious
+     - POS stands 140 um below the north pair (halo, read strip, 30 um of
+       rows for the register bus, halo), so the strips of CT0 and CAL0 are
+       clear, and the north pair stands 100 um below the north edge, so the
+       AHB pins have the whole edge.
+     - Floorplan check of ``ifp_square``; the sign-off slack of the CT0 and
+       CAL0 reads on the derivative's tree (run record *Square derivative*)
+   * - Q3
+     - The derivative's 1:1 outline departs from the requirements' 1.5:1
+       rectangle. Read against the requirements alone, the level either
+       fails the outline or relaxes it.
+     - Serious
+     - The departure is by design, at the die area and utilization of
+       ``ifp``, and is the derivative's own figure: its specification's
+       limits give an outline of 0.99 to 1.01 and the die area band of
+       ``ifp``. ``ifp``, ``ifp_133`` and ``ifp_eco`` keep 1.5:1. The plan,
+       this table and the README's table of the derivative say so.
+     - Sign-off goals ``die_aspect_ratio`` and ``die_area_um2`` at every
+       level
+   * - Q4
+     - The IR-drop feed points are one file, generated for the 1.5:1 grid.
+       Over a 1,875 um die, 7 of its 38 VDD columns lie outside the die,
+       and its rows stop 345 to 435 um short of the top.
+     - Serious
+     - Each level has its own feed-point file, written from its own placed
+       grid with the chip's straps at ``ifp``'s pitch and direction, and
+       checked against that grid by every ``make signoff``. The integration
+       notes give both.
+     - ``make signoff`` (feed points checked against each level's placed
+       grid); the IR-drop check of ``ifp_square``
+   * - Q5
+     - At release 1.4 ``make signoff`` ran the two grades on CPU sets 0-7
+       and 7-14, 16 threads on 15 CPUs, and the early runs and own checks
+       were not pinned. CI ran 18 threads on 15 CPUs. Runs side by side
+       then slow each other, and a run's time does not repeat.
+     - Minor
+     - ``make signoff`` runs two waves on disjoint sets, 0-7 with 8 threads
+       and 8-14 with 7 (``ifp`` beside ``ifp_square``, then ``ifp_133``
+       beside ``ifp_eco``), with synthesis, the early runs and the own
+       checks pinned to their level's set. CI pins its function checks,
+       layout steps and model checks to 0-5, 6-10 and 11-14, and logs the
+       time of each step.
+     - ``make signoff`` and ``.ci/run``, run record *Release 1.5*
+   * - Q6
+     - The insertion estimate took the north strip's registers as the
+       farthest sinks. They are ``u_ahb``'s, on ``clk_fab``, which has no
+       insertion limit. The farthest ``clk_core`` sinks are CT0's and
+       CAL0's far-end read registers, 2,434 um from ``clk_ref`` against
+       2,401 um at ``ifp``.
+     - Minor
+     - The plan names those registers and gives 2.16 ns and 2.64 ns, scaled
+       from ``ifp``'s 2.132 ns and 2.599 ns.
+     - ``make check-clock LEVEL=ifp_square``
+   * - Q7
+     - Moving the north pair down does not give the register bus a second
+       way out: no signal crosses a 512x64 macro north to south, so every
+       wire still passes the 285.44 um opening between CT0 and CAL0 and an
+       8-row band below it. The resampler's band is 86 um of rows beside
+       POS's read strip, not 116 um.
+     - Minor
+     - The plan gives the move's real reason (full pin pitch, rows for the
+       port buffers), keeps ``u_ahb`` next to the opening, and gives 86 um.
+     - Global-route congestion over the opening and the band (run record
+       *Square derivative*)
+   * - Q8
+     - The plan gave the corner gap as 285.76 um (it is 285.44 um with the
+       east pair on the site grid), said POS lies under no read pin of CT0
+       or CAL0 (17 of each lie above it), and said POS sits in the gap at
+       ``ifp`` (it sits below it).
+     - Minor
+     - The three statements are corrected. The read pins over POS keep
+       their strips clear, with 30 um of rows to POS's halo.
+     - Floorplan check of ``ifp_square`` (halos and read strips)

@@ -1345,3 +1345,285 @@ nothing of their own. The repair keeps a hold margin of its own at the SRAM inpu
 parasitics. The grade's flow gives every SRAM clock pin a hold uncertainty
 of 0.15 ns instead of 0.05 ns, so the repair leaves 0.1 ns more at each
 SRAM input than elsewhere.
+
+The square derivative
+---------------------
+
+The block has a third level, ``ifp_square``, for a chip whose slot for the
+frame processor is square. It is the 120 MHz block from the same RTL and the
+same synthesized netlist, with every limit of ``ifp`` except the aspect
+ratio: the die is 1:1 instead of the requirements' 1.5:1, by design, at the
+same die area and the same 53% utilization. Every interface stays on its
+edge (frame stream west, spectrum stream east, AHB and ``irq`` north,
+clocks, resets and test ports south). The floorplan, pin places and pin
+order, power grid, clock tree and spare cells are its own, made by the same
+scripts from an arrangement file and a pin file of its own.
+
+Outline
+~~~~~~~
+
+The area of ``ifp``'s die, 3,515,436 um², is a square of 1874.95 um. The
+nearest side on both the site grid (0.48 um) and the row grid (490 rows of
+3.78 um inside the 11.34 um margins) is 1874.88 um, which gives a die of
+3,515,175 um² (0.99993 of ``ifp``'s) and a core of 1854.72 x 1852.20 um.
+The expected cell area is the same 0.668 mm², so the core is filled to 54.0%
+by the floorplan generator's estimate, as at ``ifp``.
+
+What binds is width. Two 512x64 macros side by side take 1568.96 of the
+1854.72 um, and with the east pair on the last site-grid place inside the
+core (x = 1080.00 um) they leave 285.44 um between them at the north and
+south edges, 205.44 um between their halos. At ``ifp`` the same gap is
+707 um, so TW sits in it, and POS sits just below it, beside the north pair
+rather than under it. Here neither fits (POS needs 765 um with its halos,
+TW 497 um), and the FFT block, 1485.66 um wide, fits only where no corner
+macro is. The square therefore stacks everything between the corner pairs
+in one column: TW, the two FFT rows and POS, in the order of the data flow
+from south to north, with the units' logic in the bands between them and
+beside them.
+
+Macro places
+~~~~~~~~~~~~
+
+Every macro keeps its orientation and the side that its pin edge faces at
+``ifp``. Places are the lower-left corners that the floorplan generator
+writes, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 22 32
+
+   * - Macro
+     - Place (x, y)
+     - Orient.
+     - Pin edge faces
+     - Why here
+   * - ``u_ct0``
+     - 10.08, 1572.06
+     - R0
+     - south, the band above POS
+     - ingest writes it from the west pins, the resampler reads it
+   * - ``u_ct1``
+     - 10.08, 11.34
+     - MX
+     - north, the strip below TW
+     - the other half of the ping-pong pair
+   * - ``u_cal0``
+     - 1080.00, 1572.06
+     - R0
+     - south
+     - the spectral stage reads it on its way to the east pins
+   * - ``u_cal1``
+     - 1080.00, 11.34
+     - MX
+     - north
+     - the other calibration bank
+   * - ``u_pos``
+     - 594.24, 1212.12
+     - R0
+     - south, the resampler's band
+     - the resampler reads the positions with every tap
+   * - ``u_fft0``, ``u_fft1``
+     - 194.40 and 977.76, 879.06
+     - R0
+     - south, the FFT channel
+     - the butterfly loop
+   * - ``u_fft2``, ``u_fft3``
+     - 194.40 and 977.76, 541.80
+     - MX
+     - north, the FFT channel
+     - the butterfly loop
+   * - ``u_tw``
+     - 729.12, 342.72
+     - R0
+     - south, the strip above the south pair
+     - twiddles cross one 80 um gap to the butterfly, as at ``ifp``
+
+The rules that give these places are those of ``ifp`` with three data of
+their own. TW goes centred above the south corner macros with 140 um
+between (a halo, a 30 um read strip and 30 um more for the other side's
+strip, and a halo), since it has no room between them. The FFT block goes
+80 um (two halos) above TW, with the FFT channel of 200 um as at ``ifp``.
+POS goes centred 140 um below the north corner macros, for the same reason
+as TW. The north corner macros stand 100 um below the north edge, so that
+the AHB pins have the whole edge (see Pins below). The generator checks
+every pair of macros for overlap and for two halos between them, and every
+macro for the core, and stops on a violation. An arrangement with TW sunk
+into the south pair is kept among the test inputs, and the floorplan check
+runs the generator on it and must see it stop.
+
+Channels, from the south edge to the north edge along the column, and
+across:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Between
+     - Width
+     - Holds
+   * - south pair's tops and TW
+     - 140.04 um
+     - CT1's, CAL1's and TW's read strips, TW's twiddle registers
+   * - TW and the south FFT row
+     - 80.30 um
+     - two halos only
+   * - south and north FFT rows (FFT channel)
+     - 200.29 um
+     - the bank read strips and the butterfly
+   * - north FFT row and POS
+     - 196.09 um
+     - the resampler and nonlinearity unit (116 um of rows, 86 um beside
+       POS's own read strip)
+   * - POS and the north pair's bottoms
+     - 140.17 um
+     - CT0's and CAL0's read strips, then 30 um (8 rows) for the register
+       bus
+   * - north pair's tops and the north edge
+     - 100.14 um
+     - 60 um of rows: AHB port buffers and registers
+   * - CT1 and CAL1, and CT0 and CAL0, across
+     - 285.44 um
+     - the clock unit (south), the AHB register logic (north)
+   * - FFT block and the west or east core edge
+     - 184.3 um
+     - the stream FIFOs, ingest and the spectral stage's output side
+
+Every read strip is free: the strips of CT1 and CAL1 run 40 to 70 um above
+the pair, TW's 40 to 70 um below TW, which leaves their strips side by side
+with no overlap where TW's x range (729 to 1146 um) meets CT1's (to 795 um)
+and CAL1's (from 1080 um). CT0's and CAL0's strips run 40 to 70 um below the
+pair, and POS's halo begins 100 um below it. POS reaches under the ends of
+both macros: 17 of CT0's read-data pins (bits 47 to 63) and 17 of CAL0's
+(bits 0 to 16) lie above it. Their read strips stay clear, with 30 um of
+rows between each strip and POS's halo, so every read register sits at its
+pins. At ``ifp`` POS sits 80 um below the north pocket but beside CT0 and
+CAL0, not under them. The FFT banks' strips are those of ``ifp``.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 12 12 28
+
+   * - Edge
+     - Pins
+     - Free stretch
+     - Pitch
+     - Layer
+     - Behind the pins
+   * - west
+     - 67
+     - 1289.38 um (242.68 to 1532.06)
+     - 10.08 um
+     - Metal3
+     - port buffers, ``u_stream_in`` (665 um of edge used)
+   * - east
+     - 43
+     - 1289.38 um
+     - 10.08 um
+     - Metal3
+     - port buffers, ``u_stream_out``
+   * - north
+     - 98
+     - 1854.72 um, the whole edge
+     - 10.08 um
+     - Metal4
+     - 60 um of rows: port buffers, then ``u_ahb``
+   * - south
+     - 24
+     - 205.44 um between the south pair's halos
+     - 7.68 um
+     - Metal4
+     - the clock unit behind ``clk_ref`` (120 x 45 um), scan and reset buffers
+
+With the north pair at the north edge, as at ``ifp``, the 98 north pins
+would have the 205.44 um between the halos, a pitch of 2.06 um (four
+Metal4 tracks). The pins would fit, but their 98 port buffers and the
+``u_ahb`` logic (12,700 um² of cells, about 24,000 um² at the placement
+density) would share a pocket of 205 x 191 um above POS's halo. Moving the
+north pair down by 100 um gives the pins the whole edge at the full pitch
+(98 pins at 10.08 um take 978 um, centred over the pocket and the two
+macros) and gives their port buffers 60 um of rows under them. It costs
+100 um of the column, which comes out of the resampler's band (86 um of
+rows beside POS's read strip against 94 um at ``ifp``, counted the same
+way). It does not give the register bus another way out. No signal crosses
+a 512x64 macro from north to south (Metal1 to Metal4 are blocked over it
+and Metal5 carries the grid's stripes), so every wire between the north
+strip and the rest of the block still passes the 285.44 um opening between
+CT0 and CAL0, and below it the 8-row band between their read strips and
+POS's halo. ``u_ahb`` therefore sits in the pocket next to the opening,
+with only the port buffers out along the strip, and the global route is
+read over the opening and that band.
+
+The south edge loses pitch (7.68 um against 10.08 um), because its
+stretch is the same 205.44 um gap between the south pair. Its 24 pins are
+clocks, resets and test ports, and the clock unit stands behind the
+middle one, ``clk_ref``, as at ``ifp``. The pin order is the derivative's own
+file, in the same order along each edge as ``ifp``'s, and the integration
+notes give it.
+
+Data flow against ``ifp``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FFT recurrence loop, from read address to write-back through the
+butterfly, lies inside the FFT block and its channel, which have the same
+shape and spacing as at ``ifp`` (two 702.83 um banks a row, 80 um apart,
+200 um between rows, TW 80 um below). Its wires are therefore the length
+that they have at ``ifp``, and so is its delay: the loop's cycle count is
+set in the RTL and does not change, and the worst setup slack of ``ifp``
+(+0.677 ns in full at the slow corner) is the first estimate. The run
+record compares the routed wire length of the loop's nets on both layouts.
+
+The frame-to-spectrum path crosses more of the die. Ingest writes CT0 and
+CT1, whose pin edges are 1369 um apart here against 1125 um at ``ifp``, and
+the resampler reads CT1's strip from about 800 um away against 600 um. Every
+one of these is a register-to-register path of one 8.333 ns cycle, and an
+extra 250 um of buffered Metal3 or Metal4 adds about 0.15 ns, so no path
+changes class. The spectral stage reads CAL0 and CAL1 across the same
+1369 um and sends its output to the east pins, which sit in the middle of
+the east edge between the two banks.
+
+Clock insertion follows distance from ``clk_ref``. The pin is at
+x = 937 um on the south edge. The farthest ``clk_core`` sinks are the read
+registers at the far ends of CT0 and CAL0, in the strips 40 to 70 um below
+them: CT0's bit 0 register lies 917 + 1517 = 2434 um from the pin along the
+axes, against 2401 um for the same register at ``ifp``. The north strip's
+registers (``u_ahb``) are farther, but they are on ``clk_fab``, which has
+no insertion limit. At ``ifp`` the latest ``clk_core`` sink arrives 2.132 ns
+after the pin (full rate) and 2.599 ns through the divider. Scaled by the
+reach, 1.4% longer, the estimate is 2.16 ns and 2.64 ns against the limits
+of 3.0 ns and 3.6 ns. Even a sink in a corner of the north strip (2779 um)
+would give 2.40 ns and 2.93 ns. The skew budget of 0.6 ns and the
+duty-cycle limit of 35 ps are checked on the routed block as at ``ifp``.
+
+Power grid
+~~~~~~~~~~
+
+The grid is ``ifp``'s, drawn by the same script over the new die: Metal1
+rails, TopMetal1 stripes of 4 um at 60 um pitch north and south (31 of each
+net against 38), and Metal5 stripes of 2 um at 10 um pitch east and west
+over every SRAM, so each macro's Metal4 bars meet Metal5 as at ``ifp``. The
+512x64 macros cross 13 TopMetal1 stripes of each net and TW seven. The
+chip's TopMetal2 straps keep the pitch and direction of ``ifp``'s (east and
+west, 180 um, the nets half a pitch apart), and the IR-drop feed points are
+where they cross the TopMetal1 stripes. Each level has its own feed-point
+file, written from its own placed grid and checked against it by every
+sign-off build: ``ifp``'s has 342 VDD and 304 VSS points on its 1530.90 um
+die, the square's 310 of each on its 1874.88 um die. ``ifp``'s file would
+put 7 of its 38 VDD columns outside the square and stop 345 to 435 um
+short of its north edge.
+
+Spare cells and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The spare modules are placed by ``ifp``'s rule (every standard cell within
+about 200 um of a module, control registers within 160 um), from the
+square's own placement. The cover also counts every port pin as a cell,
+because the output buffers of the north pins are added after the modules
+are placed, in a strip where global placement leaves few cells.
+
+From the first run the flow's hold repair keeps 0.1 ns more at every SRAM
+input than elsewhere, as at the 133 MHz grade, so the fast-corner hold at
+the macro inputs is not left at the +0.027 ns of ``ifp``'s layout. The run
+record gives the flow's and sign-off's figures at those pins side by side.
