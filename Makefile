@@ -3,30 +3,43 @@ PYTHON ?= python3
 BUILD  ?= build
 SIGNOFF_OUT = $(BUILD)/signoff
 
-# Speed grade
-# GRADE=120 is the level ifp, GRADE=133 the level ifp_133. The grade picks
-# the flow variant, the sign-off configuration, the folders of its sign-off
-# runs, views and checks, and the clk_core pulse limit of the rate-switch
-# runs. Its clk_ref period reaches the constraints through IFP_CLK_REF_PERIOD.
+# Level
+# LEVEL picks ifp (the 120 MHz base layout), ifp_133 (the 133 MHz grade) or
+# ifp_square (the square derivative at 120 MHz), and GRADE=133 is short for
+# LEVEL=ifp_133. The level picks the flow variant, the arrangement and pin
+# order of its floorplan, the sign-off configuration, the folders of its
+# sign-off runs, views and checks, and the clk_core pulse limit of the
+# rate-switch runs. Its clk_ref period reaches the constraints through
+# IFP_CLK_REF_PERIOD.
 GRADE ?= 120
-ifeq ($(GRADE),120)
-LEVEL = ifp
-GRADE_SUFFIX =
+LEVEL ?= $(if $(filter 133,$(GRADE)),ifp_133,ifp)
+ARRANGEMENT = flow/ifp.arrangement.toml
+PIN_ORDER = flow/ifp.pins
+FLOORPLAN_DIR = $(FLOW_WORK)/floorplan
+POWER_SOURCES = signoff/ifp_power_sources.toml
 RATE_REF_PERIOD_NS = 8.333
 RATE_PULSE_LIMIT_NS = 4.1
-else ifeq ($(GRADE),133)
-LEVEL = ifp_133
-GRADE_SUFFIX = _133
+ifeq ($(LEVEL),ifp)
+LEVEL_SUFFIX =
+else ifeq ($(LEVEL),ifp_133)
+LEVEL_SUFFIX = _133
 FLOW_VARIANT = grade_133
 export IFP_CLK_REF_PERIOD = 7.5
 RATE_REF_PERIOD_NS = 7.5
 RATE_PULSE_LIMIT_NS = 3.69
+else ifeq ($(LEVEL),ifp_square)
+LEVEL_SUFFIX = _square
+FLOW_VARIANT = square
+ARRANGEMENT = flow/ifp_square.arrangement.toml
+PIN_ORDER = flow/ifp_square.pins
+FLOORPLAN_DIR = $(FLOW_WORK)/floorplan_square
+POWER_SOURCES = signoff/ifp_square_power_sources.toml
 else
-$(error GRADE is 120 or 133)
+$(error LEVEL is ifp, ifp_133 or ifp_square)
 endif
 export RATE_REF_PERIOD_NS RATE_PULSE_LIMIT_NS
 LEVEL_CONFIG = signoff/$(LEVEL).toml
-CHECKS_WORK = $(BUILD)/checks$(GRADE_SUFFIX)
+CHECKS_WORK = $(BUILD)/checks$(LEVEL_SUFFIX)
 
 .PHONY: all test ci-function ci-layout model-test cases-check planted-mutants proofs
 
@@ -36,27 +49,48 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 
-# Continuous integration: the function checks and the layout flow side by side
-# (mutants and coverage take eight cores, the layout six others)
-test:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model \
-	  FLOW_CORES=6 FLOW_CPUS=8-13
+# Continuous integration: the function checks, the layout flow and the model
+# checks side by side, each on a CPU set of its own, with the time of each
+# step in the log
+CI_FUNCTION_CPUS = 0-5
+CI_LAYOUT_CPUS = 6-10
+CI_MODEL_CPUS = 11-14
+timed = start=$$(date +%s); $(1); status=$$?; echo "ci: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status
 
-ci-model: model-test cases-check four-state rate-switch unit-benches planted-mutants proofs
+test:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-layout ci-model
 
 ci-function:
-	signoff run signoff/ifp.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	@$(call timed,taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/ifp.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j 6 --out $(SIGNOFF_OUT)/function,function checks)
 
 # The layout steps depend on each other, so they run one after another
+CI_LAYOUT_SET = FLOW_CPUS=$(CI_LAYOUT_CPUS) FLOW_CORES=5
+
 ci-layout:
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-constraints
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory place GRADE=133
-	$(MAKE) --no-print-directory check-floorplan GRADE=133
-	$(MAKE) --no-print-directory early GRADE=133
+	@$(call timed,$(MAKE) --no-print-directory place $(CI_LAYOUT_SET),synthesis and placement of ifp)
+	@$(call timed,$(MAKE) --no-print-directory check-constraints $(CI_LAYOUT_SET),constraints of ifp)
+	@$(call timed,$(MAKE) --no-print-directory check-floorplan $(CI_LAYOUT_SET),floorplan check of ifp)
+	@$(call timed,$(MAKE) --no-print-directory equivalence $(CI_LAYOUT_SET),equivalence)
+	@$(call timed,$(MAKE) --no-print-directory early $(CI_LAYOUT_SET),early sign-off of ifp)
+	@$(call timed,$(MAKE) --no-print-directory place GRADE=133 $(CI_LAYOUT_SET),placement of ifp_133)
+	@$(call timed,$(MAKE) --no-print-directory check-floorplan GRADE=133 $(CI_LAYOUT_SET),floorplan check of ifp_133)
+	@$(call timed,$(MAKE) --no-print-directory early GRADE=133 $(CI_LAYOUT_SET),early sign-off of ifp_133)
+	@$(call timed,$(MAKE) --no-print-directory place LEVEL=ifp_square $(CI_LAYOUT_SET),placement of ifp_square)
+	@$(call timed,$(MAKE) --no-print-directory check-floorplan LEVEL=ifp_square $(CI_LAYOUT_SET),floorplan check of ifp_square)
+	@$(call timed,$(MAKE) --no-print-directory early LEVEL=ifp_square $(CI_LAYOUT_SET),early sign-off of ifp_square)
+	@$(call timed,$(MAKE) --no-print-directory early-eco $(CI_LAYOUT_SET),synthesis and early sign-off of ifp_eco)
+
+# The model checks one after another on their own CPUs
+CI_MODEL_SET = taskset -c $(CI_MODEL_CPUS) $(MAKE) --no-print-directory CHECKS_THREADS=4
+
+ci-model:
+	@$(call timed,$(CI_MODEL_SET) model-test,model-test)
+	@$(call timed,$(CI_MODEL_SET) cases-check,cases-check)
+	@$(call timed,$(CI_MODEL_SET) four-state,four-state)
+	@$(call timed,$(CI_MODEL_SET) rate-switch,rate-switch)
+	@$(call timed,$(CI_MODEL_SET) unit-benches,unit-benches)
+	@$(call timed,$(CI_MODEL_SET) planted-mutants,planted-mutants)
+	@$(call timed,$(CI_MODEL_SET) proofs,proofs)
 
 # Model and vectors
 model-test:
@@ -77,49 +111,54 @@ planted-mutants:
 proofs:
 	scripts/prove_commit_at_header.sh $(CHECKS_WORK)/proofs/commit_at_header
 
-# Every level from the RTL: the 120 MHz base layout and the 133 MHz grade
-# side by side, each on eight CPUs of its own but one, then the metal-only
-# change on the base. Each level's log is in the build folder. A failing
-# step does not stop the ones after it, and the target fails at the end if
-# any step failed.
-SIGNOFF_CPUS_120 = 0-7
-SIGNOFF_CPUS_133 = 7-14
+# Every level from the RTL, in two waves of two levels side by side, each
+# level on a CPU set of its own: the base layout beside the square
+# derivative, then the 133 MHz grade beside the metal-only change on the
+# base. Synthesis runs once, on the first set. Each level's log is in the
+# build folder. A failing step does not stop the ones after it, and the
+# target fails at the end if any step failed.
+SIGNOFF_CPUS_FIRST = 0-7
+SIGNOFF_CORES_FIRST = 8
+SIGNOFF_CPUS_SECOND = 8-14
+SIGNOFF_CORES_SECOND = 7
+FIRST_SET = FLOW_CPUS=$(SIGNOFF_CPUS_FIRST) FLOW_CORES=$(SIGNOFF_CORES_FIRST)
+SECOND_SET = FLOW_CPUS=$(SIGNOFF_CPUS_SECOND) FLOW_CORES=$(SIGNOFF_CORES_SECOND)
 
-.PHONY: signoff signoff-grade signoff-eco own-checks views
+.PHONY: signoff signoff-level signoff-eco own-checks views
 
 signoff:
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory $(FLOW_WORK)/floorplan/floorplan.mk
+	$(MAKE) --no-print-directory synth $(FIRST_SET)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-grade GRADE=120 FLOW_CPUS=$(SIGNOFF_CPUS_120) FLOW_CORES=8 \
-	  > $(BUILD)/signoff_120.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-grade GRADE=133 FLOW_CPUS=$(SIGNOFF_CPUS_133) FLOW_CORES=8 \
-	  > $(BUILD)/signoff_133.log 2>&1 & grade=$$!; \
-	wait $$base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco FLOW_CPUS=0-6 FLOW_CORES=7 > $(BUILD)/signoff_eco.log 2>&1 || status=1; \
-	wait $$grade || status=1; \
-	for level in 120 133 eco; do \
+	$(MAKE) --no-print-directory signoff-level LEVEL=ifp $(FIRST_SET) > $(BUILD)/signoff_ifp.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=ifp_square $(SECOND_SET) > $(BUILD)/signoff_ifp_square.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=ifp_133 $(FIRST_SET) > $(BUILD)/signoff_ifp_133.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-eco $(SECOND_SET) > $(BUILD)/signoff_ifp_eco.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	for level in ifp ifp_square ifp_133 ifp_eco; do \
 	  echo "== $$level"; grep -E "^(SIGNOFF|make.*Error|[a-z-]+: .*(FAIL|refused|not refused))" $(BUILD)/signoff_$$level.log; \
 	done; \
 	exit $$status
 
-# One grade: full rebuild to GDS, the sign-off run and the own checks. The
+# One level: full rebuild to GDS, the sign-off run and the own checks. The
 # sign-off run compares the committed views with the ones built from this
 # layout, so the views are written first, from parasitics that a run of the
 # extraction alone gives; the whole run then extracts the same layout again.
-SIGNOFF_FULL = $(SIGNOFF_OUT)/full$(GRADE_SUFFIX)
-SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction$(GRADE_SUFFIX)
+SIGNOFF_FULL = $(SIGNOFF_OUT)/full$(LEVEL_SUFFIX)
+SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction$(LEVEL_SUFFIX)
 
-signoff-grade:
+signoff-level:
 	$(MAKE) --no-print-directory place
-	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --out signoff/ifp_power_sources.toml \
+	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --out $(POWER_SOURCES) \
 	  --name "the layout's power grid" --check
 	$(MAKE) --no-print-directory finish
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) --only parasitics -j $(FLOW_CORES) --out $(SIGNOFF_EXTRACTION) || status=1; \
 	$(MAKE) --no-print-directory views VIEW_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics || status=1; \
 	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # The metal-only change on the base layout and its sign-off
@@ -127,14 +166,16 @@ signoff-eco:
 	$(MAKE) --no-print-directory eco
 	taskset -c $(FLOW_CPUS) signoff run signoff/ifp_eco.toml -j $(FLOW_CORES) --out $(SIGNOFF_OUT)/eco
 
-# Own checks of a grade: the RTL and netlist checks once, at the base, the
-# clock unit's rate-switch run and the layout's checks at each grade's own
-# figures
+# Own checks of a level: the RTL and netlist checks once, at the base, the
+# clock unit's rate-switch run at each speed grade, and the layout's checks
+# at each level's own figures
 LAYOUT_CHECKS = rate-switch-routed scan-shift check-floorplan check-port-buffers check-clock power-ratio check-views
-ifeq ($(GRADE),120)
+ifeq ($(LEVEL),ifp)
 OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs $(LAYOUT_CHECKS)
-else
+else ifeq ($(LEVEL),ifp_133)
 OWN_CHECKS = rate-switch $(LAYOUT_CHECKS)
+else
+OWN_CHECKS = $(LAYOUT_CHECKS)
 endif
 
 own-checks: $(OWN_CHECKS)
@@ -149,7 +190,7 @@ own-checks: SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
 # extraction. Each timing view is written in a session of its own, because
 # with several corners loaded the fast view takes the slow corner's delays.
 # The views name the last commit that changed the layout's sources.
-VIEWS = $(BUILD)/views$(GRADE_SUFFIX)
+VIEWS = $(BUILD)/views$(LEVEL_SUFFIX)
 VIEW_DEF = $(FLOW_RESULTS)/6_final.def
 VIEW_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C
@@ -157,7 +198,9 @@ LAYOUT_SOURCES = rtl constraints flow tools design.json Makefile
 LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))
 LAYOUT_CHANGED = $(if $(shell git status --porcelain -- $(LAYOUT_SOURCES)),--changed)
 STAMP = $(PYTHON) flow/stamp_view.py --commit $(LAYOUT_COMMIT) $(LAYOUT_CHANGED)
-VIEW_GRADE_TITLE = $(if $(GRADE_SUFFIX), at the 133 MHz grade)
+VIEW_TITLE_ifp_133 = at the 133 MHz grade
+VIEW_TITLE_ifp_square = in the square outline
+VIEW_GRADE_TITLE = $(if $(VIEW_TITLE_$(LEVEL)), $(VIEW_TITLE_$(LEVEL)))
 
 views:
 	test -n "$(LAYOUT_COMMIT)"
@@ -174,7 +217,7 @@ views:
 	for mode in full low shift; do cp constraints/ifp_$$mode.sdc $(VIEWS)/; done
 	cp constraints/ifp_period.sdc constraints/ifp_clocks.sdc constraints/ifp_boundary.sdc constraints/ifp_ports.sdc \
 	  constraints/ifp_crossings.sdc constraints/ifp_resets.sdc constraints/ifp_scan.sdc $(VIEWS)/
-	cp flow/ifp.pins $(VIEWS)/
+	cp $(PIN_ORDER) $(VIEWS)/
 	lef=$(VIEWS)/raw/ifp.lef; for mode in full low; do for triple in $(VIEW_CORNERS); do \
 	  corner=$${triple%%:*}; rest=$${triple#*:}; cells=$${rest%%:*}; macros=$${rest#*:}; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
@@ -187,23 +230,25 @@ views:
 	    $(VIEWS)/raw/ifp_$${mode}_$$corner.lib $(VIEWS)/ifp_$${mode}_$$corner.lib; \
 	  lef=""; \
 	done; done
-	$(STAMP) --title "Abstract of ifp" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
+	$(STAMP) --title "Abstract of ifp$(if $(filter ifp_square,$(LEVEL)), in the square outline)" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
 	ls -l $(VIEWS)
 
 # The committed LEF and timing models, renewed from the views just built.
-# The grade's views go to a folder of their own.
-COMMITTED_VIEWS = views$(if $(GRADE_SUFFIX),/ifp$(GRADE_SUFFIX))
+# The views of the grade and of the derivative go to folders of their own,
+# the derivative's with its pin order.
+COMMITTED_VIEWS = views$(if $(LEVEL_SUFFIX),/ifp$(LEVEL_SUFFIX))
 .PHONY: commit-views
 commit-views:
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(VIEWS)/ifp.lef $(VIEWS)/ifp_full_slow.lib $(VIEWS)/ifp_full_fast.lib \
 	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib $(COMMITTED_VIEWS)/
+	if [ "$(LEVEL)" = ifp_square ]; then cp $(PIN_ORDER) $(COMMITTED_VIEWS)/; fi
 
 # View checks: each timing model in a top-level run against the flat block,
 # and the abstract against the die and the pin order. The flat block is timed
 # with the parasitics that the views were written from, as copied into them. Each check is then run
 # on a damaged copy of its view, which it must refuse.
-VIEW_CHECK = $(BUILD)/view_check$(GRADE_SUFFIX)
+VIEW_CHECK = $(BUILD)/view_check$(LEVEL_SUFFIX)
 # Ports without a long pin net agree within 8.5 ps, the residue of the
 # models' table interpolation and of the two timers' delay calculation
 VIEW_TOLERANCE_PS = 10
@@ -262,13 +307,13 @@ check-lef:
 	PLATFORM_DIR=$(PLATFORM_DIR) SHAPES_LEF=$(VIEWS)/ifp.lef SHAPES_OUT=$(VIEW_CHECK)/lef/abstract.tsv \
 	  $(OPENROAD) -exit flow/view_shapes.tcl > $(VIEW_CHECK)/lef/abstract.log 2>&1 \
 	  || { tail -5 $(VIEW_CHECK)/lef/abstract.log; exit 1; }
-	$(PYTHON) flow/check_lef.py --lef-shapes $(VIEW_CHECK)/lef/abstract.tsv --def-shapes $(VIEW_CHECK)/lef/die.tsv --pins flow/ifp.pins
+	$(PYTHON) flow/check_lef.py --lef-shapes $(VIEW_CHECK)/lef/abstract.tsv --def-shapes $(VIEW_CHECK)/lef/die.tsv --pins $(PIN_ORDER)
 	pin=$$($(PYTHON) flow/damage_view.py lef $(VIEWS)/ifp.lef $(VIEW_CHECK)/lef/damaged.lef) || exit 1; \
 	PLATFORM_DIR=$(PLATFORM_DIR) SHAPES_LEF=$(VIEW_CHECK)/lef/damaged.lef SHAPES_OUT=$(VIEW_CHECK)/lef/damaged.tsv \
 	  $(OPENROAD) -exit flow/view_shapes.tcl > $(VIEW_CHECK)/lef/damaged.log 2>&1 \
 	  || { tail -5 $(VIEW_CHECK)/lef/damaged.log; exit 1; }; \
 	if $(PYTHON) flow/check_lef.py --lef-shapes $(VIEW_CHECK)/lef/damaged.tsv --def-shapes $(VIEW_CHECK)/lef/die.tsv \
-	    --pins flow/ifp.pins > $(VIEW_CHECK)/lef/damaged.txt; then \
+	    --pins $(PIN_ORDER) > $(VIEW_CHECK)/lef/damaged.txt; then \
 	  echo "check-lef: the abstract with $$pin moved was not refused"; exit 1; \
 	elif grep -qF "FAIL $$pin:" $(VIEW_CHECK)/lef/damaged.txt; then \
 	  echo "check-lef: the abstract with $$pin moved was refused, as it must be"; \

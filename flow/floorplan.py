@@ -6,6 +6,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
@@ -16,44 +17,14 @@ TRACK_X = 0.48
 TRACK_Y = 0.42
 
 UTILIZATION = 0.53
-DIE_ASPECT = 1.5
-# The outline was derived from the cell area of the frozen RTL and is fixed
-# from then on, so later cell counts move the utilization, not the die.
-FROZEN_DIE = (2296.32, 1530.90)
 # Core margins on the site and row grids
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 11.34
-HALO = 40.0
 
 # Area that scan, the clock tree and repair add to the synthesized cells. Scan
 # is counted flop by flop, and the tree and repair add 15 to 20% on this kit.
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 TREE_AND_REPAIR = 1.18
-
-# Channel between the FFT bank rows, and the room south of TW for the clock
-# unit, TW's read registers and the south pins
-FFT_CHANNEL = 200.0
-SOUTH_BAND = 140.0
-
-# Wrapper instance, macro, place and orientation. R0 puts the pin edge south,
-# MX north. Every macro stays R0 or MX, so its Metal4 supply bars run north and
-# south and cross the Metal5 stripes of the grid.
-MACROS = {
-    "u_ct0": ("RM_IHPSG13_1P_512x64_c2_bm_bist", "north_west", "R0"),
-    "u_ct1": ("RM_IHPSG13_1P_512x64_c2_bm_bist", "south_west", "MX"),
-    "u_cal0": ("RM_IHPSG13_1P_512x64_c2_bm_bist", "north_east", "R0"),
-    "u_cal1": ("RM_IHPSG13_1P_512x64_c2_bm_bist", "south_east", "MX"),
-    "u_pos": ("RM_IHPSG13_2P_512x32_c2_bm_bist", "below_north_pocket", "R0"),
-    "u_fft0": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "fft_north_west", "R0"),
-    "u_fft1": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "fft_north_east", "R0"),
-    "u_fft2": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "fft_south_west", "MX"),
-    "u_fft3": ("RM_IHPSG13_2P_256x32_c2_bm_bist", "fft_south_east", "MX"),
-    # TW faces south. Facing north, its data pins lay under FFT2 and FFT3, and
-    # the wires through the gap to the first rows loaded them past the
-    # macro's 64 fF limit. Its read registers now sit in the south band, and
-    # the registered twiddles cross the gap instead.
-    "u_tw": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "below_fft_gap", "R0"),
-}
 
 PIN_LAYERS = {"west": "Metal3", "east": "Metal3", "north": "Metal4", "south": "Metal4"}
 PIN_PITCH = 10.08
@@ -119,15 +90,27 @@ def read_pin_order(path):
     return order
 
 
-def outline(cell_area, macro_area):
-    """Die and core from the area at the target utilization, die 1.5:1."""
+def read_arrangement(path):
+    """Die, halo, spacings and macro rules of one level."""
+    with open(path, "rb") as data:
+        arrangement = tomllib.load(data)
+    needed = ("die", "halo", "fft_channel", "south_band", "tw_fft_clearance", "tw_clearance", "pos_clearance", "north_strip", "macros")
+    missing = [key for key in needed if key not in arrangement]
+    if missing:
+        sys.exit(f"floorplan: {path} lacks {', '.join(missing)}")
+    arrangement["macros"] = {wrapper: tuple(entry) for wrapper, entry in arrangement["macros"].items()}
+    return arrangement
+
+
+def outline(cell_area, macro_area, aspect):
+    """Die and core from the area at the target utilization and aspect ratio."""
     core_area = (cell_area + macro_area) / UTILIZATION
-    # (W + 2 mx) = 1.5 (H + 2 my) with W H = core_area
-    b = 2.0 * (DIE_ASPECT * CORE_MARGIN_Y - CORE_MARGIN_X)
-    core_height = (-b + math.sqrt(b * b + 4.0 * DIE_ASPECT * core_area)) / (2.0 * DIE_ASPECT)
+    # (W + 2 mx) = aspect (H + 2 my) with W H = core_area
+    b = 2.0 * (aspect * CORE_MARGIN_Y - CORE_MARGIN_X)
+    core_height = (-b + math.sqrt(b * b + 4.0 * aspect * core_area)) / (2.0 * aspect)
     rows = round(core_height / ROW_HEIGHT)
     die_height = round(rows * ROW_HEIGHT + 2.0 * CORE_MARGIN_Y, 3)
-    die_width = snap(DIE_ASPECT * die_height, TRACK_X)
+    die_width = snap(aspect * die_height, TRACK_X)
     return die_width, die_height
 
 
@@ -138,11 +121,12 @@ def core_of(die):
     return (CORE_MARGIN_X, CORE_MARGIN_Y, round(CORE_MARGIN_X + core_width, 3), round(CORE_MARGIN_Y + core_height, 3))
 
 
-def place_macros(core, found, sizes):
+def place_macros(core, found, sizes, arrangement):
     """Lower-left corners in die coordinates, derived from the arrangement rules.
     Each coordinate is rounded towards the inside of the core and away from
     its neighbours, so halos never shrink."""
     x0, y0, x1, y1 = core
+    halo = arrangement["halo"]
     size = {name: sizes[found[name][0]] for name in found}
     places = {}
 
@@ -158,12 +142,14 @@ def place_macros(core, found, sizes):
     def up_y(value):
         return round(math.ceil(value / TRACK_Y - 1e-9) * TRACK_Y, 3)
 
-    # Corner macros, pins towards the middle
+    # Corner macros, pins towards the middle. The north pair stands back from
+    # the north edge by the strip, if the arrangement has one.
+    top = y1 - arrangement["north_strip"]
     width, height = size["u_ct0"]
-    places["u_ct0"] = (x0, down_y(y1 - height))
+    places["u_ct0"] = (x0, down_y(top - height))
     places["u_ct1"] = (x0, y0)
     width, height = size["u_cal0"]
-    places["u_cal0"] = (down_x(x1 - width), down_y(y1 - height))
+    places["u_cal0"] = (down_x(x1 - width), down_y(top - height))
     places["u_cal1"] = (down_x(x1 - width), y0)
 
     # The north pocket lies between CT0 and CAL0, POS right below it
@@ -172,46 +158,77 @@ def place_macros(core, found, sizes):
     pocket_bottom = min(places["u_ct0"][1], places["u_cal0"][1])
     width, height = size["u_pos"]
     pos_top = pocket_bottom
-    if width + 2 * HALO > pocket_east - pocket_west:
+    if width + 2 * halo > pocket_east - pocket_west:
         # A narrower core leaves POS no room between the corner macros, so it
-        # drops below them by a channel.
-        pos_top -= 2 * HALO
+        # drops below them.
+        pos_top -= arrangement["pos_clearance"]
     places["u_pos"] = (down_x((pocket_west + pocket_east - width) / 2), down_y(pos_top - height))
 
-    # TW sits centred above the south band, the FFT block above TW with
-    # 80 um between them
+    # TW sits centred above the south band, between the south corner macros
+    # where it fits and above them where it does not, the FFT block above TW
     centre = (x0 + x1) / 2
     width, height = size["u_tw"]
-    places["u_tw"] = (down_x(centre - width / 2), up_y(y0 + SOUTH_BAND))
-    block_bottom = up_y(places["u_tw"][1] + height + 2 * HALO)
+    gap_west = x0 + size["u_ct1"][0]
+    gap_east = places["u_cal1"][0]
+    tw_bottom = y0 + arrangement["south_band"]
+    if width + 2 * halo > gap_east - gap_west:
+        tw_bottom = max(y0 + size["u_ct1"][1], y0 + size["u_cal1"][1]) + arrangement["tw_clearance"]
+    places["u_tw"] = (down_x(centre - width / 2), up_y(tw_bottom))
+    block_bottom = up_y(places["u_tw"][1] + height + arrangement["tw_fft_clearance"])
     width, height = size["u_fft0"]
-    west = down_x(centre - HALO - width)
-    east = up_x(centre + HALO)
+    west = down_x(centre - halo - width)
+    east = up_x(centre + halo)
     places["u_fft2"] = (west, block_bottom)
     places["u_fft3"] = (east, block_bottom)
-    upper_row = up_y(block_bottom + height + FFT_CHANNEL)
+    upper_row = up_y(block_bottom + height + arrangement["fft_channel"])
     places["u_fft0"] = (west, upper_row)
     places["u_fft1"] = (east, upper_row)
 
     # The band between the FFT block and POS holds the resampler and the
-    # nonlinearity unit, and the block must clear the corner macros
-    band = places["u_pos"][1] - (upper_row + height) - 2 * HALO
-    if band < 2 * HALO:
+    # nonlinearity unit
+    band = places["u_pos"][1] - (upper_row + height) - 2 * halo
+    if band < 2 * halo:
         sys.exit(f"floorplan: {band:.0f} um between the FFT block and POS is too little")
-    if west - HALO < x0 or east + width + HALO > x1:
-        sys.exit("floorplan: the FFT block is wider than the core")
-    if block_bottom - HALO < y0 + size["u_ct1"][1] + HALO:
-        sys.exit("floorplan: the FFT block reaches the south corner macros")
+    check_macro_pairs(core, places, size, halo)
     return places, size
 
 
-def edge_spans(die, core, places, size):
-    """Free stretch of each edge between the corner macros and their halos."""
+def check_macro_pairs(core, places, size, halo):
+    """Every macro inside the core, and every pair two halos apart."""
     x0, y0, x1, y1 = core
-    west = (places["u_ct1"][1] + size["u_ct1"][1] + HALO, places["u_ct0"][1] - HALO)
-    east = (places["u_cal1"][1] + size["u_cal1"][1] + HALO, places["u_cal0"][1] - HALO)
-    north = (places["u_ct0"][0] + size["u_ct0"][0] + HALO, places["u_cal0"][0] - HALO)
-    south = (places["u_ct1"][0] + size["u_ct1"][0] + HALO, places["u_cal1"][0] - HALO)
+    boxes = {name: (x, y, x + size[name][0], y + size[name][1]) for name, (x, y) in places.items()}
+    faults = []
+    for name, (left, bottom, right, top) in sorted(boxes.items()):
+        if left < x0 - 1e-6 or bottom < y0 - 1e-6 or right > x1 + 1e-6 or top > y1 + 1e-6:
+            faults.append(f"{name} lies outside the core")
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        a = boxes[first]
+        for second in names[index + 1:]:
+            b = boxes[second]
+            gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            if gap < 0:
+                faults.append(f"{first} and {second} overlap")
+            elif gap < 2 * halo - 1e-6:
+                faults.append(f"{first} and {second} are {gap:.2f} um apart, {2 * halo:.0f} um needed")
+    if faults:
+        for fault in faults:
+            print(f"floorplan: {fault}")
+        sys.exit(f"floorplan: {len(faults)} macro placement faults")
+
+
+def edge_spans(core, places, size, arrangement):
+    """Free stretch of each edge between the corner macros and their halos.
+    Where the north corner macros stand back from the edge, the whole north
+    edge is free."""
+    x0, y0, x1, y1 = core
+    halo = arrangement["halo"]
+    west = (places["u_ct1"][1] + size["u_ct1"][1] + halo, places["u_ct0"][1] - halo)
+    east = (places["u_cal1"][1] + size["u_cal1"][1] + halo, places["u_cal0"][1] - halo)
+    north = (places["u_ct0"][0] + size["u_ct0"][0] + halo, places["u_cal0"][0] - halo)
+    if arrangement["north_strip"] > 0:
+        north = (x0, x1)
+    south = (places["u_ct1"][0] + size["u_ct1"][0] + halo, places["u_cal1"][0] - halo)
     return {"west": west, "east": east, "north": north, "south": south}
 
 
@@ -242,27 +259,30 @@ def pin_places(die, spans, order):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--arrangement", required=True, help="die, spacings and macro rules of the level")
     parser.add_argument("--pins", required=True, help="pin order by edge")
     parser.add_argument("--out", required=True, help="folder for floorplan.mk, macros.tcl and pins.tcl")
     args = parser.parse_args()
 
+    arrangement = read_arrangement(args.arrangement)
+    macros = arrangement["macros"]
     sizes = lef_sizes([os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")]
                       + [os.path.join(KIT, "sg13g2_sram", "lef", f"{macro}.lef")
-                         for macro in sorted({entry[0] for entry in MACROS.values()})])
+                         for macro in sorted({entry[0] for entry in macros.values()})])
     instances, ports = read_netlist(args.netlist)
 
     # Macros by wrapper name and master
     found = {}
     for master, name in instances:
-        for wrapper, (macro, _, _) in MACROS.items():
+        for wrapper, (macro, _, _) in macros.items():
             if master == macro and name.startswith(wrapper + "."):
                 if wrapper in found:
                     sys.exit(f"floorplan: two {macro} under {wrapper}")
                 found[wrapper] = (master, name)
-    missing = sorted(set(MACROS) - set(found))
+    missing = sorted(set(macros) - set(found))
     if missing:
         sys.exit(f"floorplan: no macro found for {', '.join(missing)}")
-    if len([1 for master, _ in instances if master.startswith("RM_")]) != len(MACROS):
+    if len([1 for master, _ in instances if master.startswith("RM_")]) != len(macros):
         sys.exit("floorplan: the netlist holds macros that the arrangement does not place")
 
     # Cell area after scan, tree and repair
@@ -280,10 +300,12 @@ def main():
     expected_area = (cell_area + scan_growth) * TREE_AND_REPAIR
     macro_area = sum(sizes[master][0] * sizes[master][1] for master, _ in found.values())
 
-    derived = outline(expected_area, macro_area)
-    die = FROZEN_DIE
+    # The outline was derived from the cell area of the frozen RTL and is
+    # fixed from then on, so later cell counts move the utilization, not the die.
+    die = tuple(arrangement["die"])
+    derived = outline(expected_area, macro_area, die[0] / die[1])
     core = core_of(die)
-    places, size = place_macros(core, found, sizes)
+    places, size = place_macros(core, found, sizes, arrangement)
 
     # Pins in the committed order, every port exactly once
     order = read_pin_order(args.pins)
@@ -293,7 +315,7 @@ def main():
         extra = sorted(set(listed) - set(bits))
         absent = sorted(set(bits) - set(listed))
         sys.exit(f"floorplan: pin order and netlist differ: not ports {extra}, not listed {absent}")
-    pins = pin_places(die, edge_spans(die, core, places, size), order)
+    pins = pin_places(die, edge_spans(core, places, size, arrangement), order)
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "floorplan.mk"), "w") as mk:
@@ -306,7 +328,7 @@ def main():
         tcl.write("# written by flow/floorplan.py\n")
         tcl.write("set block [ord::get_db_block]\n")
         tcl.write("set dbu [$block getDbUnitsPerMicron]\n")
-        for wrapper, (macro, rule, orientation) in MACROS.items():
+        for wrapper, (macro, rule, orientation) in macros.items():
             x, y = places[wrapper]
             tcl.write(f"\n# {wrapper}: {rule}\n")
             tcl.write(f"set inst [$block findInst {{{found[wrapper][1]}}}]\n")

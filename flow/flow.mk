@@ -6,8 +6,8 @@ SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
         RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
-# Scratch files of the checks, apart for each grade
-CHECK_OUT = $(FLOW_WORK)$(if $(GRADE_SUFFIX),/checks$(GRADE_SUFFIX))
+# Scratch files of the checks, apart for each level
+CHECK_OUT = $(FLOW_WORK)$(if $(LEVEL_SUFFIX),/checks$(LEVEL_SUFFIX))
 
 # The flow's own make file runs its stages one at a time: its side files
 # (such as 2_1_floorplan.sdc) have no rules of their own, so a parallel make
@@ -21,17 +21,17 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/
 synth: $(FLOW_WORK)/synth/ifp.v
 
 # Outline, macros and pins
-$(FLOW_WORK)/floorplan/floorplan.mk: flow/floorplan.py flow/ifp.pins $(FLOW_WORK)/synth/ifp.v
-	$(PYTHON) flow/floorplan.py --netlist $(FLOW_WORK)/synth/ifp.v --pins flow/ifp.pins --out $(@D)
+$(FLOORPLAN_DIR)/floorplan.mk: flow/floorplan.py $(ARRANGEMENT) $(PIN_ORDER) $(FLOW_WORK)/synth/ifp.v
+	$(PYTHON) flow/floorplan.py --netlist $(FLOW_WORK)/synth/ifp.v --arrangement $(ARRANGEMENT) --pins $(PIN_ORDER) --out $(@D)
 
-floorplan: $(FLOW_WORK)/floorplan/floorplan.mk
+floorplan: $(FLOORPLAN_DIR)/floorplan.mk
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) floorplan
 
-place: $(FLOW_WORK)/floorplan/floorplan.mk
+place: $(FLOORPLAN_DIR)/floorplan.mk
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) place
 
 # Clock tree, global and detailed routing, fill and GDS
-cts grt route finish: $(FLOW_WORK)/floorplan/floorplan.mk
+cts grt route finish: $(FLOORPLAN_DIR)/floorplan.mk
 	$(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) $@
 
 # Every mode's constraints on the placed design
@@ -46,15 +46,22 @@ check-constraints:
 	  grep "^constraints:" $(CHECK_OUT)/check_$$mode.log; \
 	done
 
-# Floorplan, scan and spare-cell targets, then the same check on a copy with
-# TW turned by 90 degrees and on one without spare module 7, which it must
-# refuse
-LAYOUT_CHECK = $(PYTHON) flow/check_layout.py --pins flow/ifp.pins --config flow/config.mk \
+# Floorplan, scan and spare-cell targets, then the floorplan generator on an
+# arrangement whose macros overlap, and the same check on a copy with TW
+# turned by 90 degrees and on one without spare module 7, each of which must
+# be refused
+LAYOUT_CHECK = $(PYTHON) flow/check_layout.py --pins $(PIN_ORDER) --config flow/config.mk \
   --fastroute flow/fastroute.tcl --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(SRAM_LEFS))
 
 check-floorplan:
 	mkdir -p $(CHECK_OUT)
 	$(LAYOUT_CHECK) --def $(PLACED_DEF)
+	if $(PYTHON) flow/floorplan.py --netlist $(FLOW_WORK)/synth/ifp.v --arrangement tests/cases/floorplan/tw_on_corners.arrangement.toml \
+	    --pins flow/ifp.pins --out $(CHECK_OUT)/overlap > $(CHECK_OUT)/overlap.log 2>&1; then \
+	  echo "check-floorplan: an arrangement with overlapping macros was not refused"; exit 1; \
+	else \
+	  grep "overlap" $(CHECK_OUT)/overlap.log; echo "check-floorplan: the overlapping arrangement was refused, as it must be"; \
+	fi
 	sed -E 's/^(\s*- u_tw\.u_macro .* FIXED \( [0-9]+ [0-9]+ \)) \w+ ;/\1 W ;/' $(PLACED_DEF) > $(CHECK_OUT)/turned.def
 	if $(LAYOUT_CHECK) --def $(CHECK_OUT)/turned.def; then \
 	  echo "check-floorplan: a turned macro was not refused"; exit 1; \
@@ -168,15 +175,23 @@ picture:
 	  openroad -exit flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 || { tail $(FLOW_WORK)/picture.log; exit 1; }
 
 # Picture of the routed block for the documents, cut to 64 colours so that
-# it stays small
+# it stays small. The derivative's goes beside its run record.
+LAYOUT_PNG = $(if $(filter ifp_square,$(LEVEL)),runs/square-derivative.png,doc/layout.png)
+
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
-	  PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE=$(FLOW_WORK)/ifp_routed.png PICTURE_WIDTH=1000 \
+	  PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE=$(FLOW_WORK)/ifp$(LEVEL_SUFFIX)_routed.png PICTURE_WIDTH=1000 \
 	  openroad -exit flow/picture.tcl > $(FLOW_WORK)/layout_picture.log 2>&1 || { tail $(FLOW_WORK)/layout_picture.log; exit 1; }
-	convert $(FLOW_WORK)/ifp_routed.png -colors 64 doc/layout.png
+	convert $(FLOW_WORK)/ifp$(LEVEL_SUFFIX)_routed.png -colors 64 $(LAYOUT_PNG)
 
 early:
-	signoff run $(LEVEL_CONFIG) --early $(PLACED_DEF)
+	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) --early $(PLACED_DEF) -j $(FLOW_CORES)
+
+# The metal revision cannot be placed before the base is routed, so its
+# early run takes the revision's synthesized netlist
+.PHONY: early-eco
+early-eco: $(BUILD)/revision_1/synth/ifp.v
+	taskset -c $(FLOW_CPUS) signoff run signoff/ifp_eco.toml --early $(BUILD)/revision_1/synth/ifp.v -j $(FLOW_CORES)
 
 flow-ci: place check-constraints check-floorplan equivalence early
 
