@@ -28,8 +28,9 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Floorplan
-# Outline, macro places and pin places come from flow/floorplan.py.
-FLOORPLAN_OUT = $(WORK_HOME)/floorplan
+# Outline, macro places and pin places come from flow/floorplan.py, the
+# square derivative's in a folder of its own.
+FLOORPLAN_OUT = $(WORK_HOME)/floorplan$(if $(filter square,$(FLOW_VARIANT)),_square)
 -include $(FLOORPLAN_OUT)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
 export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
@@ -94,4 +95,16 @@ $(error the grade's layout takes its clk_ref period from IFP_CLK_REF_PERIOD: run
 endif
 export IFP_ADVANCED_MACRO_CLOCKS = u_pos.u_gate_b.u_cell:u_pos.g_read_b.u_read.rdata*/CLK
 export IFP_SRAM_HOLD_UNCERTAINTY = 0.15
+endif
+
+# The square derivative
+# The same netlist in a square outline of the same area, with the
+# arrangement and pin order of its own. Hold repair keeps 0.1 ns more at
+# every SRAM input than elsewhere from the first run, as at the 133 MHz grade.
+# The spare-cell cover counts the port pins as cells, because the north pins
+# spread over the strip above CT0 and CAL0, where global placement leaves
+# few cells, and the output buffers added there later lay 236 um from a module.
+ifeq ($(FLOW_VARIANT),square)
+export IFP_SRAM_HOLD_UNCERTAINTY = 0.15
+export IFP_SPARE_PORTS = 1
 endif

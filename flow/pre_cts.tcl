@@ -56,7 +56,8 @@ proc place_clock_gates {halo} {
 
 # Clock unit root
 # The clk_ref pin drives the divider and the clk_ref source gate directly,
-# and the other registers of the clock unit through two buffers. These nets
+# and the other registers of the clock unit through buffers of at most eight
+# loads each (two at ifp, three where a spare flop joins them). These nets
 # and the clk_half source are kept out of the tree, because the tree builder
 # would delay them to the latest clk_core sink, and the whole clk_half branch
 # behind the divider with them.
@@ -68,9 +69,11 @@ proc build_clock_unit_root {} {
       lappend registers $pin
     }
   }
-  set half [expr {([llength $registers] + 1) / 2}]
+  set count [expr {([llength $registers] + 7) / 8}]
+  set size [expr {([llength $registers] + $count - 1) / $count}]
   set kept [list clk_ref]
-  foreach group [list [lrange $registers 0 $half-1] [lrange $registers $half end]] index {0 1} {
+  for {set index 0} {$index < $count} {incr index} {
+    set group [lrange $registers [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group \
       -buffer_name clock_unit_root_$index -net_name clock_unit_root_$index
   }
@@ -81,7 +84,7 @@ proc build_clock_unit_root {} {
     lappend kept [get_full_name [get_nets -of_objects [get_pins $pin]]]
   }
   set_dont_touch [get_nets $kept]
-  puts "clock unit root: [llength $registers] registers behind two buffers, nets kept: $kept"
+  puts "clock unit root: [llength $registers] registers behind $count buffers, nets kept: $kept"
 }
 
 # Buffers at the scan ports

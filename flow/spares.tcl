@@ -80,6 +80,19 @@ proc spares_insert {} {
       incr flops
     }
   }
+
+  # Port pins as cells, where the level asks for it, so that the port
+  # buffers added after this step are covered too
+  if {[info exists ::env(IFP_SPARE_PORTS)]} {
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set box [$bterm getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+      puts $out [format "cell pin_%s %.3f %.3f" [$bterm getName] [spare_um $dbu $x] [spare_um $dbu $y]]
+    }
+  }
   close $out
   if {$flops == 0} {
     error "spares: no clocked flop found"

@@ -1,6 +1,6 @@
 # The 120 MHz speed grade: its modes and its power goal, shared by the base
-# layout and every metal-only change on it. The mode constraints read the
-# clk_ref period from IFP_CLK_REF_PERIOD.
+# layout, every metal-only change on it and the square derivative. The mode
+# constraints read the clk_ref period from IFP_CLK_REF_PERIOD.
 
 # Release 1.3's power target: 10% below release 1.2's 31.47 mW, same workload
 [[goal]]

@@ -1,6 +1,6 @@
 # Settings of the implementation that every level shares: the 120 MHz base,
-# its metal-only changes and the 133 MHz grade. The modes and the power goal
-# of each speed grade stand in a file of their own.
+# its metal-only changes, the 133 MHz grade and the square derivative. The
+# modes and the power goal of each speed grade stand in a file of their own.
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
