@@ -104,7 +104,11 @@ endif
 # The spare-cell cover counts the port pins as cells, because the north pins
 # spread over the strip above CT0 and CAL0, where global placement leaves
 # few cells, and the output buffers added there later lay 236 um from a module.
+# It also keeps modules off the read strips: the module put on TW's strip was
+# carried 137 um away by legalization, and TW's read registers were then
+# 235 um from a module.
 ifeq ($(FLOW_VARIANT),square)
 export IFP_SRAM_HOLD_UNCERTAINTY = 0.15
 export IFP_SPARE_PORTS = 1
+export IFP_SPARE_REGIONS = 1
 endif

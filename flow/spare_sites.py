@@ -4,6 +4,7 @@
 Input (written by flow/spares.tcl): lines
     core X0 Y0 X1 Y1
     macro NAME X0 Y0 X1 Y1
+    region NAME X0 Y0 X1 Y1
     cell NAME X Y
     flop NAME X Y CLOCKNET
 in microns. Output: lines
@@ -18,7 +19,9 @@ cell lies within 200 um of a module's centre, and a register of the control
 logic (register file, clock unit, reset control, stream FIFOs) within
 160 um, so that the modules lie denser there. No module lies in a macro
 channel, that is the space between two macros that face each other across
-less than 100 um, nor within 30 um of a macro. The sites are chosen from a
+less than 100 um, nor within 30 um of a macro, nor on a placement region
+(the read strips and the clock unit), where legalization would carry it
+away. The sites are chosen from a
 grid of 20 um by a greedy cover of the cells, taken in bins of 10 um: each
 step takes the site that brings the most bins within their distance, until
 every bin is within reach. The cover keeps a margin of 10 um (190 um and
@@ -43,6 +46,7 @@ GRID_UM = 20.0
 BIN_UM = 10.0
 # A module is about 31 um wide in two rows; its centre lies this far from its corner
 MODULE_CENTRE_UM = (16.0, 3.78)
+MODULE_SIZE_UM = (32.0, 7.56)
 
 
 def channels(macros):
@@ -73,7 +77,7 @@ def inside(x, y, rects, margin=0.0):
 
 
 def read(path):
-    core, macros, cells, flops = None, [], [], []
+    core, macros, regions, cells, flops = None, [], [], [], []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -85,21 +89,26 @@ def read(path):
                 macros.append(tuple(map(float, words[2:])))
             elif words[0] == "cell" and len(words) == 4:
                 cells.append((words[1], float(words[2]), float(words[3])))
+            elif words[0] == "region" and len(words) == 6:
+                regions.append(tuple(map(float, words[2:])))
             elif words[0] == "flop" and len(words) == 5:
                 flops.append((words[1], float(words[2]), float(words[3]), words[4]))
             else:
                 sys.exit(f"spare sites: {path}:{number}: unread line: {line.strip()}")
     if core is None or not cells or not flops:
         sys.exit(f"spare sites: {path} lacks the core, the cells or the flops")
-    return core, macros, cells, flops
+    return core, macros, regions, cells, flops
 
 
-def allowed_sites(core, macros):
+def allowed_sites(core, macros, regions):
     x0, y0, x1, y1 = core
     gx, gy = np.meshgrid(np.arange(x0 + GRID_UM / 2, x1 - 40.0, GRID_UM),
                          np.arange(y0 + GRID_UM / 2, y1 - 10.0, GRID_UM))
     sx, sy = gx.ravel(), gy.ravel()
     keep = ~inside(sx, sy, macros, MACRO_KEEPOUT_UM) & ~inside(sx, sy, channels(macros))
+    # A module's footprint reaches MODULE_SIZE_UM up and right of its site
+    footprints = [(x0 - MODULE_SIZE_UM[0], y0 - MODULE_SIZE_UM[1], x1, y1) for x0, y0, x1, y1 in regions]
+    keep &= ~inside(sx, sy, footprints)
     return sx[keep], sy[keep]
 
 
@@ -112,11 +121,11 @@ def reached(sx, sy, cx, cy, reach):
     return np.vstack(rows)
 
 
-def choose(core, macros, cells):
+def choose(core, macros, regions, cells):
     """A greedy cover, then two passes that shorten it: a module that no
     cell needs alone is dropped, and two modules are replaced by one site
     that reaches every cell that needs one of them."""
-    sx, sy = allowed_sites(core, macros)
+    sx, sy = allowed_sites(core, macros, regions)
     # cells in bins of BIN_UM, each bin at its cells' mean with their shortest reach
     bins = {}
     for name, x, y in cells:
@@ -174,8 +183,8 @@ def main():
     parser.add_argument("placed", help="cells and flops, as written by flow/spares.tcl")
     parser.add_argument("out", help="module sites")
     args = parser.parse_args()
-    core, macros, cells, flops = read(args.placed)
-    sites = choose(core, macros, cells)
+    core, macros, regions, cells, flops = read(args.placed)
+    sites = choose(core, macros, regions, cells)
     fx = np.array([f[1] for f in flops])
     fy = np.array([f[2] for f in flops])
     with open(args.out, "w") as out:

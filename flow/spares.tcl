@@ -81,6 +81,17 @@ proc spares_insert {} {
     }
   }
 
+  # Placement regions, where the level asks for it, so that no module is
+  # put on a read strip, from which legalization would carry it away
+  if {[info exists ::env(IFP_SPARE_REGIONS)]} {
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        puts $out [format "region %s %.3f %.3f %.3f %.3f" [$region getName] [spare_um $dbu [$box xMin]] \
+          [spare_um $dbu [$box yMin]] [spare_um $dbu [$box xMax]] [spare_um $dbu [$box yMax]]]
+      }
+    }
+  }
+
   # Port pins as cells, where the level asks for it, so that the port
   # buffers added after this step are covered too
   if {[info exists ::env(IFP_SPARE_PORTS)]} {
