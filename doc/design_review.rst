@@ -873,3 +873,84 @@ section was written. The review's own cases are Q3 and Q6 to Q8.
      - The three statements are corrected. The read pins over POS keep
        their strips clear, with 30 um of rows to POS's halo.
      - Floorplan check of ``ifp_square`` (halos and read strips)
+
+Found in the derivative's layout
+--------------------------------
+
+These cases came up in the trial layouts of the derivative, runs square-1 to
+square-5 (run record *Square derivative*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q9
+     - The output buffer of ``irq``, the last north pin, lay 236 um from a
+       spare module (limit 200 um). The modules are placed from the cells of
+       global placement, and the north strip held no cell there yet, since
+       the output buffers are added later.
+     - Serious
+     - On the derivative the spare-cell cover counts every port pin as a
+       cell. ``ifp``'s cover is unchanged, and its pins were in reach.
+     - ``make check-floorplan LEVEL=ifp_square``
+   * - Q10
+     - With the port pins in the cover, one spare flop took ``clk_ref`` as
+       its clock, and the clock unit's root then had 17 registers. Split
+       into two buffers, one drove 9 loads against the kit's limit of 8, and
+       the flow stopped after the tree.
+     - Serious
+     - The root takes as many buffers as the limit of 8 loads needs (two at
+       ``ifp``, three here).
+     - The flow's fanout check after the tree, ``make signoff``
+   * - Q11
+     - The FFT butterfly is placed in the wide rows beside TW, below the
+       banks, and its wires to the banks' pin edges cross the 80 um gap
+       between FFT2 and FFT3: 1,023 global-route overflows (square-1), 860
+       of them in that gap, against 5 at ``ifp``.
+     - Minor
+     - Three layouts were tried and none cleared it: the FFT logic kept in
+       the channel (square-2, 15,172 overflows and -1.71 ns), the gap
+       widened to 160 um (square-3, 1,793) and TW facing north with its
+       read strip under the gap (square-4, 1,225). The detailed router
+       clears the overflow in every case with no violation, and sign-off
+       timing is met, so the derivative keeps TW facing north and the
+       overflow stands, listed as open.
+     - Global-route congestion report of each run; sign-off DRC and slack
+   * - Q12
+     - With TW facing south (square-1) the shift-mode hold from
+       ``u_ahb.k0_toggle`` to the first stage of its synchronizer missed by
+       16 ps at the fast corner, where the flow read +0.100 ns: the
+       capturing leaf's wire came out 0.25 ns long in the sign-off
+       extraction.
+     - Minor
+     - Not repaired on that layout. The layouts with TW facing north
+       (square-4 and square-5) meet every hold at sign-off, and the latter
+       is the one kept.
+     - Sign-off slack of ``ifp_square``
+   * - Q13
+     - On square-4 the spare module put on TW's read strip was carried
+       137 um off it by legalization, which leaves the strip to the read
+       registers, and TW's read registers were then 235 um from a module.
+     - Serious
+     - On the derivative no module is put on a placement region (the read
+       strips and the clock unit). ``ifp``'s cover is unchanged: its module
+       on TW's strip also moves, and its check passes.
+     - ``make check-floorplan LEVEL=ifp_square``
+   * - Q14
+     - On the layout kept (square-5) the ``clk_core`` skew with the SRAM
+       clock pins is 0.668 ns at the slow corner, against 0.6 ns. The
+       duty-cycle stage's chain pass sized two inverters above the
+       butterfly's registers from inv_8 to inv_2, which met the duty-cycle
+       limit (27.3 and 31.0 ps) and delayed 24 to 64 registers by 0.3 ns.
+     - Serious
+     - Open, listed as pending. Bounding the delay that the chain pass may
+       add met the skew and missed the duty cycle: 40 ps gave 0.508 ns and
+       50.4 ps (square-6), 100 ps gave 0.529 ns and 48.1 ps (square-7).
+       Both limits on one tree need the pass to weigh skew and distortion
+       together, which is the next step.
+     - ``make check-clock LEVEL=ifp_square``

@@ -1433,16 +1433,19 @@ writes, in um.
      - north, the FFT channel
      - the butterfly loop
    * - ``u_tw``
-     - 729.12, 342.72
-     - R0
-     - south, the strip above the south pair
-     - twiddles cross one 80 um gap to the butterfly, as at ``ifp``
+     - 729.12, 312.90
+     - MX
+     - north, its read strip under the gap between FFT2 and FFT3
+     - twiddles go from its strip through the gap to the butterfly
 
-The rules that give these places are those of ``ifp`` with three data of
-their own. TW goes centred above the south corner macros with 140 um
-between (a halo, a 30 um read strip and 30 um more for the other side's
-strip, and a halo), since it has no room between them. The FFT block goes
-80 um (two halos) above TW, with the FFT channel of 200 um as at ``ifp``.
+The rules that give these places are those of ``ifp`` with a few data of
+their own. TW goes centred 110 um above the south corner macros (a halo,
+their 30 um read strip, a halo), since it has no room between them, and it
+faces north. The FFT block goes 110 um above TW (a halo, TW's read strip, a
+halo), with the FFT channel of 200 um as at ``ifp``. The plan as reviewed
+had TW facing south, as at ``ifp``, 140 um above the south pair and 80 um
+below the FFT block. The layout trials turned it (see *Layout trials*
+below), at the same height of the column.
 POS goes centred 140 um below the north corner macros, for the same reason
 as TW. The north corner macros stand 100 um below the north edge, so that
 the AHB pins have the whole edge (see Pins below). The generator checks
@@ -1462,11 +1465,11 @@ across:
      - Width
      - Holds
    * - south pair's tops and TW
-     - 140.04 um
-     - CT1's, CAL1's and TW's read strips, TW's twiddle registers
+     - 110.22 um
+     - CT1's and CAL1's read strips
    * - TW and the south FFT row
-     - 80.30 um
-     - two halos only
+     - 110.12 um
+     - TW's read strip, under the gap between FFT2 and FFT3
    * - south and north FFT rows (FFT channel)
      - 200.29 um
      - the bank read strips and the butterfly
@@ -1489,9 +1492,8 @@ across:
      - the stream FIFOs, ingest and the spectral stage's output side
 
 Every read strip is free: the strips of CT1 and CAL1 run 40 to 70 um above
-the pair, TW's 40 to 70 um below TW, which leaves their strips side by side
-with no overlap where TW's x range (729 to 1146 um) meets CT1's (to 795 um)
-and CAL1's (from 1080 um). CT0's and CAL0's strips run 40 to 70 um below the
+the pair, below TW's halo, and TW's strip runs 40 to 70 um above TW, below
+the halo of FFT2 and FFT3. CT0's and CAL0's strips run 40 to 70 um below the
 pair, and POS's halo begins 100 um below it. POS reaches under the ends of
 both macros: 17 of CT0's read-data pins (bits 47 to 63) and 17 of CAL0's
 (bits 0 to 16) lie above it. Their read strips stay clear, with 30 um of
@@ -1569,7 +1571,7 @@ Data flow against ``ifp``
 The FFT recurrence loop, from read address to write-back through the
 butterfly, lies inside the FFT block and its channel, which have the same
 shape and spacing as at ``ifp`` (two 702.83 um banks a row, 80 um apart,
-200 um between rows, TW 80 um below). Its wires are therefore the length
+200 um between rows). Its wires are therefore the length
 that they have at ``ifp``, and so is its delay: the loop's cycle count is
 set in the RTL and does not change, and the worst setup slack of ``ifp``
 (+0.677 ns in full at the slow corner) is the first estimate. The run
@@ -1621,9 +1623,40 @@ The spare modules are placed by ``ifp``'s rule (every standard cell within
 about 200 um of a module, control registers within 160 um), from the
 square's own placement. The cover also counts every port pin as a cell,
 because the output buffers of the north pins are added after the modules
-are placed, in a strip where global placement leaves few cells.
+are placed, in a strip where global placement leaves few cells, and it puts
+no module on a placement region (a read strip or the clock unit's), from
+which legalization would carry it away. The clock unit's root takes three
+buffers here instead of two, because one spare flop near it joins
+``clk_ref`` and the kit's fanout limit is 8.
 
 From the first run the flow's hold repair keeps 0.1 ns more at every SRAM
 input than elsewhere, as at the 133 MHz grade, so the fast-corner hold at
 the macro inputs is not left at the +0.027 ns of ``ifp``'s layout. The run
 record gives the flow's and sign-off's figures at those pins side by side.
+
+Layout trials
+~~~~~~~~~~~~~
+
+The first layout, with TW facing south as at ``ifp``, read 1,023 overflows
+at global route against 5 at ``ifp``, 860 of them in the 80 um gap between
+FFT2 and FFT3. Global placement put the butterfly in the wide rows east of
+TW, below the banks, where ``ifp``'s floorplan has no such room, and its
+wires to the banks' pin edges cross into the channel through that gap. Two
+changes aimed at the butterfly's place made it worse: keeping the FFT logic
+and the nonlinearity unit in the channel between the read strips
+(15,172 overflows, -1.71 ns at global route) and widening the gap to 160 um
+(1,793 overflows). Turning TW to face north, with its read strip under the
+gap, left 1,225 overflows and did not move the butterfly either. The
+detailed router clears the overflow with no violation in every trial, and
+the sign-off slack of the layout kept (TW facing north) is met, so the
+derivative keeps that arrangement and the overflow is listed as open.
+
+The butterfly's place does not lengthen the FFT loop much. The nets on the
+four banks, TW and the FFT's own registers come to 445 mm of routed wire on
+the square against 426 mm at ``ifp`` (4.6% more), where the butterfly also
+lies outside the channel, east of the block (``scripts/bank_wires.py`` on
+both routed layouts). The whole block's global route is 8% longer (3.87 m
+against 3.58 m). On the layout kept, 1,172 of the 1,283 overflows lie in
+the gap between FFT2 and FFT3, and none over the north strip, the opening
+between CT0 and CAL0 or the band below it.
+
