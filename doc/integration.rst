@@ -587,15 +587,161 @@ A metal-only change on the grade is not part of release 1.4. The grade
 carries the same 43 spare modules, but ``make eco`` and its sign-off run on
 the 120 MHz layout only.
 
+The square derivative
+---------------------
+
+The block also comes as ``ifp_square``, the 120 MHz block in a square die
+for a chip whose slot is square. It departs from the requirements' 1.5:1
+outline by design, at the same die area and utilization, and has every
+other limit of ``ifp``. Its netlist is synthesized from the same RTL, but
+its layout, GDS, SPEF, abstract and timing models are its own, so the chip
+must take all its views from ``views/ifp_square`` and the derivative's
+build (``make views LEVEL=ifp_square`` into ``build/views_square``). The
+library names are ``ifp_square_MODE_CORNER``.
+
+Outline and pins. The die is 1874.88 x 1874.88 um (3,515,175 um², 1:1).
+Every interface keeps its edge and layer, and each edge lists its pins in
+``ifp``'s order, from the derivative's own pin file (``flow/ifp_square.pins``,
+also in ``views/ifp_square``). The pins sit elsewhere along the edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 68
+
+   * - Edge
+     - Pins
+     - Pitch
+     - Place
+   * - West
+     - 67
+     - 10.08 um
+     - centred between the west corner macros, ``frm_tready`` at
+       y = 554.82 um to ``frm_tdata[63]`` at y = 1220.10 um
+   * - East
+     - 43
+     - 10.08 um
+     - centred between the east corner macros, ``spc_tready`` at
+       y = 675.78 um to ``spc_tdata[31]`` at y = 1099.14 um
+   * - North
+     - 98
+     - 10.08 um
+     - centred on the whole edge, ``ahb_hsel`` at x = 448.32 um to
+       ``irq`` at x = 1426.56 um
+   * - South
+     - 24
+     - 7.68 um
+     - between the south corner macros, ``scan_in[0]`` at x = 847.68 um
+       to ``scan_out[7]`` at x = 1027.20 um, ``clk_ref`` at x = 937.44 um
+
+Power. The supply pins are TopMetal1 stripes as at ``ifp``, 4 um wide at
+60 um pitch, 31 of each net. The block's IR-drop figure takes the chip's
+TopMetal2 straps at ``ifp``'s 180 um pitch and direction, crossing the
+stripes at 310 points of each net, from the derivative's own feed-point
+file, which every ``make signoff`` checks against its placed grid
+(``ifp``'s has 342 VDD and 304 VSS points). The drop is 0.04% on VDD and
+0.06% on VSS (run square-5), against 0.04% at ``ifp``.
+
+Timing models against ``ifp``'s. The table gives the worst port slack of
+each interface in the view check's top-level run, where the chip's port
+budgets are applied to the model (mode ``full``, run square-5 against
+release 1.4's ``ifp``). Mode ``low`` gives the same figures but for the scan
+outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Interface
+     - Setup, slow, ``ifp``
+     - Setup, slow, square
+     - Hold, fast, ``ifp``
+     - Hold, fast, square
+   * - Frame stream inputs
+     - 2.633 ns
+     - 1.834 ns
+     - 0.143 ns
+     - 0.156 ns
+   * - Frame stream outputs
+     - 4.143 ns
+     - 3.517 ns
+     - 0.281 ns
+     - 0.461 ns
+   * - Spectrum stream inputs
+     - 2.315 ns
+     - 2.024 ns
+     - 0.205 ns
+     - 0.216 ns
+   * - Spectrum stream outputs
+     - 4.185 ns
+     - 4.063 ns
+     - 0.225 ns
+     - 0.218 ns
+   * - AHB inputs
+     - 1.593 ns
+     - 1.590 ns
+     - 0.124 ns
+     - 0.150 ns
+   * - AHB outputs and ``irq``
+     - 3.860 ns
+     - 3.513 ns
+     - 0.154 ns
+     - 0.192 ns
+
+The models agree with the derivative's flat block within 10 ps on every
+port but one: in mode ``low`` at the slow corner the model gives
+``scan_out[5]`` 11.9 ps less setup slack than the flat block (13.07 ns of
+slack), which is listed as open.
+
+Clocks. The same limits hold as at ``ifp``. On run square-5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Figure (run square-5)
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - ``clk_core`` insertion, mode ``full`` (mean / latest)
+     - 2.255 / 2.550 ns
+     - 1.038 / 1.202 ns
+     - at most 3.0 ns at the slow corner
+   * - ``clk_core`` insertion, mode ``low`` (mean / latest)
+     - 2.742 / 3.037 ns
+     - 1.236 / 1.400 ns
+     - at most 3.6 ns at the slow corner
+   * - ``clk_core`` skew with the SRAM clock pins
+     - 0.668 ns
+     - 0.332 ns
+     - at most 0.6 ns, missed at the slow corner
+   * - ``clk_core`` duty-cycle distortion (full / low)
+     - 27.3 / 31.0 ps
+     - 22.1 / 20.6 ps
+     - 35 ps
+   * - Shortest ``clk_core`` pulse in 2,000 rate switches
+     - 4.137 ns
+     - 4.143 ns
+     - 4.1 ns
+
+Power of the derivative, at the typical corner on the whole workload
+(``power_mw``), is 23.86 mW against ``ifp``'s 22.46 mW and the goal of
+28.3 mW, and its idle standard-cell power is 13.19% of full load at the
+slow corner (15% at most), both from run square-5.
+
 Open items
 ----------
 
-At release 1.4 the 120 MHz level is the layout of release 1.3, unchanged
-(``6_final.def`` MD5 1351abf1), and its figures above stand. The grade does
-not meet the requirements' 4.1 ns minimum pulse, which cannot hold at
-7.5 ns; it holds 3.69 ns, and ``clk_ref`` must keep its duty-cycle error at
-the pin within 25 ps (see *The 133 MHz grade*). The figures nearest their
-limits are the hold slack into the SRAM data pins at the fast corner
-(0.027 ns at 120 MHz, 0.089 ns at 133 MHz), the grade's setup slack
-(+0.100 ns), its duty-cycle distortion (31.4 ps against 35 ps) and the model
-differences (8.9 ps against 10 ps at 120 MHz).
+At release 1.5 the 120 MHz level and the 133 MHz grade are the layouts of
+release 1.4, unchanged (``6_final.def`` MD5 1351abf1 and f9ba1a8d), and their
+figures above stand. The grade does not meet the requirements' 4.1 ns
+minimum pulse, which cannot hold at 7.5 ns; it holds 3.69 ns, and
+``clk_ref`` must keep its duty-cycle error at the pin within 25 ps (see
+*The 133 MHz grade*). The square derivative passes the sign-off command
+but misses two of the project's own checks: its ``clk_core`` skew is
+0.668 ns against 0.6 ns at the slow corner, and its mode-``low`` model
+differs from its flat block by 11.9 ps at ``scan_out[5]``. The figures
+nearest their limits are the hold slack into the SRAM data pins at the fast
+corner (0.027 ns at 120 MHz, 0.089 ns at 133 MHz, 0.075 ns on the
+derivative), the grade's setup slack (+0.100 ns), its duty-cycle distortion
+(31.4 ps against 35 ps) and the model differences (8.9 ps against 10 ps at
+120 MHz).

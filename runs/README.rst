@@ -641,3 +641,73 @@ standard-cell area with the utilization of the core.
      - 0
      - 659,157 and 658,850 um2
      - Release 1.4
+   * - square-1
+     - 0689b02 with uncommitted changes
+     - GDS; sign-off slack FAIL (shift hold, fast)
+     - 0.804
+     - 0.000
+     - -0.016 (shift)
+     - 1,023
+     - 0
+     - \-
+     - Square derivative
+   * - square-2
+     - 0689b02 with uncommitted changes
+     - global route, rejected
+     - -1.713 (flow)
+     - \-
+     - 0.101 (flow)
+     - 15,172
+     - \-
+     - \-
+     - Square derivative
+   * - square-3
+     - 0689b02 with uncommitted changes
+     - global route, rejected
+     - 0.619 (flow)
+     - \-
+     - 0.069 (flow)
+     - 1,793
+     - \-
+     - \-
+     - Square derivative
+   * - square-4
+     - 8bd99f4
+     - GDS; sign-off slack and clocks PASS; spare reach FAIL
+     - 0.831
+     - 0.000
+     - 0.075
+     - 1,225
+     - 0
+     - \-
+     - Square derivative
+   * - square-5
+     - d5ccf1c
+     - GDS; SIGNOFF PASS ifp_square (31); skew 0.668 ns and one model port over, pending
+     - 0.697
+     - 0.000
+     - 0.017
+     - 1,283
+     - 0
+     - 661,875 um2
+     - Square derivative
+   * - square-6
+     - d5ccf1c with the chain pass bounded to 40 ps
+     - GDS; clock check: skew 0.508 ns, duty 50.4 ps FAIL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Square derivative
+   * - square-7
+     - d5ccf1c with the chain pass bounded to 100 ps
+     - GDS; clock check: skew 0.529 ns, duty 48.1 ps FAIL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Square derivative
