@@ -711,3 +711,18 @@ standard-cell area with the utilization of the core.
      - \-
      - \-
      - Square derivative
+   * - release-1.5
+     - 77fb8fb, clean clone, empty build
+     - ``make signoff`` (85 min 54 s): SIGNOFF PASS ifp (32), ifp_square (32),
+       ifp_133 (33), ifp_eco (32), own checks passing but the derivative's
+       skew and one model port; views equal to the committed views;
+       ``--release``: SIGNOFF PASS ifp (32, eight faults), ifp_133 (33, seven
+       faults), ifp_eco (32); ifp_square FAIL on two faults whose checks
+       fail without them
+     - 0.677 (ifp), 0.100 (ifp_133), 0.697 (ifp_square)
+     - 0.000
+     - 0.027, 0.084, 0.017
+     - 5 (ifp), 1,283 (ifp_square)
+     - 0
+     - 659,157, 658,850 and 661,875 um2
+     - Release 1.5
