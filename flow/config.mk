@@ -107,8 +107,19 @@ endif
 # It also keeps modules off the read strips: the module put on TW's strip was
 # carried 137 um away by legalization, and TW's read registers were then
 # 235 um from a module.
+# The clk_ref pin drives one buffer beside it, so that the timing models'
+# clk_ref arcs hold no RC of the pin's net. Of the sizes tried on one tree,
+# sg13g2_buf_2 left mode low 10.1 ps from mode full in the duty-cycle
+# stage's measure (9.8 ps without the buffer), sg13g2_buf_4 +12.1 ps, and
+# sg13g2_buf_8 and sg13g2_buf_16 22.3 and 21.1 ps, with which mode low
+# missed its duty-cycle limit. SRAM clock pins that come more than 0.5 ns
+# (placement estimates, late arrivals) before the latest sink after the
+# duty-cycle stage get a buffer more, so that the skew with the SRAM clock
+# pins stays within its limit.
 ifeq ($(FLOW_VARIANT),square)
 export IFP_SRAM_HOLD_UNCERTAINTY = 0.15
 export IFP_SPARE_PORTS = 1
 export IFP_SPARE_REGIONS = 1
+export IFP_CLOCK_INPUT_BUFFER = sg13g2_buf_2
+export IFP_MACRO_CLOCK_WINDOW = 0.50
 endif

@@ -61,6 +61,18 @@ source $::env(FLOW_DIR)/port_slew.tcl
 strengthen_port_drivers 0.25 300
 source $::env(FLOW_DIR)/duty.tcl
 correct_duty 28 6.0
+
+# Later clocks at the SRAM pins that the duty-cycle stage left more than the
+# window before the latest sink; the repairs at global routing then take the
+# hold at their inputs
+if {[info exists ::env(IFP_MACRO_CLOCK_WINDOW)]} {
+  source $::env(FLOW_DIR)/macro_skew.tcl
+  set lines [retard_macro_clocks $::env(IFP_MACRO_CLOCK_WINDOW)]
+  set out [open $::env(REPORTS_DIR)/4_cts_macro_clocks.rpt w]
+  puts $out [join $lines \n]
+  close $out
+  puts [join $lines \n]
+}
 detailed_placement
 check_placement
 return_port_buffers 70

@@ -61,17 +61,17 @@ proc place_clock_gates {halo} {
 # and the clk_half source are kept out of the tree, because the tree builder
 # would delay them to the latest clk_core sink, and the whole clk_half branch
 # behind the divider with them.
-proc build_clock_unit_root {} {
+proc build_clock_unit_root {root} {
   set direct {u_clocks.u_divider.u_cell/CLK u_clocks.u_gate_ref.u_cell/CLK}
   set registers {}
-  foreach pin [get_pins -of_objects [get_nets clk_ref] -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets $root] -filter "direction == input"] {
     if {[get_full_name $pin] ni $direct} {
       lappend registers $pin
     }
   }
   set count [expr {([llength $registers] + 7) / 8}]
   set size [expr {([llength $registers] + $count - 1) / $count}]
-  set kept [list clk_ref]
+  set kept [lsort -unique [list clk_ref $root]]
   for {set index 0} {$index < $count} {incr index} {
     set group [lrange $registers [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group \
@@ -85,6 +85,44 @@ proc build_clock_unit_root {} {
   }
   set_dont_touch [get_nets $kept]
   puts "clock unit root: [llength $registers] registers behind $count buffers, nets kept: $kept"
+}
+
+# Clock input buffer
+# Where IFP_CLOCK_INPUT_BUFFER names a cell, the clk_ref pin drives one such
+# buffer beside it, inside the clock unit's region, and that buffer drives
+# what the pin drove. The pin's net is then a stub with one cell on it.
+# Without the buffer, the timing model of the derivative gave the scan
+# outputs in mode low up to 11.9 ps less slack than the flat block: the model
+# takes its clk_ref arcs from a ramp at the pin and adds the slew of the
+# pin's net (43.5 fF over five cells) on top, where the flat block is timed
+# with the chip's driver on that net. The buffer's rising and falling delays
+# differ, which moves the duty cycle of mode full (through the clk_ref gate)
+# and not that of mode low (the divider acts on rising edges only), and the
+# duty-cycle stage can centre both modes only as far as they lie apart.
+proc buffer_clock_input {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set made [insert_buffer -buffer_cell $cell -net clk_ref -buffer_name clk_ref_input -net_name clk_ref_input]
+  set inst [$block findInst [get_full_name $made]]
+  if {$inst eq "NULL"} {
+    error "clock input: the buffer at clk_ref is not found"
+  }
+  set box [[$block findBTerm clk_ref] getBBox]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+  set y [expr {max([$box yMax], [$core yMin]) + 2 * $dbu}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set group [$block findGroup clock_unit]
+  if {$group eq "NULL"} {
+    error "clock input: no clock unit group"
+  }
+  $group addInst $inst
+  set net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]]
+  set_dont_touch [get_cells [$inst getName]]
+  puts "clock input: [$inst getName] ([[$inst getMaster] getName]) at the clk_ref pin drives $net"
+  return $net
 }
 
 # Buffers at the scan ports
@@ -102,6 +140,10 @@ proc buffer_scan_ports {} {
 }
 
 place_clock_gates 40
-build_clock_unit_root
+set clock_root clk_ref
+if {[info exists ::env(IFP_CLOCK_INPUT_BUFFER)]} {
+  set clock_root [buffer_clock_input $::env(IFP_CLOCK_INPUT_BUFFER)]
+}
+build_clock_unit_root $clock_root
 buffer_scan_ports
 detailed_placement
