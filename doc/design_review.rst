@@ -878,7 +878,7 @@ Found in the derivative's layout
 --------------------------------
 
 These cases came up in the trial layouts of the derivative, runs square-1 to
-square-5 (run record *Square derivative*).
+square-10 (run record *Square derivative*).
 
 .. list-table::
    :header-rows: 1
@@ -942,15 +942,46 @@ square-5 (run record *Square derivative*).
        on TW's strip also moves, and its check passes.
      - ``make check-floorplan LEVEL=ifp_square``
    * - Q14
-     - On the layout kept (square-5) the ``clk_core`` skew with the SRAM
+     - On square-5, the layout of release 1.5's first record, the ``clk_core`` skew with the SRAM
        clock pins is 0.668 ns at the slow corner, against 0.6 ns. The
        duty-cycle stage's chain pass sized two inverters above the
        butterfly's registers from inv_8 to inv_2, which met the duty-cycle
        limit (27.3 and 31.0 ps) and delayed 24 to 64 registers by 0.3 ns.
      - Serious
-     - Open, listed as pending. Bounding the delay that the chain pass may
-       add met the skew and missed the duty cycle: 40 ps gave 0.508 ns and
-       50.4 ps (square-6), 100 ps gave 0.529 ns and 48.1 ps (square-7).
-       Both limits on one tree need the pass to weigh skew and distortion
-       together, which is the next step.
+     - Bounding the delay that the chain pass may add met the skew and
+       missed the duty cycle: 40 ps gave 0.508 ns and 50.4 ps (square-6),
+       100 ps gave 0.529 ns and 48.1 ps (square-7). The earliest sinks were
+       the SRAM clock pins (1.882 to 2.011 ns against 2.05 ns for the
+       earliest register), so the derivative keeps the chain pass and then
+       gives each SRAM pin more than 0.5 ns before the latest sink one
+       buffer more: five pins, 0.135 ns later. Square-10: skew 0.532 ns,
+       duty 26.2 and 33.4 ps. Closed; listed as pending at release 1.5's
+       first record.
+     - ``make check-clock LEVEL=ifp_square``
+   * - Q15
+     - On square-5 the mode-low timing model gave ``scan_out[5]`` 11.9 ps
+       less setup slack than the flat block, over the view check's 10 ps,
+       and every scan output 7 to 12 ps less. The scan outputs are the only
+       outputs that ``clk_core`` launches. The model takes a ramp at the
+       ``clk_ref`` pin and adds the slew of the pin's net (five cells,
+       43.5 fF), where the flat block times the chip's driver on that net:
+       15 ps on the arc.
+     - Minor
+     - On the derivative the ``clk_ref`` pin drives one buffer beside it,
+       and the net at the pin is a stub. Square-8 (sg13g2_buf_16): within
+       3.8 ps; square-10 (sg13g2_buf_2): within 7.3 ps. Closed; listed as
+       pending at release 1.5's first record. ``ifp``'s models agree within
+       8.9 ps without the buffer and are unchanged.
+     - ``make check-liberty LEVEL=ifp_square``
+   * - Q16
+     - The sg13g2_buf_16 at the ``clk_ref`` pin (square-8) put mode low
+       21.1 ps from mode full in the duty-cycle stage's measure, against
+       9.8 ps without it, and mode low missed its limit at 43.0 ps: the
+       buffer's rising and falling delays differ, which moves mode full
+       (through the ``clk_ref`` gate) and not mode low (the divider acts on
+       rising edges only).
+     - Serious
+     - The size at the pin was measured on square-8's tree (buf_8
+       22.3 ps, buf_4 -12.1 ps, buf_2 10.1 ps), and the derivative takes
+       the sg13g2_buf_2. Square-10: 26.2 and 33.4 ps.
      - ``make check-clock LEVEL=ifp_square``

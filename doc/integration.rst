@@ -639,11 +639,11 @@ TopMetal2 straps at ``ifp``'s 180 um pitch and direction, crossing the
 stripes at 310 points of each net, from the derivative's own feed-point
 file, which every ``make signoff`` checks against its placed grid
 (``ifp``'s has 342 VDD and 304 VSS points). The drop is 0.04% on VDD and
-0.06% on VSS (run square-5), against 0.04% at ``ifp``.
+0.06% on VSS (run square-10), against 0.04% at ``ifp``.
 
 Timing models against ``ifp``'s. The table gives the worst port slack of
 each interface in the view check's top-level run, where the chip's port
-budgets are applied to the model (mode ``full``, run square-5 against
+budgets are applied to the model (mode ``full``, run square-10 against
 release 1.4's ``ifp``). Mode ``low`` gives the same figures but for the scan
 outputs.
 
@@ -658,75 +658,78 @@ outputs.
      - Hold, fast, square
    * - Frame stream inputs
      - 2.633 ns
-     - 1.834 ns
+     - 1.853 ns
      - 0.143 ns
-     - 0.156 ns
+     - 0.149 ns
    * - Frame stream outputs
      - 4.143 ns
-     - 3.517 ns
+     - 3.507 ns
      - 0.281 ns
-     - 0.461 ns
+     - 0.463 ns
    * - Spectrum stream inputs
      - 2.315 ns
-     - 2.024 ns
+     - 2.020 ns
      - 0.205 ns
-     - 0.216 ns
+     - 0.177 ns
    * - Spectrum stream outputs
      - 4.185 ns
-     - 4.063 ns
+     - 4.058 ns
      - 0.225 ns
-     - 0.218 ns
+     - 0.236 ns
    * - AHB inputs
      - 1.593 ns
-     - 1.590 ns
+     - 1.364 ns
      - 0.124 ns
-     - 0.150 ns
+     - 0.142 ns
    * - AHB outputs and ``irq``
      - 3.860 ns
-     - 3.513 ns
+     - 3.499 ns
      - 0.154 ns
-     - 0.192 ns
+     - 0.196 ns
 
-The models agree with the derivative's flat block within 10 ps on every
-port but one: in mode ``low`` at the slow corner the model gives
-``scan_out[5]`` 11.9 ps less setup slack than the flat block (13.07 ns of
-slack), which is listed as open.
+The models agree with the derivative's flat block within 7.3 ps on every
+port (``scan_out[5]``, mode ``low``, slow corner). The derivative's
+``clk_ref`` pin drives one sg13g2_buf_2 beside it, so the chip sees 4.1 fF
+on the pin (``ifp``'s pin drives five cells, 32.0 fF in its model), and the
+models' ``clk_ref`` arcs begin at that buffer. Without it, the mode-low
+model of run square-5 gave ``scan_out[5]`` 11.9 ps less setup slack than
+the flat block.
 
-Clocks. The same limits hold as at ``ifp``. On run square-5:
+Clocks. The same limits hold as at ``ifp``. On run square-10:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 18 18 30
 
-   * - Figure (run square-5)
+   * - Figure (run square-10)
      - Slow corner
      - Fast corner
      - Limit
    * - ``clk_core`` insertion, mode ``full`` (mean / latest)
-     - 2.255 / 2.550 ns
-     - 1.038 / 1.202 ns
+     - 2.398 / 2.700 ns
+     - 1.093 / 1.237 ns
      - at most 3.0 ns at the slow corner
    * - ``clk_core`` insertion, mode ``low`` (mean / latest)
-     - 2.742 / 3.037 ns
-     - 1.236 / 1.400 ns
+     - 2.881 / 3.182 ns
+     - 1.289 / 1.434 ns
      - at most 3.6 ns at the slow corner
    * - ``clk_core`` skew with the SRAM clock pins
-     - 0.668 ns
-     - 0.332 ns
-     - at most 0.6 ns, missed at the slow corner
+     - 0.532 ns
+     - 0.249 ns
+     - at most 0.6 ns
    * - ``clk_core`` duty-cycle distortion (full / low)
-     - 27.3 / 31.0 ps
-     - 22.1 / 20.6 ps
+     - 26.2 / 33.4 ps
+     - 20.5 / 19.3 ps
      - 35 ps
    * - Shortest ``clk_core`` pulse in 2,000 rate switches
-     - 4.137 ns
-     - 4.143 ns
+     - 4.138 ns
+     - 4.145 ns
      - 4.1 ns
 
 Power of the derivative, at the typical corner on the whole workload
-(``power_mw``), is 23.86 mW against ``ifp``'s 22.46 mW and the goal of
-28.3 mW, and its idle standard-cell power is 13.19% of full load at the
-slow corner (15% at most), both from run square-5.
+(``power_mw``), is 23.91 mW against ``ifp``'s 22.46 mW and the goal of
+28.3 mW, and its idle standard-cell power is 13.24% of full load at the
+slow corner (15% at most), both from run square-10.
 
 Open items
 ----------
@@ -736,12 +739,10 @@ release 1.4, unchanged (``6_final.def`` MD5 1351abf1 and f9ba1a8d), and their
 figures above stand. The grade does not meet the requirements' 4.1 ns
 minimum pulse, which cannot hold at 7.5 ns; it holds 3.69 ns, and
 ``clk_ref`` must keep its duty-cycle error at the pin within 25 ps (see
-*The 133 MHz grade*). The square derivative passes the sign-off command
-but misses two of the project's own checks: its ``clk_core`` skew is
-0.668 ns against 0.6 ns at the slow corner, and its mode-``low`` model
-differs from its flat block by 11.9 ps at ``scan_out[5]``. The figures
-nearest their limits are the hold slack into the SRAM data pins at the fast
-corner (0.027 ns at 120 MHz, 0.089 ns at 133 MHz, 0.075 ns on the
-derivative), the grade's setup slack (+0.100 ns), its duty-cycle distortion
-(31.4 ps against 35 ps) and the model differences (8.9 ps against 10 ps at
-120 MHz).
+*The 133 MHz grade*). The square derivative meets every limit of
+``ifp`` but the outline, which is its own. The figures nearest their limits
+are the hold slack into the SRAM data pins at the fast corner (0.027 ns at
+120 MHz, 0.089 ns at 133 MHz, 0.098 ns on the derivative), the grade's
+setup slack (+0.100 ns), the duty-cycle distortion (31.4 ps at the grade
+and 33.4 ps on the derivative, against 35 ps) and the model differences
+(8.9 ps against 10 ps at 120 MHz).

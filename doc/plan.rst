@@ -1660,3 +1660,18 @@ against 3.58 m). On the layout kept, 1,172 of the 1,283 overflows lie in
 the gap between FFT2 and FFT3, and none over the north strip, the opening
 between CT0 and CAL0 or the band below it.
 
+The clock tree of the first layout kept (square-5) missed the skew with the
+SRAM clock pins, 0.668 ns against 0.6 ns: the duty-cycle stage's chain pass
+delayed the butterfly's registers by 0.3 ns, and the SRAM pins, each on its
+own gate and one buffer high in the tree, were the earliest sinks. Its
+mode-low timing model also gave the scan outputs up to 11.9 ps less slack
+than the flat block, from the RC of the ``clk_ref`` pin's net, which the
+model adds to a ramp at the pin. The derivative now gives each SRAM clock
+pin that arrives more than 0.5 ns before the latest sink one buffer more
+after the duty-cycle stage, and the ``clk_ref`` pin drives one sg13g2_buf_2
+beside it, the size that leaves the two modes' duty cycles as far apart as
+without a buffer. On the layout kept (square-10) the skew is 0.532 ns, the
+duty-cycle distortion 26.2 and 33.4 ps, the insertion 2.700 and 3.182 ns,
+and the models agree with the flat block within 7.3 ps. The run record
+*Square derivative* gives the trials.
+

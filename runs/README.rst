@@ -711,6 +711,39 @@ standard-cell area with the utilization of the core.
      - \-
      - \-
      - Square derivative
+   * - square-8
+     - 8e7ca1a with uncommitted changes (later SRAM clocks, sg13g2_buf_16
+       at ``clk_ref``)
+     - GDS; clock check: skew 0.523 ns, duty 43.0 ps (low) FAIL; models
+       within 3.8 ps
+     - 0.827 (flow)
+     - \-
+     - 0.098 (flow)
+     - 1,168
+     - 0 (router)
+     - \-
+     - Square derivative
+   * - square-9
+     - 8e7ca1a with uncommitted changes (later SRAM clocks alone)
+     - GDS; clock check PASS: skew 0.537 ns, duty 30.7 ps
+     - 0.814 (flow)
+     - \-
+     - 0.100 (flow)
+     - 1,215
+     - 0 (router)
+     - \-
+     - Square derivative
+   * - square-10
+     - 98e7138 (later SRAM clocks, sg13g2_buf_2 at ``clk_ref``)
+     - GDS; SIGNOFF PASS ifp_square (31); every own check passing: skew
+       0.532 ns, duty 33.4 ps, models within 7.3 ps
+     - 0.548
+     - 0.000
+     - 0.046
+     - 1,260
+     - 0
+     - 667,523 um2
+     - Square derivative
    * - release-1.5
      - 77fb8fb, clean clone, empty build
      - ``make signoff`` (85 min 54 s): SIGNOFF PASS ifp (32), ifp_square (32),

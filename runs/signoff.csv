@@ -61,17 +61,17 @@ ifp_square,bench_busy_start_ns,205336
 ifp_square,bench_core_cycles_per_interferogram,2367
 ifp_square,bench_idle_end_ns,703796
 ifp_square,bench_idle_start_ns,678796
-ifp_square,cell_area_um2,661875
+ifp_square,cell_area_um2,667523
 ifp_square,core_area_um2,3.43531e+06
 ifp_square,die_area_um2,3.51518e+06
 ifp_square,die_aspect_ratio,1
 ifp_square,excepted_endpoints,10490
 ifp_square,exceptions,23
-ifp_square,hold_slack_ns,0.016952
+ifp_square,hold_slack_ns,0.046549
 ifp_square,max_delays_ns,8.333
 ifp_square,period_ns,8.333
-ifp_square,power_mw,23.8639
-ifp_square,setup_slack_ns,0.697203
+ifp_square,power_mw,23.911
+ifp_square,setup_slack_ns,0.548522
 ifp_square,synth_cells,33264
 ifp_square,timed_endpoints,43106
-ifp_square,wire_length_um,3.07665e+06
+ifp_square,wire_length_um,3.09104e+06
