@@ -759,3 +759,17 @@ standard-cell area with the utilization of the core.
      - 0
      - 659,157, 658,850 and 661,875 um2
      - Release 1.5
+   * - release-1.5b
+     - f454288, clean clone, empty build
+     - ``make signoff`` (75 min 15 s): SIGNOFF PASS ifp (32), ifp_square (32),
+       ifp_133 (33), ifp_eco (32), every own check passing; views equal to
+       the committed views; ``--release``: SIGNOFF PASS ifp (32, eight
+       faults), ifp_square (32, seven faults), ifp_133 (33, seven faults),
+       ifp_eco (32)
+     - 0.677 (ifp), 0.100 (ifp_133), 0.548 (ifp_square)
+     - 0.000
+     - 0.027, 0.084, 0.046
+     - 5 (ifp), 1,260 (ifp_square)
+     - 0
+     - 659,157, 658,850 and 667,523 um2
+     - Release 1.5

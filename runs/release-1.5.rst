@@ -2,12 +2,136 @@ Release 1.5
 ===========
 
 Release 1.5 adds the square derivative ``ifp_square`` to the levels of
-release 1.4, and is commit 77fb8fb. It was built from a clean clone of that
-commit with ``build/`` a link to an empty folder, on one machine, in one
-``make signoff`` and the release runs that followed.
+release 1.4. It was first recorded at commit 77fb8fb, with two of the
+derivative's own checks missed (section *First record, commit 77fb8fb*
+below). Both were closed on the derivative's layout of commit 98e7138 (run
+square-10, run record *Square derivative*), and release 1.5 is commit
+f454288, which carries that layout, its views and its records (run
+release-1.5b in the run table; the first record is run release-1.5). It was built
+from a clean clone of that commit with ``build/`` a link to an empty
+folder, on one machine, in one ``make signoff`` and the release runs that
+followed.
 
 make signoff
 ------------
+
+``make signoff`` ran for 75 minutes 15 seconds: synthesis on CPUs 0-7, then
+``ifp`` on 0-7 (8 threads) beside ``ifp_square`` on 8-14 (7 threads), then
+``ifp_133`` on 0-7 beside metal revision 1 on 8-14, and exited with 0. The
+summary it printed, without the lines of the extraction-only runs
+(``SIGNOFF PARTIAL``, one passed)::
+
+   == ifp
+   SIGNOFF PASS ifp: 32 passed; not applicable: frozen, levels
+   == ifp_square
+   SIGNOFF PASS ifp_square: 32 passed; not applicable: frozen, levels
+   check-floorplan: the overlapping arrangement was refused, as it must be
+   check-floorplan: the turned macro was refused, as it must be
+   check-floorplan: the missing spare module was refused, as it must be
+   check-port-buffers: the inverter at scan_out[0] was refused, as it must be
+   check-clock: the placed design without a tree was refused, as it must be
+   check-liberty: the model without the setup arc of ahb_hready was refused, as it must be
+   check-lef: the abstract with ahb_haddr[0] moved was refused, as it must be
+   == ifp_133
+   SIGNOFF PASS ifp_133: 33 passed; not applicable: levels
+   (the same seven refusals)
+   == ifp_eco
+   eco-check: the moved cell was refused, as it must be
+   SIGNOFF PASS ifp_eco: 32 passed; not applicable: rebuilt, levels
+
+Every own check of every level passed, each negative run included. On
+``ifp_square`` the clock check read skew 0.532 ns and duty-cycle distortion
+26.2 and 33.4 ps at the slow corner, and the view check found the models
+within 7.3 ps of the flat block, the figures of run square-10.
+
+.. list-table:: Layouts of release 1.5
+   :header-rows: 1
+
+   * - Level
+     - ``6_final.def`` MD5
+     - Same as
+   * - ``ifp``
+     - 1351abf13a8e380f39c50e6f1c36986c
+     - release 1.4 (and 1.3)
+   * - ``ifp_133``
+     - f9ba1a8d0837589a83769d85a5843d58
+     - release 1.4
+   * - ``ifp_eco``
+     - 0b2334bb2829805f83a20f1b5c9d30fb
+     - release 1.4
+   * - ``ifp_square``
+     - 6ae7517133258e3236e17dce660c3815
+     - run square-10
+
+Views. The views that ``make signoff`` built (``build/views``,
+``build/views_133`` and ``build/views_square``) are byte for byte the
+committed LEF and four timing models of each level and the derivative's
+pin order (``cmp`` on all 16 files), and each sign-off run proved them by
+``[[rebuilt]]``.
+
+Release runs
+------------
+
+The release runs followed in the same build, on the same CPU sets, ``ifp``
+beside ``ifp_square``, then ``ifp_133`` beside ``make eco`` and the metal
+revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``signoff run signoff/ifp.toml --release``
+     - ``SIGNOFF PASS ifp: 32 passed``, all 8 planted faults caught
+   * - ``signoff run signoff/ifp_square.toml --release``
+     - ``SIGNOFF PASS ifp_square: 32 passed``, all 7 planted faults caught
+   * - ``signoff run signoff/ifp_133.toml --release``
+     - ``SIGNOFF PASS ifp_133: 33 passed``, all 7 planted faults caught
+   * - ``make eco``, then ``signoff run signoff/ifp_eco.toml --release``
+     - ``make eco`` gave the same metal revision (``6_final.def`` MD5
+       0b2334bb) and its check refused the moved cell;
+       ``SIGNOFF PASS ifp_eco: 32 passed``, its planted fault caught
+
+The four runs took 33 minutes, two at a time (07:25 to 07:58 by the
+machine's clock). The derivative's faults ``slow_clock_branch`` and
+``model_without_arc``, which failed at the first record because their
+checks failed on the clean layout, are caught.
+
+CI
+--
+
+``.ci/run`` on a clean clone of f454288 with ``HOME`` unset passed in
+9 minutes 53 seconds, at low priority beside ``make signoff`` of this
+release. Its steps, from the log::
+
+   ci: model-test took 1 s
+   ci: cases-check took 3 s
+   ci: four-state took 7 s
+   ci: rate-switch took 6 s
+   ci: unit-benches took 0 s
+   ci: planted-mutants took 22 s
+   ci: proofs took 9 s
+   ci: synthesis and placement of ifp took 51 s
+   ci: constraints of ifp took 1 s
+   ci: floorplan check of ifp took 6 s
+   ci: equivalence took 11 s
+   ci: early sign-off of ifp took 72 s
+   ci: placement of ifp_133 took 48 s
+   ci: floorplan check of ifp_133 took 8 s
+   ci: function checks took 207 s
+   ci: early sign-off of ifp_133 took 76 s
+   ci: placement of ifp_square took 81 s
+   ci: floorplan check of ifp_square took 6 s
+   ci: early sign-off of ifp_square took 100 s
+   ci: synthesis and early sign-off of ifp_eco took 129 s
+
+First record, commit 77fb8fb
+----------------------------
+
+The first record was built from a clean clone of 77fb8fb in the same way.
+
+make signoff at 77fb8fb
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran for 85 minutes 54 seconds: synthesis on CPUs 0-7, then
 ``ifp`` on 0-7 (8 threads) beside ``ifp_square`` on 8-14 (7 threads), then
@@ -62,8 +186,8 @@ Views. The views that ``make signoff`` built (``build/views``,
 committed LEF and four timing models of each level (``cmp`` on all 15
 files), and each sign-off run proved them by ``[[rebuilt]]``.
 
-Release runs
-------------
+Release runs at 77fb8fb
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The release runs followed in the same build, on the same CPU sets:
 
@@ -95,8 +219,8 @@ derivative's clean layout (skew 0.668 ns, ``scan_out[5]`` 11.9 ps). The
 other five faults were caught. ``make eco`` was not run a second time
 before the metal revision's release run.
 
-CI
---
+CI at 77fb8fb
+~~~~~~~~~~~~~
 
 ``.ci/run`` on a clean clone of 6d0e156 with ``HOME`` unset passed in
 8 minutes 57 seconds, beside a sign-off run of the derivative and at low
@@ -124,11 +248,20 @@ Its steps, from the log::
    ci: early sign-off of ifp_square took 95 s
    ci: synthesis and early sign-off of ifp_eco took 64 s
 
-What is open
-------------
+What was open at 77fb8fb
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's skew and its one model port are pending (run record
-*Square derivative*), and so is the global-route overflow in the gap between
+The derivative's skew and its one model port were pending (run record
+*Square derivative*), and so was the global-route overflow in the gap between
 FFT2 and FFT3, which the detailed router clears. The 133 MHz grade still
 holds 3.69 ns for the minimum pulse instead of the requirements' 4.1 ns. No
 metal-only change was made on the grade or the derivative.
+
+What is open
+------------
+
+At f454288 every level is signed off with ``--release`` and every own check
+passes. Open are the global-route overflow in the derivative's FFT gap
+(1,260 on square-10), which the detailed router clears, the 133 MHz grade's
+3.69 ns minimum pulse instead of the requirements' 4.1 ns, and a metal-only
+change on the grade or the derivative, which is not part of 1.5.
