@@ -197,7 +197,7 @@ flow-ci: place check-constraints check-floorplan equivalence early
 
 # Metal-only change on the routed base layout, in a flow variant of its own:
 # ECO=revision makes metal revision 1, ECO=rehearsal the spare-cell change
-# of tests/eco. The change script reconnects placed cells, the touched nets
+# of eco/rehearsal.patch. The change script reconnects placed cells, the touched nets
 # are routed again, and the flow's last steps write the final database,
 # netlist and GDS. The ECO check then compares the result with the base.
 ECO ?= revision
@@ -207,8 +207,8 @@ ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_CHANGE_revision = flow/eco_revision.tcl
-ECO_CHANGE_rehearsal = tests/eco/rehearsal.tcl
-ECO_CHANGE_overload = tests/eco/overload.tcl
+ECO_CHANGE_rehearsal = eco/rehearsal.tcl
+ECO_CHANGE_overload = eco/overload.tcl
 
 .PHONY: eco eco-check
 eco: $(FLOW_WORK)/floorplan/floorplan.mk $(BUILD)/revision_1/synth/ifp.v
@@ -247,7 +247,7 @@ eco-check:
 	  grep "FAIL .* moved" $(FLOW_WORK)/eco_moved.log; echo "eco-check: the moved cell was refused, as it must be"; \
 	fi
 
-# Rehearsal of a change on spare cells: the RTL patch of tests/eco in a copy
+# Rehearsal of a change on spare cells: eco/rehearsal.patch in a copy
 # of the RTL, its synthesis, the change in metal on the base layout, and
 # the metal-only sign-off against the patched RTL and its netlist
 REHEARSAL = $(BUILD)/rehearsal
@@ -257,7 +257,7 @@ rehearsal-rtl:
 	rm -rf $(REHEARSAL)/rtl
 	mkdir -p $(REHEARSAL)
 	cp -r rtl $(REHEARSAL)/rtl
-	patch -p1 -d $(REHEARSAL) < tests/eco/rehearsal.patch
+	patch -p1 -d $(REHEARSAL) < eco/rehearsal.patch
 	$(PYTHON) scripts/design_revision.py --revision 0 --rtl $(REHEARSAL)/rtl --out $(REHEARSAL)/design.json
 
 rehearsal: rehearsal-rtl

@@ -94,14 +94,14 @@ Runs
 Rehearsal on spare cells
 ------------------------
 
-The rehearsal change (``tests/eco/rehearsal.patch``, not merged into the
+The rehearsal change (``eco/rehearsal.patch``, not merged into the
 RTL) adds a sticky ``DROP_SATURATED`` register. A drop that arrives while
 ``DROP_COUNT`` holds 0xFFFF sets it, the write that clears ``DROP_COUNT``
 clears it, and while it is set and ``IRQ_ENABLE`` bit 0 is set, ``irq``
 stays asserted. It is built on the spare module nearest to the ``irq``
-register, ``spare_40``, 145 um away (``tests/eco/rehearsal.tcl``). The AND
+register, ``spare_40``, 145 um away (``eco/rehearsal.tcl``). The AND
 of ``DROP_COUNT[14:0]`` already exists in the counter's logic, and
-``tests/eco/find_net.py`` finds it by simulating the netlist (net
+``eco/find_net.py`` finds it by simulating the netlist (net
 ``_28351_``, inverted). The counter's gate enable stands for the drop, since
 the clearing write is excluded in the same term.
 

@@ -1,5 +1,5 @@
 # Rehearsal of a change on spare cells: the DROP_SATURATED sticky bit of
-# tests/eco/rehearsal.patch, built in metal from the spare module nearest
+# eco/rehearsal.patch, built in metal from the spare module nearest
 # to the irq register
 #
 #   saturated = !strobe && (sticky || (enable && count[14:0] all ones && count[15]))
@@ -7,7 +7,7 @@
 #
 # enable is the drop counter's gate enable (a drop or the clearing write),
 # which stands for the drop itself once the write is excluded. The AND of
-# count[14:0] exists in the counter's logic; tests/eco/find_net.py finds it
+# count[14:0] exists in the counter's logic; eco/find_net.py finds it
 # by simulation. Gates: two inverters, two NOR2, one AOI21 and two NAND2,
 # or, where that AND is found in true polarity, a MUX2 in place of the first
 # inverter and NOR2.
@@ -51,7 +51,7 @@ set strobe_q [rehearsal_net $strobe Q]
 set count15_q [rehearsal_net $count15 Q]
 set drop_enable [rehearsal_net $gate GATE]
 
-set found [exec python3 tests/eco/find_net.py --netlist $::env(ECO_BASE)/6_final.v \
+set found [exec python3 eco/find_net.py --netlist $::env(ECO_BASE)/6_final.v \
   --liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --and {u_ahb.drop_count[0]$*} --and {u_ahb.drop_count[1]$*} --and {u_ahb.drop_count[2]$*} \
   --and {u_ahb.drop_count[3]$*} --and {u_ahb.drop_count[4]$*} --and {u_ahb.drop_count[5]$*} \
