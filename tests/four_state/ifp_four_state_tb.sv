@@ -18,9 +18,14 @@ module ifp_four_state_tb;
   localparam logic [15:0] REG_ID         = 16'h0000;
   localparam logic [15:0] REG_CTRL       = 16'h0004;
   localparam logic [15:0] REG_STATUS     = 16'h0008;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h000C;
   localparam logic [15:0] REG_IRQ_ENABLE = 16'h0010;
+  localparam logic [15:0] REG_DROP_COUNT = 16'h0014;
   localparam logic [15:0] REG_TWIDDLE    = 16'h0400;
-  localparam logic [31:0] ID_VALUE      = 32'h1F90_0100;
+`ifndef IFP_METAL_REVISION
+  `define IFP_METAL_REVISION 0
+`endif
+  localparam logic [31:0] ID_VALUE      = 32'h1F90_0100 | 32'(`IFP_METAL_REVISION);
   localparam logic [31:0] CTRL_RUN      = 32'h1;
   localparam logic [31:0] CTRL_RATE_LOW = 32'h2;
   localparam logic [1:0]  HTRANS_IDLE   = 2'b00;
@@ -141,7 +146,11 @@ module ifp_four_state_tb;
       if ($isunknown(ahb_hreadyout)) report_unknown("ahb_hreadyout", 32'(ahb_hreadyout));
       if ($isunknown(ahb_hresp)) report_unknown("ahb_hresp", 32'(ahb_hresp));
       if ($isunknown(irq)) report_unknown("irq", 32'(irq));
+`ifndef FOUR_STATE_ROUTED
+      // In a routed netlist each chain ends on a functional flop, some of
+      // which have no reset, so there the scan outputs are left out.
       if ($isunknown(scan_out)) report_unknown("scan_out", 32'(scan_out));
+`endif
       if (spc_tvalid === 1'b1 && $isunknown(spc_tdata)) report_unknown("spc_tdata", spc_tdata);
       if (spc_tvalid === 1'b1 && $isunknown(spc_tuser)) report_unknown("spc_tuser", 32'(spc_tuser));
     end
@@ -276,6 +285,12 @@ module ifp_four_state_tb;
     rst_fab_n = 1'b1;
     ahb_read(REG_ID, value);
     if (value !== ID_VALUE) bench_error($sformatf("ID read 0x%08h", value));
+
+    // Every interrupt and count bit is read once after reset, so that a
+    // register left out of the reset shows on ahb_hrdata.
+    ahb_read(REG_IRQ_STATUS, value);
+    ahb_read(REG_IRQ_ENABLE, value);
+    ahb_read(REG_DROP_COUNT, value);
 
     // registers, a few frame beats and a switch to the low rate and back
     ahb_write(REG_IRQ_ENABLE, 32'h3);
