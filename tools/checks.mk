@@ -45,12 +45,20 @@ RATE_ROUTED_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 RATE_ROUTED_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 RATE_ROUTED_THREADS ?= 1
 
-.PHONY: four-state rate-switch rate-switch-routed unit-benches scan-shift power-ratio power-eclipse
+.PHONY: four-state four-state-routed rate-switch rate-switch-routed unit-benches scan-shift power-ratio power-eclipse
 
 # Four-state reset check on the RTL and the synthesized netlist
 four-state:
 	SIM_EXE=$(SIM_EXE) SYNTH_EXE=$(SYNTH_EXE) \
 	  tools/four_state.sh $(CHECKS_WORK)/four_state $(CHECKS_RTL_DIR) $(CHECKS_THREADS) $(FOUR_STATE_SEEDS)
+
+# Four-state reset check on the routed netlist of a metal-only change,
+# whose rewired spare flops a fresh synthesis would not hold
+FOUR_STATE_REVISION ?= 2
+four-state-routed:
+	FOUR_STATE_NETLIST=$(FLOW_RESULTS)/6_final.v FOUR_STATE_DEFINES="+define+IFP_METAL_REVISION=$(FOUR_STATE_REVISION) +define+FOUR_STATE_ROUTED" \
+	  SIM_EXE=$(SIM_EXE) SYNTH_EXE=$(SYNTH_EXE) \
+	  tools/four_state.sh $(CHECKS_WORK)/four_state_routed $(CHECKS_RTL_DIR) $(CHECKS_THREADS) $(FOUR_STATE_SEEDS)
 
 # Rate switch pulse run of the clock unit
 rate-switch:

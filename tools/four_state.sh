@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# Four-state reset check of ifp on the RTL and on its synthesized netlist
+# Four-state reset check of ifp on the RTL and on its synthesized netlist,
+# or, with FOUR_STATE_NETLIST set, on that netlist alone (a routed one)
 # Usage: tools/four_state.sh WORK_DIR RTL_DIR THREADS SEED...
+# FOUR_STATE_DEFINES adds defines, such as +define+IFP_METAL_REVISION=2
 set -u
 
 work=$1
@@ -29,7 +31,7 @@ run() {
   local seed=$2
   shift 2
   local log=$work/${name}_$seed.log
-  timeout 120 "$sim_exe" sim --threads "$threads" --top ifp_four_state_tb --seed "$seed" +define+FUNCTIONAL \
+  timeout 120 "$sim_exe" sim --threads "$threads" --top ifp_four_state_tb --seed "$seed" +define+FUNCTIONAL ${FOUR_STATE_DEFINES:-} \
     -f tests/four_state/ifp_four_state.f "$@" $cell_models $sram_models > "$log" 2>&1
   local status=$?
   grep -v "warning:" "$log" | grep -v "^\s*$" | sed "s/^/[$name seed $seed] /"
@@ -37,6 +39,24 @@ run() {
     failed=1
   fi
 }
+
+# A given netlist alone
+if [ -n "${FOUR_STATE_NETLIST:-}" ]; then
+  if [ ! -f "$FOUR_STATE_NETLIST" ]; then
+    echo "four-state: no netlist $FOUR_STATE_NETLIST"
+    echo "FOUR-STATE FAIL"
+    exit 1
+  fi
+  for seed in $seeds; do
+    run routed "$seed" -nospecify "$FOUR_STATE_NETLIST"
+  done
+  if [ $failed -ne 0 ]; then
+    echo "FOUR-STATE FAIL"
+    exit 1
+  fi
+  echo "FOUR-STATE PASS: netlist $FOUR_STATE_NETLIST without delays, seeds $seeds"
+  exit 0
+fi
 
 # RTL
 for seed in $seeds; do

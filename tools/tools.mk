@@ -34,6 +34,14 @@ $(BUILD)/revision_%/synth/ifp.v: tools/synth.tcl $(RTL_FILES) $(SDC_COMMON)
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
 
+# Synthesis of metal revision 2, the patched RTL of eco/revision_2.patch
+REVISION_2_RTL = $(patsubst rtl/%,$(BUILD)/revision_2/rtl/%,$(RTL_FILES))
+$(BUILD)/revision_2/synth/ifp.v: tools/synth.tcl $(REVISION_2_RTL) $(SDC_COMMON)
+	mkdir -p $(@D)
+	IFP_METAL_REVISION=2 NUM_CORES=$(FLOW_CORES) taskset -c $(FLOW_CPUS) $(SYNTH_EXE) tools/synth.tcl $(@D) $(REVISION_2_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+
 # Synthesis of the patched RTL of the spare-cell rehearsal
 REHEARSAL_RTL = $(patsubst rtl/%,$(BUILD)/rehearsal/rtl/%,$(RTL_FILES))
 $(BUILD)/rehearsal/synth/ifp.v: tools/synth.tcl $(REHEARSAL_RTL) $(SDC_COMMON)
