@@ -985,3 +985,185 @@ square-10 (run record *Square derivative*).
        22.3 ps, buf_4 -12.1 ps, buf_2 10.1 ps), and the derivative takes
        the sg13g2_buf_2. Square-10: 26.2 and 33.4 ps.
      - ``make check-clock LEVEL=ifp_square``
+
+Metal revision 2
+----------------
+
+The first cases were raised on the change request and on the design before
+the plan's section *Metal revision 2* was written. The first three are
+weaknesses of the base (revisions 0 and 1) that the change removes, and the
+interface document lists them for the silicon that carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Drops closer together than about one ``clk_fab`` period merge in the
+       crossing. Each drop toggles ``drop_toggle`` in ``clk_core`` and the
+       register file sees the toggle through a two-flop synchronizer and an
+       edge compare, so two toggles between two ``clk_fab`` edges cancel. One-beat
+       malformed tiles drop on consecutive core cycles at full rate (8.33 ns
+       against 10 ns) and after a low-to-full switch with the frame FIFO
+       full, and such a run is counted short.
+     - Serious
+     - Ingest takes no beat in the cycle after a drop (``drop_event_pulse``
+       holds ``in_ready`` low and masks ``in_valid`` at the ingest), so drop
+       events are at least two core cycles apart, 16.7 ns at 120 MHz and
+       15 ns at 133 MHz.
+     - ``test=drop_accounting`` (back-to-back one-beat tiles at full rate
+       and after a low-to-full switch)
+   * - M2
+     - A drop between software's read of ``DROP_COUNT`` and its clearing
+       write is lost: the read returns the count at the end of its address
+       phase and the write clears it in its data phase, tens of cycles later
+       for a real CPU. A drop in the write's own cycle is lost as well.
+     - Serious
+     - ``DROP_COUNT`` clears on a read, with the drop of the read's own cycle
+       returned, and writes to it are ignored.
+     - ``test=drop_accounting`` (a drop at each cycle offset between two
+       reads, a write that changes nothing)
+   * - M3
+     - A drop that finds the count at 0xFFFF leaves no trace but
+       ``IRQ_STATUS.DROP``.
+     - Minor
+     - ``DROP_LOST`` (``IRQ_STATUS`` bit 2, W1C) with its enable at
+       ``IRQ_ENABLE`` bit 2.
+     - ``test=drop_accounting`` (saturation with real tiles, the drop that
+       meets the read, W1C against an event)
+   * - M4
+     - A spare flop's clock joins the clock net of the nearest functional
+       flop, which near the register file may be a gated net (the count has
+       its own gate) or ``clk_core``. A new flop on a gated net loses edges.
+     - Serious
+     - Each new flop's clock must come from the ``irq`` register's root, the
+       ungated ``clk_fab`` tree. The near module's flop is on such a leaf at
+       every mask set. The data module's flop is on a gated leaf, so the
+       change script moves its clock pin to the nearest ungated ``clk_fab``
+       leaf with a load in hand, and the clock checks run again.
+     - The eco log's clock lines, ``make check-clock`` and sign-off's
+       ``clocks`` at each ECO level
+   * - M5
+     - The spare flop's ``RESET_B`` is tied high, but the new bits must reset
+       with the register file.
+     - Serious
+     - The change script moves ``RESET_B`` to the nearest leaf of the
+       ``irq`` register's reset tree.
+     - Sign-off's recovery and removal (``slack``) and the four-state run on
+       each changed routed netlist
+   * - M6
+     - The spare flops are outside the scan chains, so ``DROP_LOST`` and
+       ``IRQ_ENABLE[2]`` are not scan-testable.
+     - Minor
+     - Listed in the integration notes and the plan's scan section. The
+       eight chains are kept bit-exact.
+     - ``make scan-shift`` at each ECO level
+   * - M7
+     - The read-back into ``ahb_hrdata[2]`` and the read decode are launched
+       from AHB inputs with a 5.5 ns input delay. Their slack is about 1.6 ns
+       at ``ifp`` and 1.36 ns at ``ifp_square``, and the rehearsal lost 0.45 ns on
+       one 145 um detour to a spare.
+     - Serious
+     - The address phase's terms take the module nearest the register file,
+       at most three gate levels, and the read strobe is registered so that
+       the count's clear and gate enable keep their base paths. The
+       data-phase terms take the second module.
+     - Sign-off's ``slack`` and ``make eco-paths`` (before and after) at each
+       ECO level
+   * - M8
+     - The change needs two flops and about twenty gates, more than one
+       module holds (one flop, two NAND2).
+     - Minor
+     - Four modules on each mask set, chosen as data for each mask set
+       (``flow/eco_revision_2_spares.tcl``), with the two-input functions
+       taken by OAI21 and MUX2 where the module's own gates run out.
+     - ``make eco-check`` (spare use and base layers)
+
+The section was then reviewed by working the change through each mask set
+on the RTL patch, the change script and the first trial layouts of the
+three ECO levels: spare reach, the clock and reset nets of the new flops,
+the timing of the new paths in every mode at both corners, the coincident
+events of the count, the reset of each domain and scan. The RTL patch, the
+gate-level change and the clocks and resets of the new flops were found to
+meet the requirements. These cases were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M9
+     - The bench had no test of revision 2. ``+test=regs`` and
+       ``+test=malformed`` pass on the patched RTL unchanged, because the
+       bench's interrupt mask is 0x3 and its write to ``DROP_COUNT`` before
+       an expected 0 passes only because the read before it cleared the
+       count. Clear-on-read, ``DROP_LOST``, ``IRQ_ENABLE[2]`` and every
+       coincident case were untested, and mutants of the new lines would
+       survive. A separate top-level run of back-to-back one-beat malformed
+       tiles counted 240 of 400 drops on the base RTL (320 of 400 after a
+       low-to-full switch with the FIFO full) and 400 of 400 on the patched
+       RTL.
+     - Serious
+     - The bench patch ``eco/revision_2_bench.patch`` adapts the existing
+       runs to revision 2 and adds ``+test=drop_accounting`` with every
+       case of the interface document's *Metal revisions*.
+     - ``test=drop_accounting`` on the patched RTL, its synthesized netlist
+       (sign-off ``gatesim``) and sign-off ``mutants`` at each ECO level
+   * - M10
+     - The interface document did not describe revision 2: ``DROP_COUNT``
+       was cleared by any write, ``IRQ_STATUS`` and ``IRQ_ENABLE`` had two
+       bits, and *Requests that meet* gave the base's outcome for a write
+       meeting a drop. The plan cited a section that did not exist.
+     - Serious
+     - Revision-2 rows beside the base's in *Register map*, a subsection
+       *Metal revisions* with the base's weaknesses, and the revision-2
+       outcomes in *Requests that meet*.
+     - ``test=drop_accounting``, written from that text
+   * - M11
+     - ``make eco-paths`` took the first path group returned for each
+       endpoint. At ``ahb_hrdata[2]`` that was the twiddle crossing's group
+       (5.720 ns), while the bus path to it, the change's worst, went
+       unreported: 1.375 ns on ``ifp``, 1.515 ns on ``ifp_133`` and 0.975 ns
+       on ``ifp_square`` (flow parasitics, mode low), where the near module
+       lies about 200 um from the read-back cells and ``_56676_``
+       (a221oi_1) drives 22 fF with a 0.505 ns slew.
+     - Serious
+     - The check takes the least slack over every path group and also
+       times ``ahb_hrdata[0]`` and the stream FIFO's two gate enables. The
+       module nearest the read-back on ``ifp_square`` is the data module,
+       whose MUX2 and AOI21 the change needs, so the detour stays, with the
+       slack recorded.
+     - ``make eco-paths`` and sign-off ``slack`` at each ECO level
+   * - M12
+     - The change script judged each candidate clock or reset net by the
+       first sink it met in the instance list, so the choice and its
+       reported distance depended on instance order.
+     - Minor
+     - Each net is judged once and placed by its sink nearest to the flop.
+     - The eco log of each ECO level
+   * - M13
+     - At the grade the data flop's clock stub (230 um after the fix of
+       M12) raises the slew on its leaf from 0.063 to 0.144 ns and moves the
+       other sinks of that leaf (``k0_wait``) by up to 69 ps, near the
+       0.15 ns edge rule to which the ungated ``clk_fab`` tree was sized.
+     - Minor
+     - Kept: sign-off's clock and electrical checks pass. Listed in the run
+       record.
+     - Sign-off ``clocks`` and ``electrical``, ``make check-clock`` at
+       ``ifp_133_eco``
+   * - M14
+     - The "before" figures of ``ifp`` were taken on the base layout, not on
+       metal revision 1.
+     - Minor
+     - Stated as such: revision 1 differs from the base only in the wiring
+       of the ``ID`` tie cells.
+     - ``make eco-paths LEVEL=ifp_eco``

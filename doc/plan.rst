@@ -962,6 +962,185 @@ database, netlist and GDS. Its own check compares every cell and pin with
 the base before sign-off, and sign-off compares the base layers, pins, pin
 order and outline with those of the base.
 
+Metal revision 2
+~~~~~~~~~~~~~~~~
+
+Metal revision 2 changes the drop accounting of the register file on all
+three mask sets (``ifp``, ``ifp_133`` and ``ifp_square``). Drops are kept at
+least two ``clk_core`` cycles apart, ``DROP_COUNT`` clears on a read and
+ignores writes, a drop at a full count sets ``DROP_LOST`` (``IRQ_STATUS`` and
+``IRQ_ENABLE`` bit 2), and ``ID`` reads 0x1F90_0102. The interface document
+gives the behaviour of both versions (section *Register map*, subsection *Metal revisions*). The RTL change
+is the patch ``eco/revision_2.patch``, applied to a copy of the RTL by
+``make revision-2-rtl``. On ``ifp`` it stands on metal revision 1, whose
+routed layout is the start (``6_final.def`` MD5 0b2334bb), and ``ifp_133``
+and ``ifp_square`` take it on their released layouts, skipping revision 1.
+
+The clear is registered. A read of ``DROP_COUNT`` sets the strobe register
+that a write to ``DROP_COUNT`` set in the base (``write_strobe[3]``), and on
+the next edge the count register loads the drop of that cycle alone. A read
+in that next cycle returns the count register's next state, as every read
+does, so it sees the count restarted from 0 on the edge of the first read,
+and a drop in either cycle is counted. The count's clear logic and its clock
+gate's enable then keep their base structure, launched from that register,
+and the AHB address phase reaches only the strobe's D input, as it did for
+the write. A drop in the cycle after a read finds the count at 0, whatever
+the register holds, so ``DROP_LOST`` is set only by a drop that finds the
+count at 0xFFFF with that strobe low.
+
+Cones and cells
+^^^^^^^^^^^^^^^
+
+The patched RTL's synthesized netlist differs from the base in the next
+state of six registers and adds two (``irq_status[2]`` and
+``irq_enable[2]``). Each changed cone is rebuilt from spare cells on nets
+that the base's synthesized netlist already holds. ``eco/map_nets.py`` finds
+those nets in each routed netlist by simulating both netlists from the same
+random register and port values, since repair renamed, buffered or removed
+some of them (the inverter that gave ``access_index[0]`` is gone from all
+three layouts).
+
+.. list-table:: Cells of metal revision 2
+   :header-rows: 1
+
+   * - Register or pin
+     - Next state
+     - Spare cells
+   * - ``write_strobe[3]`` D
+     - ``start_reg && !access_write && access_index[2:0] == 5``
+     - NOR2, NAND2, NAND2, NOR2
+   * - ``drop_count[0]`` D and its read-back
+     - the base's bit 0, or the drop when the strobe is set
+     - AOI21, INV
+   * - ``DROP_LOST`` (new flop)
+     - ``(DROP_LOST && !(write_strobe[1] && ahb_hwdata[2])) || (drop_event && !write_strobe[3] && count == 0xFFFF)``
+     - flop, NOR2, NAND2 ×3 (one an OAI21 with an input low)
+   * - ``IRQ_ENABLE[2]`` (new flop)
+     - ``write_strobe[2] ? ahb_hwdata[2] : IRQ_ENABLE[2]``
+     - flop, MUX2
+   * - ``irq`` D
+     - the base's D, or ``DROP_LOST`` next and ``IRQ_ENABLE[2]`` next
+     - AOI21, INV
+   * - ``ahb_hrdata[2]`` D
+     - ``DROP_LOST`` next at index 3, ``IRQ_ENABLE[2]`` next at index 4
+     - MUX2, INV, AOI21
+   * - ingest accept and ``in_ready``
+     - ``in_valid && !drop_event_pulse`` at the ingest loads, ``in_ready && !drop_event_pulse`` at the stream FIFO
+     - INV, NOR2, NOR2, INV
+   * - ``ID`` bits 3:0
+     - 2
+     - the revision tie cells
+
+That is two flops and 21 gates. The ingest term uses ``drop_event_pulse``,
+the register that marks a drop in the cycle after it, so no new flop is
+needed in ``clk_core``. One module holds one flop and 12 gates, so the change
+takes four modules on each mask set. The near module, the one closest to the
+register file, takes the terms that the AHB address phase launches (the read
+strobe and the read-back). A data module takes ``DROP_LOST``'s next state,
+``IRQ_ENABLE[2]`` and ``irq``, which the data phase (``ahb_hwdata[2]``)
+launches. A count module takes the terms that registers launch, and an
+ingest module the held beat.
+
+.. list-table:: Spare modules of metal revision 2 (centres from the eco log of each first trial)
+   :header-rows: 1
+
+   * - Mask set
+     - Near
+     - Data
+     - Count
+     - Ingest
+   * - ``ifp``
+     - spare_42 (1134, 1376 um), 84 um from the read decode
+     - spare_41 (1354, 1357 um), 248 um
+     - spare_40 (894, 1357 um), 405 um
+     - spare_24 (1009, 919 um), 90 um from the ingest cells
+   * - ``ifp_133``
+     - spare_41 (1128, 1376 um), 76 um
+     - spare_42 (1372, 1376 um), 267 um
+     - spare_38 (995, 1289 um), 355 um
+     - spare_26 (1275, 953 um), 110 um
+   * - ``ifp_square``
+     - spare_41 (860, 1814 um), 102 um
+     - spare_39 (911, 1618 um), 86 um from the read-back
+     - spare_36 (832, 1486 um), 353 um
+     - spare_26 (774, 1119 um), 167 um
+
+Distances are from the module's flop to the centre of the cells that a
+group drives, as ``eco/spare_reach.tcl`` gives them. Only one module lies
+within 150 um of the register file on ``ifp`` and ``ifp_133``, and two on
+``ifp_square``. The next lie 250 to 405 um away, so the data module's
+terms, which have the most slack, take the long hops.
+The map of modules is data (``flow/eco_revision_2_spares.tcl``), and the
+change script (``flow/eco_revision_2.tcl``) is the same for the three mask
+sets. After the change each mask set keeps 39 of its 43 modules whole, and
+the four used ones keep their buffers, XOR2 and the other free cells.
+
+Clocks, resets and scan of the new flops
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare flop's clock joins the clock net of the nearest functional flop,
+which near the register file can be a gated net (the count has its own
+gate) or ``clk_core``. Both new flops must sit on the register file's
+ungated ``clk_fab`` tree, the root of the ``irq`` register's clock (the
+``clk_fab`` clock mux, ``u_clocks.u_tmux_fab``). The near module's flop is
+on such a leaf on every mask set (``clknet_leaf_16__00681_`` on ``ifp``,
+``clknet_leaf_25__00681_`` on ``ifp_133``, ``clknet_leaf_18__00681_`` on
+``ifp_square``) and keeps it. The data module's flop is on a gated leaf
+(``u_cg_spectral`` on ``ifp``, ``u_ahb.u_read_gate`` on ``ifp_133``,
+``u_ahb.u_band_gate`` on ``ifp_square``), so the script moves its clock pin
+in metal to an ungated ``clk_fab`` net with a load in hand under the fanout
+limit of 8. The new flops capture from the bus, so sign-off holds their
+clock within 0.5 ns of the mean arrival at the port registers. The nearest
+ungated net at the grade (162 um away) also fed two buffers of the tree and
+brought the clock 1.172 ns after the edge against a mean of 1.71 ns, which
+sign-off refused. The script therefore takes the nearest net that clocks a
+register of the register file itself and drives no tree buffer, each net
+judged by its sink nearest to the flop: 90 um away on ``ifp``, 230 um on
+``ifp_133`` and 23 um on ``ifp_square``. At the grade the stub raises the
+slew on that leaf (``clknet_leaf_16__00681_``) from 0.063 to 0.144 ns, just
+under the 0.15 ns edge rule of the ungated ``clk_fab`` tree. The clock
+checks are run again on each changed layout.
+
+A spare flop's ``RESET_B`` is tied high. The new bits reset with the
+register file, so the script moves it to the nearest leaf of the register
+file's reset tree (the root of ``irq``'s reset, the scan bypass mux of
+``fab_rst_n``), 9 to 114 um away. Recovery and removal on it are timed by
+sign-off, and the four-state run starts the changed routed netlist from
+reset.
+
+The spare flops are outside the scan chains (SCD and SCE tied low), so
+``DROP_LOST`` and ``IRQ_ENABLE[2]`` are not scan-testable. The eight chains
+keep their length and order.
+
+Timing of the new paths
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``clk_fab`` has 10 ns with 0.3 ns of setup uncertainty and 5% derate. The AHB
+inputs arrive 5.5 ns after the edge, which leaves about 4.2 ns for a path
+from a bus input to a register, or 4.0 ns after the 5% late derate on the
+data path. The worst ``clk_fab`` paths in the worst-path records start at
+the bus (about 1.6 ns of slack at ``ifp`` and 1.36 ns at ``ifp_square``), and
+the spare-cell rehearsal lost 0.45 ns on one 145 um detour. So the address
+phase's terms take the near module and no more than three gates, and the
+data phase's terms, which start from ``ahb_hwdata[2]`` with the same input
+delay but feed only the new flops, ``irq`` and the read-back, take the data
+module with its long hops. The ingest term is in ``clk_core`` at 8.33 ns
+(7.5 ns at the grade). It adds two gates (INV and NOR2) to ``in_valid``, a
+register output with more than 3 ns of slack to the ingest registers.
+
+The worst new path is the read-back into ``ahb_hrdata[2]`` from the bus,
+which in mode low becomes the block's worst setup path on each mask set. On
+``ifp_square`` the read-back cells lie about 200 um from the near module,
+whose MUX2, INV and AOI21 are taken by the read-back. The module 86 um from
+them (``spare_39``) is the data module there, and its MUX2 and AOI21 are
+taken by ``IRQ_ENABLE[2]`` and ``irq``, so the detour stays. The slack of
+every endpoint before and after, in each mode at both corners with the
+sign-off parasitics, is in the run record *Metal revision 2*, which
+``make eco-paths`` writes at each ECO level. The "before" figures of
+``ifp`` come from the base layout, from which metal revision 1 differs only
+in the wiring of the ``ID`` tie cells.
+
+
 Clock trees
 -----------
 
