@@ -478,8 +478,9 @@ functional flop's clock.
      - each drives at most seven pins, so a change can take one more
        constant from it
 
-``ID`` bits 3:0 (``METAL_REV``) read the metal revision: 0 in the base
-layers, 1 after the first metal-only change. Each bit has a TIEHI and a
+``ID`` bits 3:0 (``METAL_REV``) read the metal revision, 0 in the base
+layers. A value means the same function on every mask set (interface
+document, *Metal revisions*). Each bit has a TIEHI and a
 TIELO cell side by side (``u_ahb.g_revision[i].u_tie_high`` and
 ``u_tie_low``), and a change moves the bit's loads from one to the other.
 
@@ -491,9 +492,71 @@ cell and pin with the base, and ``signoff run signoff/ifp_eco.toml`` checks
 the result with the locked limits of the block and with the base layers,
 pins, pin order and outline frozen: equivalence with the resynthesized RTL
 of the change, the RTL check, timing in all three modes at both corners,
-DRC and LVS. The hand-off views are those of the base. A metal revision
-gets views of its own from ``make views`` on its layout if the chip takes
-it.
+DRC and LVS. Metal revision 1 changed ``ID`` alone on ``ifp`` and uses the
+base's hand-off views. Metal revision 2 has views of its own on every mask
+set.
+
+Metal revision 2
+~~~~~~~~~~~~~~~~
+
+Metal revision 2 is made in metal only on all three mask sets. It changes the
+drop accounting of the register file and nothing else, and the interface
+document gives both versions (section *Register map*, *Metal revisions*).
+Ingest keeps drops at least two ``clk_core`` cycles apart. ``DROP_COUNT``
+clears on a read and ignores writes, and a drop at a full count sets
+``DROP_LOST`` in ``IRQ_STATUS`` bit 2, with its enable in ``IRQ_ENABLE``
+bit 2. On ``ifp`` the change stands on metal revision 1. ``ifp_133`` and
+``ifp_square`` skip revision 1 and take the change on their released
+layouts, so ``METAL_REV`` reads 2 on every mask set that carries it. Each
+mask set's change is a separate level with a sign-off configuration for it
+(``signoff/ifp_eco.toml``, ``signoff/ifp_133_eco.toml`` and
+``signoff/ifp_square_eco.toml``).
+
+The outline, pins, pin order and base layers are those of each mask set's
+released layout, so the chip's floorplan does not change. The views do,
+because the change is routed in Metal1 to Metal5. ``make views
+LEVEL=ifp_eco`` (or ``ifp_133_eco``, ``ifp_square_eco``) writes the level's
+hand-off folder with the GDS, netlist, SPEF and SDC as for the released
+levels, and the LEF and the four timing models (modes ``full`` and ``low`` at
+the slow and fast corners) are committed for each level. The models' library
+names are ``LEVEL_MODE_CORNER`` (``ifp_eco_full_slow``, for example).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mask set
+     - Level
+     - Hand-off folder
+     - Committed LEF and models
+   * - ``ifp``
+     - ``ifp_eco``
+     - ``build/views_eco``
+     - ``views/ifp_eco/``
+   * - ``ifp_133``
+     - ``ifp_133_eco``
+     - ``build/views_133_eco``
+     - ``views/ifp_133_eco/``
+   * - ``ifp_square``
+     - ``ifp_square_eco``
+     - ``build/views_square_eco``
+     - ``views/ifp_square_eco/``
+
+The chip must time revision 2 with the revision's models, because the bus
+inputs reach registers that they did not reach in the base. ``ahb_hwdata[2]`` now
+reaches the output register of ``ahb_hrdata[2]`` (through the next state of
+``DROP_LOST`` and ``IRQ_ENABLE[2]``) and the ``irq`` register (through the new
+bits). The ``ahb_haddr`` bits reach the read strobe register of
+``DROP_COUNT``, as they reached its write strobe in the base.
+
+From revision 2 every read of ``DROP_COUNT`` clears it, whichever bus master
+makes it. A debugger's memory view or a register dump that covers the
+register therefore changes the count, and the drops that it read are gone
+for software.
+
+The two new flops (``DROP_LOST`` and ``IRQ_ENABLE[2]``) are spare flops,
+which stay outside the scan chains, so they are not scan-testable. The eight
+chains are unchanged.
 
 The 133 MHz grade
 -----------------
@@ -583,9 +646,9 @@ Power of the grade, at the typical corner with the same method as the
      - 13.24%
      - ``make power-ratio GRADE=133`` (15% at most), run grade-try-2
 
-A metal-only change on the grade is not part of release 1.4. The grade
-carries the same 43 spare modules, but ``make eco`` and its sign-off run on
-the 120 MHz layout only.
+The grade carries the same 43 spare modules. It skips metal revision 1,
+which was made on the 120 MHz layout alone, and takes metal revision 2 on
+its released layout (see *Spare cells and metal-only changes*).
 
 The square derivative
 ---------------------
@@ -597,7 +660,8 @@ other limit of ``ifp``. Its netlist is synthesized from the same RTL, but
 its layout, GDS, SPEF, abstract and timing models are its own, so the chip
 must take all its views from ``views/ifp_square`` and the derivative's
 build (``make views LEVEL=ifp_square`` into ``build/views_square``). The
-library names are ``ifp_square_MODE_CORNER``.
+library names are ``ifp_square_MODE_CORNER``. At metal revision 2 the
+derivative takes the views of its level ``ifp_square_eco`` instead.
 
 Outline and pins. The die is 1874.88 x 1874.88 um (3,515,175 um², 1:1).
 Every interface keeps its edge and layer, and each edge lists its pins in

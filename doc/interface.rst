@@ -7,7 +7,9 @@ AXI4-Stream master port. Both streams and the AHB-Lite register port run on
 ``clk_fab``. The processing core runs on ``clk_core``, which is ``clk_ref``
 (120 MHz) at full rate or ``clk_ref`` divided by two (60 MHz) at low rate. This
 page gives everything that is visible at the ports and in the registers. The
-internal structure is in the plan.
+internal structure is in the plan. The silicon exists in metal revisions 0, 1
+and 2, which differ only in ``ID`` and in how dropped tiles are counted (see
+Metal revisions).
 
 Ports
 -----
@@ -174,6 +176,14 @@ it, ``DROP_COUNT`` is incremented and ``IRQ_STATUS.DROP`` is set. After a beat
 within a tile. A tile whose positions decrease is processed, but its spectra
 are not specified.
 
+From revision 2, ingest takes no beat from the frame FIFO in the ``clk_core``
+cycle after a drop. Two drops are then at least two ``clk_core`` cycles
+apart, and every drop reaches the register file across the clock crossing, at
+120 MHz and at the 133 MHz grade, at either rate and across a rate switch.
+The pause is one core cycle of back-pressure, which reaches ``frm_tready``
+only when the frame FIFO is full. In revisions 0 and 1 drops that come close
+together can be counted as one (see Metal revisions).
+
 Spectrum stream
 ---------------
 
@@ -223,7 +233,7 @@ core answers (at most 12 ``clk_fab`` cycles at low rate).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 8 14 50
+   :widths: 12 18 8 14 48
 
    * - Offset
      - Name
@@ -233,12 +243,11 @@ core answers (at most 12 ``clk_fab`` cycles at low rate).
    * - 0x0000
      - ``ID``
      - RO
-     - 0x1F90_0100
+     - by revision
      - Bits 31:4: block identifier and design revision, 0x1F90_010. Bits 3:0
-       ``METAL_REV``: metal revision, 0 for the base layers and counted up
-       by each metal-only change (0x1F90_0101 after the first). Each bit is
-       driven by a tie cell with one of the other value beside it (see
-       Spare cells and metal-only changes in the plan).
+       ``METAL_REV``: metal revision, 0 for the base layers (see Metal
+       revisions). Each bit is driven by a tie cell with one of the other
+       value beside it (see Spare cells and metal-only changes in the plan).
    * - 0x0004
      - ``CTRL``
      - RW
@@ -258,18 +267,32 @@ core answers (at most 12 ``clk_fab`` cycles at low rate).
      - W1C
      - 0x0000_0000
      - Bit 0 ``DROP``: a malformed tile was dropped. Bit 1 ``TILE``: a tile
-       finished its last spectrum.
+       finished its last spectrum. Bit 2 ``DROP_LOST``, from revision 2: a
+       drop found ``DROP_COUNT`` at 0xFFFF and was not counted. Bit 2 reads 0
+       in revisions 0 and 1.
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
      - 0x0000_0000
-     - Same bits as ``IRQ_STATUS``. ``irq`` is high while any enabled status
-       bit is set.
+     - Same bits as ``IRQ_STATUS``, so bit 2 enables ``DROP_LOST`` from
+       revision 2 and reads 0 in revisions 0 and 1. ``irq`` is high while
+       any enabled status bit is set.
    * - 0x0014
      - ``DROP_COUNT``
+       (revisions 0 and 1)
      - RO
      - 0
      - Dropped tiles, 16 bits, saturating. Cleared by any write to ``DROP_COUNT``.
+   * - 0x0014
+     - ``DROP_COUNT``
+       (revision 2)
+     - RC
+     - 0
+     - Dropped tiles, 16 bits, saturating at 0xFFFF. A read returns the count
+       with any drop in the cycle of its address phase, and the count
+       restarts from 0 on the edge that ends that phase. A read that gets
+       the ERROR response leaves the count as it is. Writes get OKAY and are
+       ignored.
    * - 0x0018
      - ``TILE_COUNT``
      - RO
@@ -300,6 +323,75 @@ window opens once the stop is seen in ``clk_fab``, at the earliest
 ``RATE_LOW`` changes during it). Clearing ``TW_HOLD`` closes
 the window at once, before the FFT may restart.
 
+Metal revisions
+~~~~~~~~~~~~~~~
+
+The block is made in three mask sets: ``ifp`` (120 MHz), ``ifp_133`` (the
+133 MHz grade) and ``ifp_square`` (the square derivative). Metal-only changes
+give them the revisions below, and software reads the revision in
+``ID.METAL_REV``. A value means the same function on every mask set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 22 50
+
+   * - ``METAL_REV``
+     - ``ID``
+     - Mask sets
+     - Function
+   * - 0
+     - 0x1F90_0100
+     - ``ifp``, ``ifp_133``, ``ifp_square``
+     - Base layers
+   * - 1
+     - 0x1F90_0101
+     - ``ifp``
+     - Base function, with the new ``ID`` as the only change
+   * - 2
+     - 0x1F90_0102
+     - ``ifp``, ``ifp_133``, ``ifp_square``
+     - Revised drop accounting. ``ifp_133`` and ``ifp_square`` go straight
+       from revision 0 to revision 2.
+
+Revision 2 changes the drop accounting alone. Everything else in the register
+map, on both streams and in the core is the same in every revision. Text
+in this document that is marked with a revision holds on that silicon only.
+The change removes three weaknesses of revisions 0 and 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Weakness of revisions 0 and 1
+     - Revision 2
+   * - Drops closer together than about one ``clk_fab`` period merge in the
+       crossing. Each drop toggles a signal in ``clk_core``, and the register
+       file sees the toggle through a two-flop synchronizer and an edge
+       compare, so two toggles between two ``clk_fab`` edges cancel.
+       One-beat malformed tiles drop on consecutive core cycles at full rate
+       (8.33 ns core period against 10 ns of ``clk_fab``) and after a switch
+       from low to full rate with the frame FIFO full, and such a run is
+       counted short.
+     - Ingest takes no beat in the core cycle after a drop (see Tile format),
+       so every drop is counted.
+   * - Software reads ``DROP_COUNT`` and then writes it to clear it. A drop
+       between the read and the write is lost, and for a real CPU the write
+       comes tens of cycles later. A drop in the data phase of the write is
+       lost as well.
+     - The read clears the count and writes are ignored. Software written
+       for the base (read, then write to clear) runs unchanged and loses
+       nothing.
+   * - A drop that finds the count at 0xFFFF leaves no trace but
+       ``IRQ_STATUS.DROP``.
+     - Such a drop sets ``IRQ_STATUS.DROP_LOST``, which ``IRQ_ENABLE`` bit 2
+       can pass to ``irq``.
+
+As an example on revision 2, take ``DROP_COUNT`` at 5. A read whose address
+phase meets a drop returns 6. A drop in the next cycle then leaves the count
+at 1, which the next read returns. ``DROP_LOST`` is W1C like bits 0 and 1 and
+is reset by ``rst_fab_n`` with the rest of ``IRQ_STATUS``. ``IRQ_ENABLE``
+bit 2 is a configuration bit like the others of its register.
+
 Requests that meet
 ------------------
 
@@ -314,11 +406,28 @@ Requests that meet
    * - Twiddle access that finds the FFT running in ``clk_core`` (the hold was
        cleared while the access crossed)
      - ERROR response, the twiddle memory is not touched.
-   * - Write to ``IRQ_STATUS`` in the same cycle as a new event on the same bit
+   * - Write to ``IRQ_STATUS`` in the same cycle as a new event on the same
+       bit, a lost drop on ``DROP_LOST`` included (revision 2)
      - The event wins: the bit stays set.
-   * - Write to ``DROP_COUNT`` in the same cycle as a drop
+   * - Write to ``DROP_COUNT`` in the same cycle as a drop (revisions 0
+       and 1)
      - The count is cleared and the drop is lost from the count (the
        ``DROP`` status bit is still set).
+   * - Write to ``DROP_COUNT`` in the same cycle as a drop (revision 2)
+     - OKAY. The drop is counted and the write is ignored.
+   * - Read of ``DROP_COUNT`` below 0xFFFF in the same cycle as a drop
+       (revision 2)
+     - The read returns the count with that drop. The count restarts from 0
+       on the edge that ends the read's address phase, so a drop in the next
+       cycle is counted as 1.
+   * - Read of ``DROP_COUNT`` at 0xFFFF in the same cycle as a drop
+       (revision 2)
+     - The read returns 0xFFFF, ``DROP_LOST`` is set and the count restarts
+       from 0.
+   * - Two reads of ``DROP_COUNT`` back to back (revision 2)
+     - The second read returns the drop of its own address phase alone (0 or
+       1), because the count restarted at the end of the first read's
+       address phase. The count then restarts again.
    * - ``RATE_LOW`` written while a tile is in flight
      - Allowed at any time. The clock switch completes within 8 cycles of the
        slower source, and no data is lost or changed.
@@ -332,7 +441,8 @@ Requests that meet
        core when the reset began may or may not have been written.
    * - Read right after a write to the same register
      - The read returns the new value.
-   * - Write to ``ID``, ``STATUS`` or ``TILE_COUNT``
+   * - Write to ``ID``, ``STATUS`` or ``TILE_COUNT``, or to ``DROP_COUNT``
+       from revision 2
      - OKAY, ignored.
    * - Drop or tile event within about 3 ``clk_fab`` cycles before a core
        reset
