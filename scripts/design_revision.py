@@ -4,7 +4,8 @@ design.json.
 
 A revision differs from the base only in the define IFP_METAL_REVISION,
 which sets bits 3:0 of ID in the RTL and in the bench, and with --rtl in the
-folder of the RTL files. A speed grade (--clk-ref-period) differs only in the
+folder of the RTL files, with --tb in the folder of the bench files, and with
+--test in one more bench run. A speed grade (--clk-ref-period) differs only in the
 period and target of clk_ref. With --check the file on disk must equal the
 one that would be written.
 """
@@ -19,6 +20,8 @@ def main():
     parser.add_argument("--revision", type=int, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--rtl", help="folder that takes the place of rtl/, for a patched copy")
+    parser.add_argument("--tb", help="folder that takes the place of tb/, for a patched copy of the bench")
+    parser.add_argument("--test", action="append", default=[], help="plus arguments of one more bench run")
     parser.add_argument("--clk-ref-period", type=float, help="clk_ref period of a speed grade, in ns")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
@@ -39,6 +42,12 @@ def main():
     if args.rtl:
         design["files"] = [args.rtl.rstrip("/") + path[len("rtl"):] if path.startswith("rtl/") else path
                            for path in design["files"]]
+    if args.tb:
+        bench = design["bench"]
+        bench["files"] = [args.tb.rstrip("/") + path[len("tb"):] if path.startswith("tb/") else path
+                          for path in bench["files"]]
+    for test in args.test:
+        design["bench"]["plusargs"].append(test)
     text = json.dumps(design, indent=2) + "\n"
 
     if args.check:
