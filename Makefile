@@ -34,8 +34,35 @@ ARRANGEMENT = flow/ifp_square.arrangement.toml
 PIN_ORDER = flow/ifp_square.pins
 FLOORPLAN_DIR = $(FLOW_WORK)/floorplan_square
 POWER_SOURCES = signoff/ifp_square_power_sources.toml
+else ifeq ($(LEVEL),ifp_eco)
+LEVEL_SUFFIX = _eco
+ECO_BASE_VARIANT = base
+else ifeq ($(LEVEL),ifp_133_eco)
+LEVEL_SUFFIX = _133_eco
+ECO_BASE_VARIANT = grade_133
+export IFP_CLK_REF_PERIOD = 7.5
+RATE_REF_PERIOD_NS = 7.5
+RATE_PULSE_LIMIT_NS = 3.69
+else ifeq ($(LEVEL),ifp_square_eco)
+LEVEL_SUFFIX = _square_eco
+ECO_BASE_VARIANT = square
+ARRANGEMENT = flow/ifp_square.arrangement.toml
+PIN_ORDER = flow/ifp_square.pins
+FLOORPLAN_DIR = $(FLOW_WORK)/floorplan_square
+POWER_SOURCES = signoff/ifp_square_power_sources.toml
 else
-$(error LEVEL is ifp, ifp_133 or ifp_square)
+$(error LEVEL is ifp, ifp_133, ifp_square, ifp_eco, ifp_133_eco or ifp_square_eco)
+endif
+# An ECO level is metal revision 2 on the routed layout of a mask set: its
+# checks and views take the changed layout, and those that need the placed
+# database or the scan stitch log take the mask set's own.
+ifneq ($(ECO_BASE_VARIANT),)
+ECO = revision_2
+ECO_MASK_SET = $(patsubst %_eco,%,$(LEVEL))
+FLOW_VARIANT = $(if $(filter base,$(ECO_BASE_VARIANT)),,$(ECO_BASE_VARIANT)_)eco_revision_2
+ECO_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ifp/$(ECO_BASE_VARIANT)
+PLACED_DEF = $(ECO_BASE_RESULTS)/3_5_place_dp.def
+SCAN_STITCH_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ifp/$(ECO_BASE_VARIANT)/3_1_place_gp_skip_io.log
 endif
 export RATE_REF_PERIOD_NS RATE_PULSE_LIMIT_NS
 LEVEL_CONFIG = signoff/$(LEVEL).toml
@@ -78,7 +105,7 @@ ci-layout:
 	@$(call timed,$(MAKE) --no-print-directory place LEVEL=ifp_square $(CI_LAYOUT_SET),placement of ifp_square)
 	@$(call timed,$(MAKE) --no-print-directory check-floorplan LEVEL=ifp_square $(CI_LAYOUT_SET),floorplan check of ifp_square)
 	@$(call timed,$(MAKE) --no-print-directory early LEVEL=ifp_square $(CI_LAYOUT_SET),early sign-off of ifp_square)
-	@$(call timed,$(MAKE) --no-print-directory early-eco $(CI_LAYOUT_SET),synthesis and early sign-off of ifp_eco)
+	@$(call timed,$(MAKE) --no-print-directory early-eco $(CI_LAYOUT_SET),synthesis of metal revision 2 and early sign-off of its three levels)
 
 # The model checks one after another on their own CPUs
 CI_MODEL_SET = taskset -c $(CI_MODEL_CPUS) $(MAKE) --no-print-directory CHECKS_THREADS=4
@@ -111,49 +138,54 @@ planted-mutants:
 proofs:
 	scripts/prove_commit_at_header.sh $(CHECKS_WORK)/proofs/commit_at_header
 
-# Every level from the RTL, in two waves of two levels side by side, each
+# Every level from the RTL, in three waves of two levels side by side, each
 # level on a CPU set of its own: the base layout beside the square
-# derivative, then the 133 MHz grade beside the metal-only change on the
-# base. Synthesis runs once, on the first set. Each level's log is in the
-# build folder. A failing step does not stop the ones after it, and the
-# target fails at the end if any step failed.
+# derivative, the 133 MHz grade beside metal revision 2 on the base, then
+# metal revision 2 on the derivative and on the grade. Synthesis runs once,
+# on the first set. Each level's log is in the build folder. A failing step
+# does not stop the ones after it, and the target fails at the end if any
+# step failed.
 SIGNOFF_CPUS_FIRST = 0-7
 SIGNOFF_CORES_FIRST = 8
 SIGNOFF_CPUS_SECOND = 8-14
 SIGNOFF_CORES_SECOND = 7
 FIRST_SET = FLOW_CPUS=$(SIGNOFF_CPUS_FIRST) FLOW_CORES=$(SIGNOFF_CORES_FIRST)
 SECOND_SET = FLOW_CPUS=$(SIGNOFF_CPUS_SECOND) FLOW_CORES=$(SIGNOFF_CORES_SECOND)
+SIGNOFF_LEVELS = ifp ifp_square ifp_133 ifp_eco ifp_square_eco ifp_133_eco
+wave = $(MAKE) --no-print-directory signoff-level LEVEL=$(1) $(FIRST_SET) > $(BUILD)/signoff_$(1).log 2>&1 & first=$$!; \
+  $(MAKE) --no-print-directory signoff-level LEVEL=$(2) $(SECOND_SET) > $(BUILD)/signoff_$(2).log 2>&1 & second=$$!; \
+  wait $$first || status=1; wait $$second || status=1
 
-.PHONY: signoff signoff-level signoff-eco own-checks views
+.PHONY: signoff signoff-level eco-level own-checks views
 
 signoff:
 	$(MAKE) --no-print-directory synth $(FIRST_SET)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-level LEVEL=ifp $(FIRST_SET) > $(BUILD)/signoff_ifp.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory signoff-level LEVEL=ifp_square $(SECOND_SET) > $(BUILD)/signoff_ifp_square.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	$(MAKE) --no-print-directory signoff-level LEVEL=ifp_133 $(FIRST_SET) > $(BUILD)/signoff_ifp_133.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory signoff-eco $(SECOND_SET) > $(BUILD)/signoff_ifp_eco.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	for level in ifp ifp_square ifp_133 ifp_eco; do \
+	$(call wave,ifp,ifp_square); \
+	$(call wave,ifp_133,ifp_eco); \
+	$(call wave,ifp_square_eco,ifp_133_eco); \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== $$level"; grep -E "^(SIGNOFF|make.*Error|[a-z-]+: .*(FAIL|refused|not refused))" $(BUILD)/signoff_$$level.log; \
 	done; \
 	exit $$status
 
-# One level: full rebuild to GDS, the sign-off run and the own checks. The
-# sign-off run compares the committed views with the ones built from this
-# layout, so the views are written first, from parasitics that a run of the
-# extraction alone gives; the whole run then extracts the same layout again.
+# One level: full rebuild to GDS (for an ECO level, the change on its mask
+# set's routed layout), the sign-off run and the own checks. The sign-off
+# run compares the committed views with the ones built from this layout, so
+# the views are written first, from parasitics that a run of the extraction
+# alone gives; the whole run then extracts the same layout again.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full$(LEVEL_SUFFIX)
 SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction$(LEVEL_SUFFIX)
 
 signoff-level:
+ifeq ($(ECO_BASE_VARIANT),)
 	$(MAKE) --no-print-directory place
 	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --out $(POWER_SOURCES) \
 	  --name "the layout's power grid" --check
 	$(MAKE) --no-print-directory finish
+else
+	$(MAKE) --no-print-directory eco-level
+endif
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) --only parasitics -j $(FLOW_CORES) --out $(SIGNOFF_EXTRACTION) || status=1; \
 	$(MAKE) --no-print-directory views VIEW_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics || status=1; \
@@ -161,19 +193,29 @@ signoff-level:
 	taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-# The metal-only change on the base layout and its sign-off
-signoff-eco:
+# Metal revision 2 on an ECO level's mask set: the patched RTL and bench and
+# their synthesis, then the change. At ifp it stands on metal revision 1,
+# which is made first on the base layout, as release 1.5 made it.
+eco-level:
+	test -n "$(ECO_BASE_VARIANT)"
+	if [ "$(LEVEL)" = ifp_eco ]; then $(MAKE) --no-print-directory eco LEVEL=ifp ECO=revision; fi
+	$(MAKE) --no-print-directory revision-2-rtl
+	$(MAKE) --no-print-directory $(BUILD)/revision_2/synth/ifp.v
 	$(MAKE) --no-print-directory eco
-	taskset -c $(FLOW_CPUS) signoff run signoff/ifp_eco.toml -j $(FLOW_CORES) --out $(SIGNOFF_OUT)/eco
 
 # Own checks of a level: the RTL and netlist checks once, at the base, the
 # clock unit's rate-switch run at each speed grade, and the layout's checks
-# at each level's own figures
+# at each level's own figures. An ECO level adds the change's own checks
+# and the four-state run on its routed netlist, and its floorplan and power
+# ratio are its mask set's.
 LAYOUT_CHECKS = rate-switch-routed scan-shift check-floorplan check-port-buffers check-clock power-ratio check-views
+ECO_CHECKS = rate-switch-routed scan-shift check-port-buffers check-clock check-views eco-check eco-paths four-state-routed
 ifeq ($(LEVEL),ifp)
 OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs $(LAYOUT_CHECKS)
 else ifeq ($(LEVEL),ifp_133)
 OWN_CHECKS = rate-switch $(LAYOUT_CHECKS)
+else ifneq ($(ECO_BASE_VARIANT),)
+OWN_CHECKS = $(ECO_CHECKS)
 else
 OWN_CHECKS = $(LAYOUT_CHECKS)
 endif
@@ -194,12 +236,15 @@ VIEWS = $(BUILD)/views$(LEVEL_SUFFIX)
 VIEW_DEF = $(FLOW_RESULTS)/6_final.def
 VIEW_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C
-LAYOUT_SOURCES = rtl constraints flow tools design.json Makefile
+LAYOUT_SOURCES = rtl constraints flow tools design.json Makefile$(if $(ECO_BASE_VARIANT), eco)
 LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))
 LAYOUT_CHANGED = $(if $(shell git status --porcelain -- $(LAYOUT_SOURCES)),--changed)
 STAMP = $(PYTHON) flow/stamp_view.py --commit $(LAYOUT_COMMIT) $(LAYOUT_CHANGED)
 VIEW_TITLE_ifp_133 = at the 133 MHz grade
 VIEW_TITLE_ifp_square = in the square outline
+VIEW_TITLE_ifp_eco = with metal revision 2
+VIEW_TITLE_ifp_133_eco = at the 133 MHz grade, with metal revision 2
+VIEW_TITLE_ifp_square_eco = in the square outline, with metal revision 2
 VIEW_GRADE_TITLE = $(if $(VIEW_TITLE_$(LEVEL)), $(VIEW_TITLE_$(LEVEL)))
 
 views:
@@ -230,7 +275,7 @@ views:
 	    $(VIEWS)/raw/ifp_$${mode}_$$corner.lib $(VIEWS)/ifp_$${mode}_$$corner.lib; \
 	  lef=""; \
 	done; done
-	$(STAMP) --title "Abstract of ifp$(if $(filter ifp_square,$(LEVEL)), in the square outline)" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
+	$(STAMP) --title "Abstract of ifp$(if $(filter ifp_square%,$(LEVEL)), in the square outline)$(if $(ECO_BASE_VARIANT),$(comma) metal revision 2)" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
 	ls -l $(VIEWS)
 
 # The committed LEF and timing models, renewed from the views just built.
@@ -242,7 +287,7 @@ commit-views:
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(VIEWS)/ifp.lef $(VIEWS)/ifp_full_slow.lib $(VIEWS)/ifp_full_fast.lib \
 	  $(VIEWS)/ifp_low_slow.lib $(VIEWS)/ifp_low_fast.lib $(COMMITTED_VIEWS)/
-	if [ "$(LEVEL)" = ifp_square ]; then cp $(PIN_ORDER) $(COMMITTED_VIEWS)/; fi
+	case "$(LEVEL)" in ifp_square*) cp $(PIN_ORDER) $(COMMITTED_VIEWS)/;; esac
 
 # View checks: each timing model in a top-level run against the flat block,
 # and the abstract against the die and the pin order. The flat block is timed

@@ -30,7 +30,9 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 # Floorplan
 # Outline, macro places and pin places come from flow/floorplan.py, the
 # square derivative's in a folder of its own.
-FLOORPLAN_OUT = $(WORK_HOME)/floorplan$(if $(filter square,$(FLOW_VARIANT)),_square)
+# A metal-only change takes the settings of the layout it starts from.
+BASE_VARIANT = $(or $(IFP_BASE_VARIANT),$(FLOW_VARIANT))
+FLOORPLAN_OUT = $(WORK_HOME)/floorplan$(if $(filter square,$(BASE_VARIANT)),_square)
 -include $(FLOORPLAN_OUT)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
 export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
@@ -89,7 +91,7 @@ export POST_FILLCELL_TCL = $(FLOW_DIR)/post_fillcell.tcl
 # from make GRADE=133. The POS read port's clock is taken one buffer earlier
 # than its read registers' clock, and hold repair keeps 0.1 ns more at every
 # SRAM input than elsewhere.
-ifeq ($(FLOW_VARIANT),grade_133)
+ifeq ($(BASE_VARIANT),grade_133)
 ifeq ($(IFP_CLK_REF_PERIOD),)
 $(error the grade's layout takes its clk_ref period from IFP_CLK_REF_PERIOD: run it with make GRADE=133)
 endif
@@ -116,7 +118,7 @@ endif
 # (placement estimates, late arrivals) before the latest sink after the
 # duty-cycle stage get a buffer more, so that the skew with the SRAM clock
 # pins stays within its limit.
-ifeq ($(FLOW_VARIANT),square)
+ifeq ($(BASE_VARIANT),square)
 export IFP_SRAM_HOLD_UNCERTAINTY = 0.15
 export IFP_SPARE_PORTS = 1
 export IFP_SPARE_REGIONS = 1

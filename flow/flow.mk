@@ -5,7 +5,7 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
         RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
-PLACED_DEF = $(FLOW_RESULTS)/3_5_place_dp.def
+PLACED_DEF ?= $(FLOW_RESULTS)/3_5_place_dp.def
 # Scratch files of the checks, apart for each level
 CHECK_OUT = $(FLOW_WORK)$(if $(LEVEL_SUFFIX),/checks$(LEVEL_SUFFIX))
 
@@ -16,7 +16,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)"
 
-.PHONY: synth floorplan place cts grt route finish check-constraints check-floorplan check-port-buffers check-clock clock-trace mode-timing picture layout-picture early flow-ci
+.PHONY: eco-picture synth floorplan place cts grt route finish check-constraints check-floorplan check-port-buffers check-clock clock-trace mode-timing picture layout-picture early flow-ci
 
 synth: $(FLOW_WORK)/synth/ifp.v
 
@@ -184,47 +184,103 @@ layout-picture:
 	  openroad -exit flow/picture.tcl > $(FLOW_WORK)/layout_picture.log 2>&1 || { tail $(FLOW_WORK)/layout_picture.log; exit 1; }
 	convert $(FLOW_WORK)/ifp$(LEVEL_SUFFIX)_routed.png -colors 64 $(LAYOUT_PNG)
 
+# Picture of a metal-only change on its routed layout, beside its run record
+ECO_PNG = runs/metal-revision-2-$(ECO_MASK_SET).png
+
+eco-picture:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
+	  PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_CHANGES=$(ECO_REPORTS)/eco_changes.txt \
+	  PICTURE=$(ECO_REPORTS)/eco_picture.png PICTURE_WIDTH=1000 \
+	  openroad -exit flow/eco_picture.tcl > $(ECO_REPORTS)/eco_picture.log 2>&1 || { tail $(ECO_REPORTS)/eco_picture.log; exit 1; }
+	grep "^eco picture:" $(ECO_REPORTS)/eco_picture.log
+	convert $(ECO_REPORTS)/eco_picture.png -colors 64 $(ECO_PNG)
+
 early:
 	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) --early $(PLACED_DEF) -j $(FLOW_CORES)
 
-# The metal revision cannot be placed before the base is routed, so its
-# early run takes the revision's synthesized netlist
+# A metal revision cannot be placed before its mask set is routed, so the
+# early runs of the three ECO levels take metal revision 2's synthesized
+# netlist
 .PHONY: early-eco
-early-eco: $(BUILD)/revision_1/synth/ifp.v
-	taskset -c $(FLOW_CPUS) signoff run signoff/ifp_eco.toml --early $(BUILD)/revision_1/synth/ifp.v -j $(FLOW_CORES)
-
-flow-ci: place check-constraints check-floorplan equivalence early
+early-eco: revision-2-rtl
+	$(MAKE) --no-print-directory $(BUILD)/revision_2/synth/ifp.v
+	for level in ifp_eco ifp_133_eco ifp_square_eco; do \
+	  taskset -c $(FLOW_CPUS) signoff run signoff/$$level.toml --early $(BUILD)/revision_2/synth/ifp.v -j $(FLOW_CORES) \
+	    --out $(SIGNOFF_OUT)/early_$$level || exit 1; \
+	done
 
 # Metal-only change on the routed base layout, in a flow variant of its own:
-# ECO=revision makes metal revision 1, ECO=rehearsal the spare-cell change
-# of eco/rehearsal.patch. The change script reconnects placed cells, the touched nets
-# are routed again, and the flow's last steps write the final database,
-# netlist and GDS. The ECO check then compares the result with the base.
+# ECO=revision makes metal revision 1 on the 120 MHz base, ECO=revision_2
+# metal revision 2 on each mask set (on metal revision 1 at ifp), and
+# ECO=rehearsal the spare-cell change of eco/rehearsal.patch. The change
+# script reconnects placed cells, the touched nets are routed again, and the
+# flow's last steps write the final database, netlist and GDS. The ECO check
+# then compares the result with its start.
 ECO ?= revision
-ECO_VARIANT = eco_$(ECO)
+ECO_BASE_VARIANT ?= $(FLOW_VARIANT)
+ECO_MASK_SET ?= $(LEVEL)
+ECO_VARIANT = $(if $(filter base,$(ECO_BASE_VARIANT)),,$(ECO_BASE_VARIANT)_)eco_$(ECO)
+ECO_START_VARIANT_revision_2 = $(if $(filter base,$(ECO_BASE_VARIANT)),eco_revision,$(ECO_BASE_VARIANT))
+ECO_START = $(FLOW_WORK)/results/ihp-sg13g2/ifp/$(or $(ECO_START_VARIANT_$(ECO)),$(ECO_BASE_VARIANT))
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_CHANGE_revision = flow/eco_revision.tcl
+ECO_CHANGE_revision_2 = flow/eco_revision_2.tcl
 ECO_CHANGE_rehearsal = eco/rehearsal.tcl
 ECO_CHANGE_overload = eco/overload.tcl
+ECO_REVISION_revision_2 = 2
+ECO_SYNTH_revision_2 = $(BUILD)/revision_2/synth/ifp.v
 
 .PHONY: eco eco-check
-eco: $(FLOW_WORK)/floorplan/floorplan.mk $(BUILD)/revision_1/synth/ifp.v
-	test -f $(FLOW_RESULTS)/6_final.odb
+eco: $(FLOORPLAN_DIR)/floorplan.mk $(BUILD)/revision_1/synth/ifp.v $(ECO_SYNTH_$(ECO))
+	test -f $(ECO_START)/6_final.odb
 	test -n "$(ECO_CHANGE_$(ECO))"
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	cp -r $(FLOW_WORK)/objects/ihp-sg13g2/ifp/base $(ECO_OBJECTS)
-	ECO_BASE=$(FLOW_RESULTS) ECO_CHANGE=$(ECO_CHANGE_$(ECO)) ECO_REVISION=1 PLATFORM_DIR=$(PLATFORM_DIR) \
-	  RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	cp -r $(FLOW_WORK)/objects/ihp-sg13g2/ifp/$(ECO_BASE_VARIANT) $(ECO_OBJECTS)
+	ECO_BASE=$(ECO_START) ECO_CHANGE=$(ECO_CHANGE_$(ECO)) ECO_REVISION=$(or $(ECO_REVISION_$(ECO)),1) \
+	  ECO_MASK_SET=$(ECO_MASK_SET) ECO_SPARES=flow/eco_revision_2_spares.tcl ECO_SYNTH=$(FLOW_WORK)/synth/ifp.v \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  taskset -c $(FLOW_CPUS) $(PNR_EXE) -threads $(FLOW_CORES) -exit flow/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	  || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	grep "^eco:" $(ECO_LOGS)/6_0_eco.log
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_LOGS)/6_finish.log 2>&1 \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) IFP_BASE_VARIANT=$(ECO_BASE_VARIANT) do-6_report do-gds > $(ECO_LOGS)/6_finish.log 2>&1 \
 	  || { tail -30 $(ECO_LOGS)/6_finish.log; exit 1; }
 	$(MAKE) --no-print-directory eco-check
+
+# Setup and hold at the change's endpoints in every mode at both corners,
+# on the changed layout and on the layout before it, each with its sign-off
+# parasitics. The change's layout must give every endpoint, the two new
+# flops among them, a positive slack. The same run on the start layout,
+# which holds no new flop, must be refused.
+ECO_PATHS_OUT = $(CHECK_OUT)/eco_paths
+ECO_BEFORE_DB ?= $(ECO_BASE_RESULTS)/6_final.odb
+ECO_BEFORE_SPEF_DIR ?= $(SIGNOFF_OUT)/full$(patsubst %_eco,%,$(LEVEL_SUFFIX))/parasitics
+ECO_PATHS = $(CLOCK_CHECK) IFP_CLK_REF_PERIOD=$(RATE_REF_PERIOD_NS) taskset -c $(FLOW_CPUS) $(PNR_EXE) -exit -threads $(FLOW_CORES) flow/eco_paths.tcl
+
+.PHONY: eco-paths
+eco-paths:
+	rm -rf $(ECO_PATHS_OUT)
+	mkdir -p $(ECO_PATHS_OUT)
+	for mode in full low shift; do for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do corner=$${pair%%:*}; \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC=constraints/ifp_$$mode.sdc PATHS_NEW_FLOPS=2 \
+	    PATHS_DB=$(FLOW_RESULTS)/6_final.odb PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$${pair#*:}.spef \
+	    PATHS_REPORT=$(ECO_PATHS_OUT)/after_$${mode}_$$corner.txt $(ECO_PATHS) > $(ECO_PATHS_OUT)/after_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_PATHS_OUT)/after_$${mode}_$$corner.log; exit 1; }; \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC=constraints/ifp_$$mode.sdc PATHS_NEW_FLOPS=0 \
+	    PATHS_DB=$(ECO_BEFORE_DB) PATHS_SPEF=$(ECO_BEFORE_SPEF_DIR)/$${pair#*:}.spef \
+	    PATHS_REPORT=$(ECO_PATHS_OUT)/before_$${mode}_$$corner.txt $(ECO_PATHS) > $(ECO_PATHS_OUT)/before_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO_PATHS_OUT)/before_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(PYTHON) flow/eco_paths.py $(ECO_PATHS_OUT)
+	PATHS_MODE=full PATHS_CORNER=slow PATHS_SDC=constraints/ifp_full.sdc PATHS_NEW_FLOPS=2 \
+	  PATHS_DB=$(ECO_BEFORE_DB) PATHS_SPEF=$(ECO_BEFORE_SPEF_DIR)/slow_1p08V_125C.spef \
+	  PATHS_REPORT=$(ECO_PATHS_OUT)/refused.txt $(ECO_PATHS) > $(ECO_PATHS_OUT)/refused.log 2>&1 \
+	  && { echo "eco-paths: the layout without the change's flops was not refused"; exit 1; } \
+	  || { grep "spare flops in use" $(ECO_PATHS_OUT)/refused.log && echo "eco-paths: the layout without the change's flops was refused, as it must be"; }
 
 # The change stage on a change that overloads a net, which it must refuse
 .PHONY: eco-negative
@@ -239,13 +295,31 @@ eco-negative:
 # Base layers and pins unchanged, spare kinds not used up; then the same
 # check on a copy with one cell moved by a site, which it must refuse
 eco-check:
-	$(PYTHON) flow/eco_check.py --base $(FLOW_RESULTS)/6_final.def --eco $(ECO_RESULTS)/6_final.def
-	$(PYTHON) tests/faults/move_cell.py $(ECO_RESULTS)/6_final.def $(FLOW_WORK)/eco_moved.def
-	if $(PYTHON) flow/eco_check.py --base $(FLOW_RESULTS)/6_final.def --eco $(FLOW_WORK)/eco_moved.def > $(FLOW_WORK)/eco_moved.log; then \
+	$(PYTHON) flow/eco_check.py --base $(ECO_START)/6_final.def --eco $(ECO_RESULTS)/6_final.def
+	$(PYTHON) tests/faults/move_cell.py $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco_moved.def
+	if $(PYTHON) flow/eco_check.py --base $(ECO_START)/6_final.def --eco $(ECO_REPORTS)/eco_moved.def > $(ECO_REPORTS)/eco_moved.log; then \
 	  echo "eco-check: a moved cell was not refused"; exit 1; \
 	else \
-	  grep "FAIL .* moved" $(FLOW_WORK)/eco_moved.log; echo "eco-check: the moved cell was refused, as it must be"; \
+	  grep "FAIL .* moved" $(ECO_REPORTS)/eco_moved.log; echo "eco-check: the moved cell was refused, as it must be"; \
 	fi
+
+# Metal revision 2: the RTL patch and the bench patch of eco/ in copies of
+# rtl/ and tb/, and the design description that names them, with the bench's
+# run of the change
+REVISION_2 = $(BUILD)/revision_2
+
+.PHONY: revision-2-rtl
+revision-2-rtl:
+	rm -rf $(REVISION_2)/rtl $(REVISION_2)/tb
+	mkdir -p $(REVISION_2)
+	cp -r rtl $(REVISION_2)/rtl
+	cp -r tb $(REVISION_2)/tb
+	patch -s -p1 -d $(REVISION_2) < eco/revision_2.patch
+	patch -s -p1 -d $(REVISION_2) < eco/revision_2_bench.patch
+	$(PYTHON) scripts/design_revision.py --revision 2 --rtl $(REVISION_2)/rtl --tb $(REVISION_2)/tb \
+	  --test "+test=drop_accounting" --out $(REVISION_2)/design.json
+	$(PYTHON) scripts/design_revision.py --revision 2 --rtl $(REVISION_2)/rtl --tb $(REVISION_2)/tb \
+	  --test "+test=drop_accounting" --clk-ref-period 7.5 --out $(REVISION_2)/design_133.json
 
 # Rehearsal of a change on spare cells: eco/rehearsal.patch in a copy
 # of the RTL, its synthesis, the change in metal on the base layout, and
@@ -264,4 +338,4 @@ rehearsal: rehearsal-rtl
 	$(MAKE) --no-print-directory $(REHEARSAL)/synth/ifp.v
 	$(MAKE) --no-print-directory eco ECO=rehearsal
 	taskset -c $(FLOW_CPUS) signoff run signoff/ifp_eco.toml -D change=rehearsal -D design=$(REHEARSAL)/design.json \
-	  -D synth=$(REHEARSAL)/synth/ifp.v -j $(FLOW_CORES) --out $(SIGNOFF_OUT)/rehearsal
+	  -D synth=$(REHEARSAL)/synth/ifp.v -D start=$(FLOW_RESULTS)/6_final.def -j $(FLOW_CORES) --out $(SIGNOFF_OUT)/rehearsal

@@ -1,14 +1,20 @@
-# Metal-only change of ifp on the routed base layout. The released change
-# is metal revision 1. The spare-cell rehearsal runs the same configuration
-# with -D change=rehearsal -D design=build/rehearsal/design.json
-# -D synth=build/rehearsal/synth/ifp.v (make rehearsal).
-include = ["signoff/ifp_eco.limits.toml", "signoff/ifp_power_sources.toml", "signoff/ifp_common.toml", "signoff/ifp_120.toml"]
+# Metal-only change of ifp. Metal revision 2 stands on metal revision 1's
+# routed layout. Revision 1 is signed off against the base with
+# -D change=revision -D design=designs/ifp_rev1.json
+# -D synth=build/revision_1/synth/ifp.v
+# -D start=build/flow/results/ihp-sg13g2/ifp/base/6_final.def, and the
+# spare-cell rehearsal with -D change=rehearsal
+# -D design=build/rehearsal/design.json -D synth=build/rehearsal/synth/ifp.v
+# and the same start (make rehearsal).
+include = ["signoff/ifp_eco.limits.toml", "signoff/ifp_power_sources.toml", "signoff/ifp_common.toml", "signoff/ifp_120.toml",
+  "signoff/ifp_eco_$change.toml"]
 design = "$design"
 
 [vars]
-change = "revision"
-design = "designs/ifp_rev1.json"
-synth = "build/revision_1/synth/ifp.v"
+change = "revision_2"
+design = "build/revision_2/design.json"
+synth = "build/revision_2/synth/ifp.v"
+start = "build/flow/results/ihp-sg13g2/ifp/eco_revision/6_final.def"
 
 [files]
 synth = "$synth"
@@ -16,13 +22,13 @@ def = "build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.gds"
 
 [frozen]
-start = "build/flow/results/ihp-sg13g2/ifp/base/6_final.def"
+start = "$start"
 reason = "a change after tape-out may touch only the metal and via layers of the base layout"
 
-# Fault for the change's own check
+# Faults for the change's own checks
 [[fault]]
 name = "moved_base_cell"
 build = "python3 tests/faults/move_cell.py build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def"
-needs = ["build/flow/results/ihp-sg13g2/ifp/base/6_final.def", "build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def"]
+needs = ["$start", "build/flow/results/ihp-sg13g2/ifp/eco_$change/6_final.def"]
 command = "make eco-check ECO=$change"
 says = "eco check: FAIL ("
