@@ -1167,3 +1167,12 @@ meet the requirements. These cases were raised.
      - Stated as such: revision 1 differs from the base only in the wiring
        of the ``ID`` tie cells.
      - ``make eco-paths LEVEL=ifp_eco``
+   * - M15
+     - The first version of ``test=drop_accounting`` expected ``rst_ref_n``
+       to clear ``DROP_LOST``, against the interface document (*Resets*: the
+       register file survives ``rst_ref_n``), and failed on the patched RTL
+       with ``IRQ_STATUS`` reading 0x0000_0005 after the reset.
+     - Minor
+     - The run now checks that ``DROP_LOST``, ``IRQ_ENABLE[2]`` and the full
+       count survive ``rst_ref_n`` and that ``rst_fab_n`` clears them.
+     - ``test=drop_accounting``
