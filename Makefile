@@ -160,6 +160,8 @@ wave = $(MAKE) --no-print-directory signoff-level LEVEL=$(1) $(FIRST_SET) > $(BU
 
 signoff:
 	$(MAKE) --no-print-directory synth $(FIRST_SET)
+	$(MAKE) --no-print-directory revision-2-rtl
+	$(MAKE) --no-print-directory $(BUILD)/revision_2/synth/ifp.v $(FIRST_SET)
 	status=0; \
 	$(call wave,ifp,ifp_square); \
 	$(call wave,ifp_133,ifp_eco); \

@@ -309,17 +309,25 @@ eco-check:
 REVISION_2 = $(BUILD)/revision_2
 
 .PHONY: revision-2-rtl
+# The copies are made in a scratch folder and take the place of the old ones
+# only where they differ, so that levels side by side can each ask for them
+# and a copy in use is not rewritten with the same content.
 revision-2-rtl:
-	rm -rf $(REVISION_2)/rtl $(REVISION_2)/tb
 	mkdir -p $(REVISION_2)
-	cp -r rtl $(REVISION_2)/rtl
-	cp -r tb $(REVISION_2)/tb
-	patch -s -p1 -d $(REVISION_2) < eco/revision_2.patch
-	patch -s -p1 -d $(REVISION_2) < eco/revision_2_bench.patch
+	set -e; new=$$(mktemp -d $(REVISION_2)/new.XXXXXX); \
+	cp -r rtl tb $$new/; \
+	patch -s -p1 -d $$new < eco/revision_2.patch; \
+	patch -s -p1 -d $$new < eco/revision_2_bench.patch; \
 	$(PYTHON) scripts/design_revision.py --revision 2 --rtl $(REVISION_2)/rtl --tb $(REVISION_2)/tb \
-	  --test "+test=drop_accounting" --out $(REVISION_2)/design.json
+	  --test "+test=drop_accounting" --out $$new/design.json; \
 	$(PYTHON) scripts/design_revision.py --revision 2 --rtl $(REVISION_2)/rtl --tb $(REVISION_2)/tb \
-	  --test "+test=drop_accounting" --clk-ref-period 7.5 --out $(REVISION_2)/design_133.json
+	  --test "+test=drop_accounting" --clk-ref-period 7.5 --out $$new/design_133.json; \
+	for item in rtl tb design.json design_133.json; do \
+	  if ! diff -r -q $$new/$$item $(REVISION_2)/$$item > /dev/null 2>&1; then \
+	    rm -rf $(REVISION_2)/$$item; mv $$new/$$item $(REVISION_2)/$$item; echo "revision-2-rtl: $$item renewed"; \
+	  fi; \
+	done; \
+	rm -rf $$new
 
 # Rehearsal of a change on spare cells: eco/rehearsal.patch in a copy
 # of the RTL, its synthesis, the change in metal on the base layout, and
