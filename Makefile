@@ -36,15 +36,18 @@ FLOORPLAN_DIR = $(FLOW_WORK)/floorplan_square
 POWER_SOURCES = signoff/ifp_square_power_sources.toml
 else ifeq ($(LEVEL),ifp_eco)
 LEVEL_SUFFIX = _eco
+ECO_LEVEL = yes
 ECO_BASE_VARIANT = base
 else ifeq ($(LEVEL),ifp_133_eco)
 LEVEL_SUFFIX = _133_eco
+ECO_LEVEL = yes
 ECO_BASE_VARIANT = grade_133
 export IFP_CLK_REF_PERIOD = 7.5
 RATE_REF_PERIOD_NS = 7.5
 RATE_PULSE_LIMIT_NS = 3.69
 else ifeq ($(LEVEL),ifp_square_eco)
 LEVEL_SUFFIX = _square_eco
+ECO_LEVEL = yes
 ECO_BASE_VARIANT = square
 ARRANGEMENT = flow/ifp_square.arrangement.toml
 PIN_ORDER = flow/ifp_square.pins
@@ -56,7 +59,7 @@ endif
 # An ECO level is metal revision 2 on the routed layout of a mask set: its
 # checks and views take the changed layout, and those that need the placed
 # database or the scan stitch log take the mask set's own.
-ifneq ($(ECO_BASE_VARIANT),)
+ifeq ($(ECO_LEVEL),yes)
 ECO = revision_2
 ECO_MASK_SET = $(patsubst %_eco,%,$(LEVEL))
 FLOW_VARIANT = $(if $(filter base,$(ECO_BASE_VARIANT)),,$(ECO_BASE_VARIANT)_)eco_revision_2
@@ -180,7 +183,7 @@ SIGNOFF_FULL = $(SIGNOFF_OUT)/full$(LEVEL_SUFFIX)
 SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction$(LEVEL_SUFFIX)
 
 signoff-level:
-ifeq ($(ECO_BASE_VARIANT),)
+ifneq ($(ECO_LEVEL),yes)
 	$(MAKE) --no-print-directory place
 	$(PYTHON) scripts/power_sources.py --def $(PLACED_DEF) --out $(POWER_SOURCES) \
 	  --name "the layout's power grid" --check
@@ -199,7 +202,7 @@ endif
 # their synthesis, then the change. At ifp it stands on metal revision 1,
 # which is made first on the base layout, as release 1.5 made it.
 eco-level:
-	test -n "$(ECO_BASE_VARIANT)"
+	test "$(ECO_LEVEL)" = yes
 	if [ "$(LEVEL)" = ifp_eco ]; then $(MAKE) --no-print-directory eco LEVEL=ifp ECO=revision; fi
 	$(MAKE) --no-print-directory revision-2-rtl
 	$(MAKE) --no-print-directory $(BUILD)/revision_2/synth/ifp.v
@@ -216,7 +219,7 @@ ifeq ($(LEVEL),ifp)
 OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs $(LAYOUT_CHECKS)
 else ifeq ($(LEVEL),ifp_133)
 OWN_CHECKS = rate-switch $(LAYOUT_CHECKS)
-else ifneq ($(ECO_BASE_VARIANT),)
+else ifeq ($(ECO_LEVEL),yes)
 OWN_CHECKS = $(ECO_CHECKS)
 else
 OWN_CHECKS = $(LAYOUT_CHECKS)
@@ -238,7 +241,7 @@ VIEWS = $(BUILD)/views$(LEVEL_SUFFIX)
 VIEW_DEF = $(FLOW_RESULTS)/6_final.def
 VIEW_SPEF_DIR ?= $(SIGNOFF_FULL)/parasitics
 VIEW_CORNERS = slow:slow_1p08V_125C:slow_1p08V_125C fast:fast_1p32V_m40C:fast_1p32V_m55C
-LAYOUT_SOURCES = rtl constraints flow tools design.json Makefile$(if $(ECO_BASE_VARIANT), eco)
+LAYOUT_SOURCES = rtl constraints flow tools design.json Makefile$(if $(ECO_LEVEL), eco)
 LAYOUT_COMMIT = $(shell git log -1 --format=%h -- $(LAYOUT_SOURCES))
 LAYOUT_CHANGED = $(if $(shell git status --porcelain -- $(LAYOUT_SOURCES)),--changed)
 STAMP = $(PYTHON) flow/stamp_view.py --commit $(LAYOUT_COMMIT) $(LAYOUT_CHANGED)
@@ -277,7 +280,7 @@ views:
 	    $(VIEWS)/raw/ifp_$${mode}_$$corner.lib $(VIEWS)/ifp_$${mode}_$$corner.lib; \
 	  lef=""; \
 	done; done
-	$(STAMP) --title "Abstract of ifp$(if $(filter ifp_square%,$(LEVEL)), in the square outline)$(if $(ECO_BASE_VARIANT),$(comma) metal revision 2)" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
+	$(STAMP) --title "Abstract of ifp$(if $(filter ifp_square%,$(LEVEL)), in the square outline)$(if $(ECO_LEVEL),$(comma) metal revision 2)" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
 	ls -l $(VIEWS)
 
 # The committed LEF and timing models, renewed from the views just built.
