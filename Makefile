@@ -219,6 +219,8 @@ ifeq ($(LEVEL),ifp)
 OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs $(LAYOUT_CHECKS)
 else ifeq ($(LEVEL),ifp_133)
 OWN_CHECKS = rate-switch $(LAYOUT_CHECKS)
+else ifeq ($(LEVEL),ifp_eco)
+OWN_CHECKS = revision-2-mutants $(ECO_CHECKS)
 else ifeq ($(ECO_LEVEL),yes)
 OWN_CHECKS = $(ECO_CHECKS)
 else

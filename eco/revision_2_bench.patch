@@ -190,7 +190,7 @@ diff -ru a/tb/ifp_tb.sv b/tb/ifp_tb.sv
        drops_expected = 0;
        #(random_ns(RESET_MIN_NS, 400.0));
        reg_expect(REG_STATUS, STATUS_RATE_IS_LOW, 32'h0);
-@@ -2007,6 +2070,575 @@
+@@ -2007,6 +2070,608 @@
      $display("test_mode: %0d beats checked, %0d clk_scan periods compared", beats_checked, scan_phases_checked);
    endtask
  
@@ -731,6 +731,39 @@ diff -ru a/tb/ifp_tb.sv b/tb/ifp_tb.sv
 +    $display("drop_accounting: read of DROP_COUNT at 0xFFFF in the cycle of a drop returned %04h and set DROP_LOST",
 +             result.data & COUNT_MASK);
 +
++    // A drop one edge after the saturated read
++    reg_write(REG_IRQ_STATUS, IRQ_DROP_LOST);
++    saturate("65,535 drops again");
++    saturations++;
++    reg_expect(REG_IRQ_STATUS, IRQ_DROP_LOST, 32'h0);
++    exact_drop(transfer_of(REG_DROP_COUNT, 1'b0, 32'h0), 1, IRQ_DROP_LOST, result, offset);
++    if (offset != 1)
++      fail($sformatf("bench: the drop planned for the edge after the saturated read came %0d edges after it", offset));
++    if ((result.data & COUNT_MASK) !== COUNT_MASK)
++      fail($sformatf("read of DROP_COUNT at 0xFFFF with a drop one edge later returned %08h", result.data));
++    wait_cycles(8);
++    reg_read(REG_IRQ_STATUS, data);
++    if (data[2] !== 1'b0) fail("a drop one edge after a read of DROP_COUNT at 0xFFFF set DROP_LOST");
++    count_expect("read after the saturated read with a drop one edge later", 1);
++    $display("drop_accounting: read of DROP_COUNT at 0xFFFF with a drop one edge later returned %04h, the drop counted as 1",
++             result.data & COUNT_MASK);
++
++    // A drop one edge before the saturated read
++    saturate("65,535 drops a third time");
++    saturations++;
++    reg_expect(REG_IRQ_STATUS, IRQ_DROP_LOST, 32'h0);
++    exact_drop(transfer_of(REG_DROP_COUNT, 1'b0, 32'h0), -1, IRQ_DROP_LOST, result, offset);
++    if (offset != -1)
++      fail($sformatf("bench: the drop planned for the edge before the saturated read came %0d edges after it", offset));
++    if ((result.data & COUNT_MASK) !== COUNT_MASK)
++      fail($sformatf("read of DROP_COUNT at 0xFFFF with a drop one edge earlier returned %08h", result.data));
++    wait_cycles(8);
++    reg_read(REG_IRQ_STATUS, data);
++    if (data[2] !== 1'b1) fail("a drop one edge before a read of DROP_COUNT at 0xFFFF left DROP_LOST clear");
++    count_expect("read after the saturated read with a drop one edge earlier", 0);
++    $display("drop_accounting: read of DROP_COUNT at 0xFFFF with a drop one edge earlier returned %04h and DROP_LOST set",
++             result.data & COUNT_MASK);
++
 +    // rst_fab_n clears DROP_LOST, with an IRQ_STATUS read in its first cycle
 +    reg_write(REG_IRQ_ENABLE, IRQ_DROP_LOST);
 +    wait_cycles(2);
@@ -766,7 +799,7 @@ diff -ru a/tb/ifp_tb.sv b/tb/ifp_tb.sv
    // Each test is a process of its own, which keeps the simulator's code for
    // any one process small
    int test_id = 0;
-@@ -2072,6 +2704,12 @@
+@@ -2072,6 +2737,12 @@
      test_done = 1'b1;
    end
  
@@ -779,7 +812,7 @@ diff -ru a/tb/ifp_tb.sv b/tb/ifp_tb.sv
    // Main
    real watchdog_ns;
  
-@@ -2091,6 +2729,7 @@
+@@ -2091,6 +2762,7 @@
        "workload":   watchdog_ns = 3.0e6;
        "reset_both": watchdog_ns = 2.0e6;
        "test_mode":  watchdog_ns = 4.0e6;
@@ -787,7 +820,7 @@ diff -ru a/tb/ifp_tb.sv b/tb/ifp_tb.sv
        default:      watchdog_ns = 1.5e6;
      endcase
      // test_mode is static, so it is set before the first clock edge
-@@ -2121,6 +2760,7 @@
+@@ -2121,6 +2793,7 @@
        "rate_reset":   test_id = 8;
        "grids":        test_id = 9;
        "test_mode":    test_id = 10;

@@ -329,6 +329,12 @@ revision-2-rtl:
 	done; \
 	rm -rf $$new
 
+# Mutants of metal revision 2's logic against the bench's run of the change
+.PHONY: revision-2-mutants
+revision-2-mutants: revision-2-rtl
+	$(PYTHON) eco/revision_2_mutants.py --rtl $(REVISION_2)/rtl --tb $(REVISION_2)/tb \
+	  --work $(CHECKS_WORK)/revision_2_mutants --threads 1 --jobs $(CHECKS_THREADS)
+
 # Rehearsal of a change on spare cells: eco/rehearsal.patch in a copy
 # of the RTL, its synthesis, the change in metal on the base layout, and
 # the metal-only sign-off against the patched RTL and its netlist
