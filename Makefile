@@ -179,6 +179,8 @@ signoff:
 # run compares the committed views with the ones built from this layout, so
 # the views are written first, from parasitics that a run of the extraction
 # alone gives; the whole run then extracts the same layout again.
+# SIGNOFF_FLAGS=--release makes each level's whole run a release run, with
+# the release bars and the planted faults.
 SIGNOFF_FULL = $(SIGNOFF_OUT)/full$(LEVEL_SUFFIX)
 SIGNOFF_EXTRACTION = $(SIGNOFF_OUT)/extraction$(LEVEL_SUFFIX)
 
@@ -194,7 +196,7 @@ endif
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) --only parasitics -j $(FLOW_CORES) --out $(SIGNOFF_EXTRACTION) || status=1; \
 	$(MAKE) --no-print-directory views VIEW_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics || status=1; \
-	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) $(SIGNOFF_FLAGS) -j $(FLOW_CORES) --out $(SIGNOFF_FULL) || status=1; \
 	taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
