@@ -773,3 +773,37 @@ standard-cell area with the utilization of the core.
      - 0
      - 659,157, 658,850 and 667,523 um2
      - Release 1.5
+   * - revision-2-1
+     - 9e6cfde's change script before its clock fix, uncommitted
+     - metal revision 2 on the three mask sets; sign-off's logic and timing
+       checks pass but ``clocks`` at ``ifp_133_eco`` (a new flop's clock
+       0.538 ns from the port registers' mean)
+     - 0.677, 0.100, 0.548
+     - 0.000
+     - 0.027, 0.084, 0.046
+     - -
+     - 0
+     - as the start
+     - Metal revision 2
+   * - revision-2-2
+     - 9e6cfde's change script before its nearest-sink fix, uncommitted
+     - clocks, slack and electrical pass at the three ECO levels
+     - 0.677, 0.100, 0.548
+     - 0.000
+     - 0.027, 0.084, 0.046
+     - -
+     - 0
+     - as the start
+     - Metal revision 2
+   * - revision-2-3
+     - 9e6cfde (change script), sign-off from 55b280f's tree
+     - SIGNOFF PASS ifp_eco, ifp_133_eco and ifp_square_eco (32 each,
+       ``--record``), every own check passing; ``6_final.def`` MD5
+       ff02717f, 43352f2f and 4db34490
+     - 0.677, 0.100, 0.549
+     - 0.000
+     - 0.027, 0.084, 0.047
+     - -
+     - 0
+     - 659,160, 658,850 and 667,520 um2
+     - Metal revision 2
