@@ -807,3 +807,18 @@ standard-cell area with the utilization of the core.
      - 0
      - 659,160, 658,850 and 667,520 um2
      - Metal revision 2
+   * - release-1.6
+     - ef0a8a5, clean clone, empty build
+     - ``make signoff SIGNOFF_FLAGS=--release`` (98 min 37 s): SIGNOFF PASS
+       ifp (32), ifp_square (32), ifp_133 (33), ifp_eco (33),
+       ifp_square_eco (33), ifp_133_eco (33), every planted fault caught
+       and every own check passing; the 32 view files equal to the
+       committed views; CI passed in 786 s
+     - 0.677 (ifp, ifp_eco), 0.100 (ifp_133, ifp_133_eco), 0.548 and 0.549
+       (ifp_square, ifp_square_eco)
+     - 0.000
+     - 0.027, 0.084, 0.046 and 0.047
+     - 5 (ifp), 1,260 (ifp_square)
+     - 0
+     - as revision-2-3 and release-1.5b
+     - Release 1.6
