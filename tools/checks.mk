@@ -70,6 +70,13 @@ unit-benches:
 	SIM_EXE=$(SIM_EXE) \
 	  tools/unit_benches.sh $(CHECKS_WORK)/unit_benches $(CHECKS_RTL_DIR) $(UNIT_SEED) $(CHECKS_THREADS)
 
+# Twiddle memory across core resets, on metal revision 3's RTL, with the RTL
+# before the mend as the case it must refuse
+.PHONY: twiddle-reset
+twiddle-reset: revision-3-rtl
+	SIM_EXE=$(SIM_EXE) \
+	  tools/twiddle_reset.sh $(CHECKS_WORK)/twiddle_reset $(BUILD)/revision_3/rtl rtl $(UNIT_SEED) $(CHECKS_THREADS)
+
 # Rate switch pulse run on the routed netlist with the sign-off parasitics,
 # then on a damaged SDF, which it must refuse
 rate-switch-routed:

@@ -42,6 +42,14 @@ $(BUILD)/revision_2/synth/ifp.v: tools/synth.tcl $(REVISION_2_RTL) $(SDC_COMMON)
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
 
+# Synthesis of metal revision 3, revision 2 with the patch of eco/revision_3.patch
+REVISION_3_RTL = $(patsubst rtl/%,$(BUILD)/revision_3/rtl/%,$(RTL_FILES))
+$(BUILD)/revision_3/synth/ifp.v: tools/synth.tcl $(REVISION_3_RTL) $(SDC_COMMON)
+	mkdir -p $(@D)
+	IFP_METAL_REVISION=3 NUM_CORES=$(FLOW_CORES) taskset -c $(FLOW_CPUS) $(SYNTH_EXE) tools/synth.tcl $(@D) $(REVISION_3_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+
 # Synthesis of the patched RTL of the spare-cell rehearsal
 REHEARSAL_RTL = $(patsubst rtl/%,$(BUILD)/rehearsal/rtl/%,$(RTL_FILES))
 $(BUILD)/rehearsal/synth/ifp.v: tools/synth.tcl $(REHEARSAL_RTL) $(SDC_COMMON)
