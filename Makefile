@@ -56,13 +56,14 @@ POWER_SOURCES = signoff/ifp_square_power_sources.toml
 else
 $(error LEVEL is ifp, ifp_133, ifp_square, ifp_eco, ifp_133_eco or ifp_square_eco)
 endif
-# An ECO level is metal revision 2 on the routed layout of a mask set: its
-# checks and views take the changed layout, and those that need the placed
-# database or the scan stitch log take the mask set's own.
+# An ECO level is the last metal revision, 3, on the routed layout of a mask
+# set: its checks and views take the changed layout, and those that need the
+# placed database or the scan stitch log take the mask set's own.
 ifeq ($(ECO_LEVEL),yes)
-ECO = revision_2
+ECO = revision_3
+FOUR_STATE_REVISION = 3
 ECO_MASK_SET = $(patsubst %_eco,%,$(LEVEL))
-FLOW_VARIANT = $(if $(filter base,$(ECO_BASE_VARIANT)),,$(ECO_BASE_VARIANT)_)eco_revision_2
+FLOW_VARIANT = $(if $(filter base,$(ECO_BASE_VARIANT)),,$(ECO_BASE_VARIANT)_)eco_revision_3
 ECO_BASE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ifp/$(ECO_BASE_VARIANT)
 PLACED_DEF = $(ECO_BASE_RESULTS)/3_5_place_dp.def
 SCAN_STITCH_LOG = $(FLOW_WORK)/logs/ihp-sg13g2/ifp/$(ECO_BASE_VARIANT)/3_1_place_gp_skip_io.log
@@ -108,7 +109,7 @@ ci-layout:
 	@$(call timed,$(MAKE) --no-print-directory place LEVEL=ifp_square $(CI_LAYOUT_SET),placement of ifp_square)
 	@$(call timed,$(MAKE) --no-print-directory check-floorplan LEVEL=ifp_square $(CI_LAYOUT_SET),floorplan check of ifp_square)
 	@$(call timed,$(MAKE) --no-print-directory early LEVEL=ifp_square $(CI_LAYOUT_SET),early sign-off of ifp_square)
-	@$(call timed,$(MAKE) --no-print-directory early-eco $(CI_LAYOUT_SET),synthesis of metal revision 2 and early sign-off of its three levels)
+	@$(call timed,$(MAKE) --no-print-directory early-eco $(CI_LAYOUT_SET),synthesis of metal revision 3 and early sign-off of its three levels)
 
 # The model checks one after another on their own CPUs
 CI_MODEL_SET = taskset -c $(CI_MODEL_CPUS) $(MAKE) --no-print-directory CHECKS_THREADS=4
@@ -119,6 +120,7 @@ ci-model:
 	@$(call timed,$(CI_MODEL_SET) four-state,four-state)
 	@$(call timed,$(CI_MODEL_SET) rate-switch,rate-switch)
 	@$(call timed,$(CI_MODEL_SET) unit-benches,unit-benches)
+	@$(call timed,$(CI_MODEL_SET) twiddle-reset,twiddle-reset)
 	@$(call timed,$(CI_MODEL_SET) planted-mutants,planted-mutants)
 	@$(call timed,$(CI_MODEL_SET) proofs,proofs)
 
@@ -143,9 +145,9 @@ proofs:
 
 # Every level from the RTL, in three waves of two levels side by side, each
 # level on a CPU set of its own: the base layout beside the square
-# derivative, the 133 MHz grade beside metal revision 2 on the base, then
-# metal revision 2 on the derivative and on the grade. Synthesis runs once,
-# on the first set. Each level's log is in the build folder. A failing step
+# derivative, the 133 MHz grade beside the metal revisions on the base, then
+# the metal revisions on the derivative and on the grade. Synthesis runs
+# once, on the first set. Each level's log is in the build folder. A failing step
 # does not stop the ones after it, and the target fails at the end if any
 # step failed.
 SIGNOFF_CPUS_FIRST = 0-7
@@ -163,8 +165,9 @@ wave = $(MAKE) --no-print-directory signoff-level LEVEL=$(1) $(FIRST_SET) > $(BU
 
 signoff:
 	$(MAKE) --no-print-directory synth $(FIRST_SET)
-	$(MAKE) --no-print-directory revision-2-rtl
+	$(MAKE) --no-print-directory revision-2-rtl revision-3-rtl
 	$(MAKE) --no-print-directory $(BUILD)/revision_2/synth/ifp.v $(FIRST_SET)
+	$(MAKE) --no-print-directory $(BUILD)/revision_3/synth/ifp.v $(FIRST_SET)
 	status=0; \
 	$(call wave,ifp,ifp_square); \
 	$(call wave,ifp_133,ifp_eco); \
@@ -200,29 +203,33 @@ endif
 	taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-# Metal revision 2 on an ECO level's mask set: the patched RTL and bench and
-# their synthesis, then the change. At ifp it stands on metal revision 1,
-# which is made first on the base layout, as release 1.5 made it.
+# Metal revisions 2 and 3 on an ECO level's mask set, each with its patched
+# RTL and bench and their synthesis, then its change. At ifp revision 2
+# stands on metal revision 1, which is made first on the base layout, as
+# release 1.5 made it.
 eco-level:
 	test "$(ECO_LEVEL)" = yes
 	if [ "$(LEVEL)" = ifp_eco ]; then $(MAKE) --no-print-directory eco LEVEL=ifp ECO=revision; fi
-	$(MAKE) --no-print-directory revision-2-rtl
+	$(MAKE) --no-print-directory revision-2-rtl revision-3-rtl
 	$(MAKE) --no-print-directory $(BUILD)/revision_2/synth/ifp.v
+	$(MAKE) --no-print-directory $(BUILD)/revision_3/synth/ifp.v
+	$(MAKE) --no-print-directory eco ECO=revision_2
 	$(MAKE) --no-print-directory eco
 
 # Own checks of a level: the RTL and netlist checks once, at the base, the
 # clock unit's rate-switch run at each speed grade, and the layout's checks
-# at each level's own figures. An ECO level adds the change's own checks
-# and the four-state run on its routed netlist, and its floorplan and power
-# ratio are its mask set's.
+# at each level's own figures. An ECO level adds the change's own checks,
+# the core reset's paths into the memories and the four-state run on its
+# routed netlist, and its floorplan and power ratio are its mask set's.
+# ifp_eco also runs the RTL checks of metal revisions 2 and 3.
 LAYOUT_CHECKS = rate-switch-routed scan-shift check-floorplan check-port-buffers check-clock power-ratio check-views
-ECO_CHECKS = rate-switch-routed scan-shift check-port-buffers check-clock check-views eco-check eco-paths four-state-routed
+ECO_CHECKS = rate-switch-routed scan-shift check-port-buffers check-clock check-views eco-check eco-paths reset-paths four-state-routed
 ifeq ($(LEVEL),ifp)
 OWN_CHECKS = four-state rate-switch unit-benches planted-mutants proofs $(LAYOUT_CHECKS)
 else ifeq ($(LEVEL),ifp_133)
 OWN_CHECKS = rate-switch $(LAYOUT_CHECKS)
 else ifeq ($(LEVEL),ifp_eco)
-OWN_CHECKS = revision-2-mutants $(ECO_CHECKS)
+OWN_CHECKS = revision-2-mutants twiddle-reset $(ECO_CHECKS)
 else ifeq ($(ECO_LEVEL),yes)
 OWN_CHECKS = $(ECO_CHECKS)
 else

@@ -185,7 +185,7 @@ layout-picture:
 	convert $(FLOW_WORK)/ifp$(LEVEL_SUFFIX)_routed.png -colors 64 $(LAYOUT_PNG)
 
 # Picture of a metal-only change on its routed layout, beside its run record
-ECO_PNG = runs/metal-revision-2-$(ECO_MASK_SET).png
+ECO_PNG = runs/metal-$(subst _,-,$(ECO))-$(ECO_MASK_SET).png
 
 eco-picture:
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ADDITIONAL_LEFS="$(SRAM_LEFS)" \
@@ -199,20 +199,21 @@ early:
 	taskset -c $(FLOW_CPUS) signoff run $(LEVEL_CONFIG) --early $(PLACED_DEF) -j $(FLOW_CORES)
 
 # A metal revision cannot be placed before its mask set is routed, so the
-# early runs of the three ECO levels take metal revision 2's synthesized
+# early runs of the three ECO levels take metal revision 3's synthesized
 # netlist
 .PHONY: early-eco
-early-eco: revision-2-rtl
-	$(MAKE) --no-print-directory $(BUILD)/revision_2/synth/ifp.v
+early-eco: revision-3-rtl
+	$(MAKE) --no-print-directory $(BUILD)/revision_3/synth/ifp.v
 	for level in ifp_eco ifp_133_eco ifp_square_eco; do \
-	  taskset -c $(FLOW_CPUS) signoff run signoff/$$level.toml --early $(BUILD)/revision_2/synth/ifp.v -j $(FLOW_CORES) \
+	  taskset -c $(FLOW_CPUS) signoff run signoff/$$level.toml --early $(BUILD)/revision_3/synth/ifp.v -j $(FLOW_CORES) \
 	    --out $(SIGNOFF_OUT)/early_$$level || exit 1; \
 	done
 
 # Metal-only change on the routed base layout, in a flow variant of its own:
 # ECO=revision makes metal revision 1 on the 120 MHz base, ECO=revision_2
-# metal revision 2 on each mask set (on metal revision 1 at ifp), and
-# ECO=rehearsal the spare-cell change of eco/rehearsal.patch. The change
+# metal revision 2 on each mask set (on metal revision 1 at ifp),
+# ECO=revision_3 metal revision 3 on revision 2, and ECO=rehearsal the
+# spare-cell change of eco/rehearsal.patch. The change
 # script reconnects placed cells, the touched nets are routed again, and the
 # flow's last steps write the final database, netlist and GDS. The ECO check
 # then compares the result with its start.
@@ -221,6 +222,7 @@ ECO_BASE_VARIANT ?= $(FLOW_VARIANT)
 ECO_MASK_SET ?= $(LEVEL)
 ECO_VARIANT = $(if $(filter base,$(ECO_BASE_VARIANT)),,$(ECO_BASE_VARIANT)_)eco_$(ECO)
 ECO_START_VARIANT_revision_2 = $(if $(filter base,$(ECO_BASE_VARIANT)),eco_revision,$(ECO_BASE_VARIANT))
+ECO_START_VARIANT_revision_3 = $(if $(filter base,$(ECO_BASE_VARIANT)),,$(ECO_BASE_VARIANT)_)eco_revision_2
 ECO_START = $(FLOW_WORK)/results/ihp-sg13g2/ifp/$(or $(ECO_START_VARIANT_$(ECO)),$(ECO_BASE_VARIANT))
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ifp/$(ECO_VARIANT)
@@ -228,10 +230,13 @@ ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/ifp/$(ECO_VARIANT)
 ECO_CHANGE_revision = flow/eco_revision.tcl
 ECO_CHANGE_revision_2 = flow/eco_revision_2.tcl
+ECO_CHANGE_revision_3 = flow/eco_revision_3.tcl
 ECO_CHANGE_rehearsal = eco/rehearsal.tcl
 ECO_CHANGE_overload = eco/overload.tcl
 ECO_REVISION_revision_2 = 2
+ECO_REVISION_revision_3 = 3
 ECO_SYNTH_revision_2 = $(BUILD)/revision_2/synth/ifp.v
+ECO_SYNTH_revision_3 = $(BUILD)/revision_3/synth/ifp.v
 
 .PHONY: eco eco-check
 eco: $(FLOORPLAN_DIR)/floorplan.mk $(BUILD)/revision_1/synth/ifp.v $(ECO_SYNTH_$(ECO))
@@ -282,6 +287,38 @@ eco-paths:
 	  && { echo "eco-paths: the layout without the change's flops was not refused"; exit 1; } \
 	  || { grep "spare flops in use" $(ECO_PATHS_OUT)/refused.log && echo "eco-paths: the layout without the change's flops was refused, as it must be"; }
 
+# Core reset assertion into the SRAM macros, through the registers' clears,
+# in both functional modes at both corners. From metal revision 3 on it
+# starts at clk_core and meets setup and hold. The same run on the mask
+# set's own layout, where the clear comes from clk_fab at once, must be
+# refused.
+RESET_PATHS_OUT = $(CHECK_OUT)/reset_paths
+RESET_PATHS = $(CLOCK_CHECK) IFP_CLK_REF_PERIOD=$(RATE_REF_PERIOD_NS) taskset -c $(FLOW_CPUS) $(PNR_EXE) -exit -threads $(FLOW_CORES) flow/reset_paths.tcl
+
+.PHONY: reset-paths
+reset-paths:
+	rm -rf $(RESET_PATHS_OUT)
+	mkdir -p $(RESET_PATHS_OUT)
+	status=0; for mode in full low; do for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do corner=$${pair%%:*}; \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SDC=constraints/ifp_$$mode.sdc \
+	    PATHS_DB=$(FLOW_RESULTS)/6_final.odb PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$${pair#*:}.spef \
+	    PATHS_REPORT=$(RESET_PATHS_OUT)/$${mode}_$$corner.txt $(RESET_PATHS) > $(RESET_PATHS_OUT)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(RESET_PATHS_OUT)/$${mode}_$$corner.log; echo "RESET-PATHS FAIL: $$mode $$corner did not run"; exit 1; }; \
+	  grep -v "^mode" $(RESET_PATHS_OUT)/$${mode}_$$corner.txt | sed "s/^/$$mode $$corner: /"; \
+	  grep -q "^RESET-PATHS PASS" $(RESET_PATHS_OUT)/$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	[ $$status -eq 0 ] || { echo "RESET-PATHS FAIL"; exit 1; }
+	PATHS_MODE=full PATHS_CORNER=slow PATHS_SDC=constraints/ifp_full.sdc \
+	  PATHS_DB=$(ECO_BEFORE_DB) PATHS_SPEF=$(ECO_BEFORE_SPEF_DIR)/slow_1p08V_125C.spef \
+	  PATHS_REPORT=$(RESET_PATHS_OUT)/refused.txt $(RESET_PATHS) > $(RESET_PATHS_OUT)/refused.log 2>&1 \
+	  || { tail -5 $(RESET_PATHS_OUT)/refused.log; echo "RESET-PATHS FAIL: the mask set's layout did not run"; exit 1; }
+	if grep -q "^RESET-PATHS PASS" $(RESET_PATHS_OUT)/refused.txt || ! grep -q "^FAIL start rst_fab_n" $(RESET_PATHS_OUT)/refused.txt; then \
+	  echo "reset-paths: the mask set's layout, whose core reset is cleared from clk_fab, was not refused for it"; exit 1; \
+	fi
+	grep -m1 "^FAIL start" $(RESET_PATHS_OUT)/refused.txt
+	echo "reset-paths: the mask set's layout was refused, as it must be"
+	echo "RESET-PATHS PASS"
+
 # The change stage on a change that overloads a net, which it must refuse
 .PHONY: eco-negative
 eco-negative:
@@ -293,38 +330,44 @@ eco-negative:
 	fi
 
 # Base layers and pins unchanged, spare kinds not used up; then the same
-# check on a copy with one cell moved by a site, which it must refuse
+# check on a copy with one cell moved by a site, which it must refuse.
+# Revision 3 is compared with the layout that revision 2 started from, the
+# start that sign-off freezes.
+ECO_CHECK_BASE = $(if $(filter revision_3,$(ECO)),$(FLOW_WORK)/results/ihp-sg13g2/ifp/$(ECO_START_VARIANT_revision_2),$(ECO_START))
+
 eco-check:
-	$(PYTHON) flow/eco_check.py --base $(ECO_START)/6_final.def --eco $(ECO_RESULTS)/6_final.def
+	$(PYTHON) flow/eco_check.py --base $(ECO_CHECK_BASE)/6_final.def --eco $(ECO_RESULTS)/6_final.def
 	$(PYTHON) tests/faults/move_cell.py $(ECO_RESULTS)/6_final.def $(ECO_REPORTS)/eco_moved.def
-	if $(PYTHON) flow/eco_check.py --base $(ECO_START)/6_final.def --eco $(ECO_REPORTS)/eco_moved.def > $(ECO_REPORTS)/eco_moved.log; then \
+	if $(PYTHON) flow/eco_check.py --base $(ECO_CHECK_BASE)/6_final.def --eco $(ECO_REPORTS)/eco_moved.def > $(ECO_REPORTS)/eco_moved.log; then \
 	  echo "eco-check: a moved cell was not refused"; exit 1; \
 	else \
 	  grep "FAIL .* moved" $(ECO_REPORTS)/eco_moved.log; echo "eco-check: the moved cell was refused, as it must be"; \
 	fi
 
-# Metal revision 2: the RTL patch and the bench patch of eco/ in copies of
-# rtl/ and tb/, and the design description that names them, with the bench's
-# run of the change
+# Metal revisions 2 and 3: the RTL and bench patches of eco/ in copies of
+# rtl/ and tb/, and the design descriptions that name them, with the bench's
+# run of revision 2's change. Revision 3 stands on revision 2.
 REVISION_2 = $(BUILD)/revision_2
+REVISION_3 = $(BUILD)/revision_3
+REVISION_PATCHES_2 = eco/revision_2.patch eco/revision_2_bench.patch
+REVISION_PATCHES_3 = $(REVISION_PATCHES_2) eco/revision_3.patch eco/revision_3_bench.patch
 
-.PHONY: revision-2-rtl
+.PHONY: revision-2-rtl revision-3-rtl
 # The copies are made in a scratch folder and take the place of the old ones
 # only where they differ, so that levels side by side can each ask for them
 # and a copy in use is not rewritten with the same content.
-revision-2-rtl:
-	mkdir -p $(REVISION_2)
-	set -e; new=$$(mktemp -d $(REVISION_2)/new.XXXXXX); \
+revision-2-rtl revision-3-rtl: revision-%-rtl:
+	mkdir -p $(BUILD)/revision_$*
+	set -e; new=$$(mktemp -d $(BUILD)/revision_$*/new.XXXXXX); \
 	cp -r rtl tb $$new/; \
-	patch -s -p1 -d $$new < eco/revision_2.patch; \
-	patch -s -p1 -d $$new < eco/revision_2_bench.patch; \
-	$(PYTHON) scripts/design_revision.py --revision 2 --rtl $(REVISION_2)/rtl --tb $(REVISION_2)/tb \
+	for file in $(REVISION_PATCHES_$*); do patch -s -p1 -d $$new < $$file; done; \
+	$(PYTHON) scripts/design_revision.py --revision $* --rtl $(BUILD)/revision_$*/rtl --tb $(BUILD)/revision_$*/tb \
 	  --test "+test=drop_accounting" --out $$new/design.json; \
-	$(PYTHON) scripts/design_revision.py --revision 2 --rtl $(REVISION_2)/rtl --tb $(REVISION_2)/tb \
+	$(PYTHON) scripts/design_revision.py --revision $* --rtl $(BUILD)/revision_$*/rtl --tb $(BUILD)/revision_$*/tb \
 	  --test "+test=drop_accounting" --clk-ref-period 7.5 --out $$new/design_133.json; \
 	for item in rtl tb design.json design_133.json; do \
-	  if ! diff -r -q $$new/$$item $(REVISION_2)/$$item > /dev/null 2>&1; then \
-	    rm -rf $(REVISION_2)/$$item; mv $$new/$$item $(REVISION_2)/$$item; echo "revision-2-rtl: $$item renewed"; \
+	  if ! diff -r -q $$new/$$item $(BUILD)/revision_$*/$$item > /dev/null 2>&1; then \
+	    rm -rf $(BUILD)/revision_$*/$$item; mv $$new/$$item $(BUILD)/revision_$*/$$item; echo "revision-$*-rtl: $$item renewed"; \
 	  fi; \
 	done; \
 	rm -rf $$new

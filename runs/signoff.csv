@@ -46,7 +46,7 @@ ifp_133_eco,cell_area_um2,658850
 ifp_133_eco,core_area_um2,3.43295e+06
 ifp_133_eco,die_area_um2,3.51544e+06
 ifp_133_eco,die_aspect_ratio,1.49998
-ifp_133_eco,excepted_endpoints,10490
+ifp_133_eco,excepted_endpoints,10318
 ifp_133_eco,exceptions,23
 ifp_133_eco,hold_slack_ns,0.084055
 ifp_133_eco,max_delays_ns,7.5
@@ -65,7 +65,7 @@ ifp_eco,cell_area_um2,659157
 ifp_eco,core_area_um2,3.43295e+06
 ifp_eco,die_area_um2,3.51544e+06
 ifp_eco,die_aspect_ratio,1.49998
-ifp_eco,excepted_endpoints,10490
+ifp_eco,excepted_endpoints,10318
 ifp_eco,exceptions,23
 ifp_eco,hold_slack_ns,0.027392
 ifp_eco,max_delays_ns,8.333
@@ -103,7 +103,7 @@ ifp_square_eco,cell_area_um2,667523
 ifp_square_eco,core_area_um2,3.43531e+06
 ifp_square_eco,die_area_um2,3.51518e+06
 ifp_square_eco,die_aspect_ratio,1
-ifp_square_eco,excepted_endpoints,10490
+ifp_square_eco,excepted_endpoints,10318
 ifp_square_eco,exceptions,23
 ifp_square_eco,hold_slack_ns,0.04655
 ifp_square_eco,max_delays_ns,8.333

@@ -1,5 +1,8 @@
-# Metal-only change of ifp. Metal revision 2 stands on metal revision 1's
-# routed layout. Revision 1 is signed off against the base with
+# Metal-only change of ifp. Metal revision 3 stands on revision 2, and
+# revision 2 on metal revision 1's routed layout. Revision 2 alone is signed
+# off with -D change=revision_2 -D design=build/revision_2/design.json
+# -D synth=build/revision_2/synth/ifp.v. Revision 1 is signed off against the
+# base with
 # -D change=revision -D design=designs/ifp_rev1.json
 # -D synth=build/revision_1/synth/ifp.v
 # -D start=build/flow/results/ihp-sg13g2/ifp/base/6_final.def, and the
@@ -11,9 +14,9 @@ include = ["signoff/ifp_eco.limits.toml", "signoff/ifp_power_sources.toml", "sig
 design = "$design"
 
 [vars]
-change = "revision_2"
-design = "build/revision_2/design.json"
-synth = "build/revision_2/synth/ifp.v"
+change = "revision_3"
+design = "build/revision_3/design.json"
+synth = "build/revision_3/synth/ifp.v"
 start = "build/flow/results/ihp-sg13g2/ifp/eco_revision/6_final.def"
 
 [files]
