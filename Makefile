@@ -258,9 +258,9 @@ LAYOUT_CHANGED = $(if $(shell git status --porcelain -- $(LAYOUT_SOURCES)),--cha
 STAMP = $(PYTHON) flow/stamp_view.py --commit $(LAYOUT_COMMIT) $(LAYOUT_CHANGED)
 VIEW_TITLE_ifp_133 = at the 133 MHz grade
 VIEW_TITLE_ifp_square = in the square outline
-VIEW_TITLE_ifp_eco = with metal revision 2
-VIEW_TITLE_ifp_133_eco = at the 133 MHz grade, with metal revision 2
-VIEW_TITLE_ifp_square_eco = in the square outline, with metal revision 2
+VIEW_TITLE_ifp_eco = with metal revision $(ECO_REVISION_$(ECO))
+VIEW_TITLE_ifp_133_eco = at the 133 MHz grade, with metal revision $(ECO_REVISION_$(ECO))
+VIEW_TITLE_ifp_square_eco = in the square outline, with metal revision $(ECO_REVISION_$(ECO))
 VIEW_GRADE_TITLE = $(if $(VIEW_TITLE_$(LEVEL)), $(VIEW_TITLE_$(LEVEL)))
 
 views:
@@ -291,7 +291,7 @@ views:
 	    $(VIEWS)/raw/ifp_$${mode}_$$corner.lib $(VIEWS)/ifp_$${mode}_$$corner.lib; \
 	  lef=""; \
 	done; done
-	$(STAMP) --title "Abstract of ifp$(if $(filter ifp_square%,$(LEVEL)), in the square outline)$(if $(ECO_LEVEL),$(comma) metal revision 2)" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
+	$(STAMP) --title "Abstract of ifp$(if $(filter ifp_square%,$(LEVEL)), in the square outline)$(if $(ECO_LEVEL),$(comma) metal revision $(ECO_REVISION_$(ECO)))" $(VIEWS)/raw/ifp.lef $(VIEWS)/ifp.lef
 	ls -l $(VIEWS)
 
 # The committed LEF and timing models, renewed from the views just built.
