@@ -1176,3 +1176,162 @@ meet the requirements. These cases were raised.
      - The run now checks that ``DROP_LOST``, ``IRQ_ENABLE[2]`` and the full
        count survive ``rst_ref_n`` and that ``rst_fab_n`` clears them.
      - ``test=drop_accounting``
+
+Metal revision 3
+----------------
+
+The first case was raised on the released design, where an RTL run that
+swept a reset across twiddle writes showed the core reset falling 0.09 ns
+before the memory's write edge. M17 to M19 were found while the change was
+made, by reasoning and by the unit bench of the bridge. M20 to M27 come from
+an independent review of the plan's section *Metal revision 3*, its RTL
+patch, its change script and its path check, with static timing of the
+changed layouts and RTL runs of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M16
+     - A core reset (``rst_ref_n`` or ``rst_fab_n``) clears the core
+       registers at once, at any moment of a ``clk_core`` cycle. The
+       bridge's ``access``, ``access_write``, ``access_addr`` and
+       ``access_wdata`` reach the twiddle memory's enable, write enable,
+       address, data and gate enable through logic alone, so a clear just
+       before the write edge can write a mixed address or data and damage a
+       twiddle other than the one written. Static timing sees the path only
+       as a crossing bounded by one ``clk_ref`` period.
+     - Serious
+     - The core reset synchronizer samples ``core_reset_req`` on its data
+       input, so the core reset is asserted on the second ``clk_core`` edge
+       after the request, and ``access_write``, ``access_addr`` and
+       ``access_wdata`` lose their clear.
+     - ``make twiddle-reset`` (fails on the RTL before the mend), ``make
+       reset-paths`` at each ECO level
+   * - M17
+     - A mend in the bridge alone (``access`` cleared by a copy of the core
+       reset synchronized to ``clk_core``, the other three without a clear)
+       leaves ``access``'s data input on ``fft_idle`` and the ``TW_HOLD``
+       synchronizer, which the core reset still clears at once. A clear
+       between edges can then leave ``access`` metastable, with the address
+       select between the bridge and the FFT.
+     - Serious
+     - Mend at the core reset synchronizer as well (M16), so that no core
+       register clears between edges.
+     - ``make reset-paths``: no path through the core reset into a memory
+       starts outside ``clk_core``
+   * - M18
+     - With the core reset two edges late, a fabric reset that clears the
+       held twiddle request (``tw_req_addr``, ``tw_req_write``,
+       ``tw_req_wdata``) while the core takes it gives ``access`` a mixed
+       request, which the memory writes on the next edge, before the core
+       reset. The unit bench's first version caught the core taking a
+       request whose held data the fabric reset was clearing, 0.041 ns
+       before the capture edge.
+     - Serious
+     - The 41 held request registers lose their clear. A toggle change that
+       a reset makes leaves with ``core_reset_req``, and the core reset then
+       clears ``access`` before the write edge.
+     - ``make twiddle-reset`` (held request still at the capture edge),
+       ``make reset-paths`` (no path from ``rst_fab_n`` through the held
+       request's clear into the bridge's capture registers)
+   * - M19
+     - Sign-off times no path through a register's clear, so the new
+       assertion paths from the synchronizer through the core's clears into
+       the memories are not checked by it.
+     - Serious
+     - An own check times them with the clear arcs enabled, in both
+       functional modes at both corners with the sign-off parasitics, and
+       refuses the mask set's own layout.
+     - ``make reset-paths`` at each ECO level
+   * - M20
+     - The core reset tree, built by repair for the release, reaches
+       registers up to 7.7 ns after the edge at the slow corner. Enables of
+       several scratch memories (CT0, CT1, CAL1, FFT0 and FFT2 on ``ifp``,
+       eight of nine on ``ifp_square``, the FFT banks, CT1 and CAL1 on
+       ``ifp_133``) then
+       change after the next edge's setup time in mode full, while the
+       documents said that no memory input changes between edges.
+     - Serious
+     - Kept for the scratch memories, which hold only tiles in flight that
+       the reset flushes and are written again before they are read; the
+       documents now claim the edge rule for the twiddle memory alone and
+       give the others' figures.
+     - ``make reset-paths`` (reported per memory), plan section *Metal
+       revision 3*
+   * - M21
+     - On ``ifp_square`` the twiddle memory's ``A_WEN`` missed setup by
+       0.46 ns at the slow corner, through the late clear of
+       ``access_write``, although ``access``, whose clear arrives in time,
+       holds it low.
+     - Serious
+     - ``access_write``, ``access_addr`` and ``access_wdata`` lose their
+       clear (M16), so only ``access`` and the FFT's read registers carry
+       the reset into the memory.
+     - ``make reset-paths LEVEL=ifp_square_eco``
+   * - M22
+     - The path check did not time the twiddle memory's port clock gate
+       enable, which the rule names.
+     - Minor
+     - Its ``GATE`` pin is judged with the memory.
+     - ``make reset-paths``
+   * - M23
+     - The path check's run on the mask set's own layout passed as refused
+       for any failure, not only for the clear from ``clk_fab``.
+     - Minor
+     - The refusal must name paths from ``rst_fab_n``.
+     - ``make reset-paths``
+   * - M24
+     - Where the previous access left the request toggle at 1, a reset
+       makes a toggle change with a new address and the old data held. Only
+       the difference between the two crossings of the toggle and of
+       ``core_reset_req`` keeps the core from writing it (damage seen in an
+       RTL run with 12 ns added to the reset's crossing, none with 8.2 ns).
+     - Minor
+     - The check bounds the core reset's crossing to half a ``clk_ref``
+       period after the toggle's, from ``core_hold``'s edge and from
+       ``rst_fab_n``; on the layouts the core reset's crossing is 0.1 to
+       2.4 ns the later (run revision-3-3).
+     - ``make reset-paths``
+   * - M25
+     - The bench has no reset during a rate switch, no case with both resets
+       together, no random start state and no metastability, and its
+       memory model writes only on the edge, so the RTL before the mend
+       fails on the pin check alone.
+     - Minor
+     - Listed as the bench's weaknesses (run record *Metal revision 3*).
+     - Not covered
+   * - M26
+     - At power-up with ``rst_fab_n`` alone the core stays unknown in
+       four-state simulation, because the clock unit is reset by
+       ``rst_ref_n`` only and the core reset now needs ``clk_core``. From
+       random two-state starts it settled within 62.5 ns in 8 seeds.
+     - Minor
+     - The integration notes ask for both resets at power-up.
+     - ``make four-state-routed`` (both resets)
+   * - M27
+     - The change script could log a change that did less than planned (an
+       ``ID`` bit with no load moved) without an error.
+     - Minor
+     - It ends by checking its result: the stages sample the clear, every
+       listed clear is held high, and each ``ID`` bit reads from the tie
+       cell of its value alone.
+     - The eco log's last line at each ECO level
+   * - M28
+     - The core runs two more ``clk_core`` cycles after ``core_reset_req``
+       rises. Events, spectrum words and twiddle answers of those cycles
+       cross to the fabric side, and the frame FIFO's read side keeps
+       popping words that the fabric side is clearing.
+     - Minor
+     - The fabric side ignores event toggles, clears its FIFO halves and
+       sends no twiddle request while ``core_hold`` is high, from one cycle
+       before the request until the core is seen running again; the core's
+       FIFO halves are cleared by the core reset that follows.
+     - The bench's reset runs (``test=reset_ref``, ``test=reset_fab``,
+       ``test=reset_both``, ``test=rate_reset``) in sign-off's ``bench`` on
+       the RTL of metal revision 3 at each ECO level

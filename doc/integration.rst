@@ -417,6 +417,13 @@ Resets
 ``clk_fab``. ``rst_ref_n`` may be asserted and released at any time. Both must
 be held low for at least 300 ns, with ``clk_ref`` and ``clk_fab`` running.
 Software must load the 256 twiddles after power-up, before the first tile.
+At power-up both resets must be asserted: from metal revision 3 the core
+reset is taken on ``clk_core``, which the clock unit starts from ``clk_ref``
+under ``rst_ref_n``. From metal revision 3 the table survives every later
+reset. On revisions 0
+to 2 a reset that meets a twiddle write can damage another twiddle, so
+software there loads the whole table again after any reset that came while
+it was writing twiddles.
 
 Test
 ----
@@ -493,8 +500,8 @@ the result with the locked limits of the block and with the base layers,
 pins, pin order and outline frozen: equivalence with the resynthesized RTL
 of the change, the RTL check, timing in all three modes at both corners,
 DRC and LVS. Metal revision 1 changed ``ID`` alone on ``ifp`` and uses the
-base's hand-off views. Metal revision 2 has views of its own on every mask
-set.
+base's hand-off views. Metal revisions 2 and 3 have views of their own on
+every mask set.
 
 Metal revision 2
 ~~~~~~~~~~~~~~~~
@@ -508,9 +515,9 @@ clears on a read and ignores writes, and a drop at a full count sets
 bit 2. On ``ifp`` the change stands on metal revision 1. ``ifp_133`` and
 ``ifp_square`` skip revision 1 and take the change on their released
 layouts, so ``METAL_REV`` reads 2 on every mask set that carries it. Each
-mask set's change is a separate level with a sign-off configuration for it
-(``signoff/ifp_eco.toml``, ``signoff/ifp_133_eco.toml`` and
-``signoff/ifp_square_eco.toml``).
+mask set's last metal revision, now revision 3, is a separate level with a
+sign-off configuration for it (``signoff/ifp_eco.toml``,
+``signoff/ifp_133_eco.toml`` and ``signoff/ifp_square_eco.toml``).
 
 The outline, pins, pin order and base layers are those of each mask set's
 released layout, so the chip's floorplan does not change. The views do,
@@ -542,7 +549,7 @@ names are ``LEVEL_MODE_CORNER`` (``ifp_eco_full_slow``, for example).
      - ``build/views_square_eco``
      - ``views/ifp_square_eco/``
 
-The chip must time revision 2 with the revision's models, because the bus
+The chip must time revisions 2 and 3 with their models, because the bus
 inputs reach registers that they did not reach in the base. ``ahb_hwdata[2]`` now
 reaches the output register of ``ahb_hrdata[2]`` (through the next state of
 ``DROP_LOST`` and ``IRQ_ENABLE[2]``) and the ``irq`` register (through the new
@@ -557,6 +564,28 @@ for software.
 The two new flops (``DROP_LOST`` and ``IRQ_ENABLE[2]``) are spare flops,
 which stay outside the scan chains, so they are not scan-testable. The eight
 chains are unchanged.
+
+Metal revision 3
+~~~~~~~~~~~~~~~~
+
+Metal revision 3 is made in metal only on all three mask sets, on revision
+2, and ``ID`` reads 0x1F90_0103. It changes how the core reset is asserted
+and takes the clears off the registers that hold a twiddle request on its
+way to the memory, and nothing else.
+The core reset is asserted on the second ``clk_core`` edge after the fabric
+side requests it instead of at once, and the registers that hold a twiddle
+request on its way to the memory have no clear, so the twiddle memory's
+inputs change only on ``clk_core`` edges and the table survives every reset
+(interface document, *Resets* and *Metal revisions*). The change moves three
+pins of the core reset synchronizer and one ``ID`` tie, and ties the clears
+of 82 registers high through free spare inverters and NOR gates. The ECO levels and their views in the table above are now
+revision 3's. The views of revision 2 are those of release 1.6.
+
+Nothing changes at the ports. The resets' minimum length, the release of the
+core and every port budget stay. The request's path into the core reset
+synchronizer is now a crossing into its data input, under the same bound of
+one ``clk_ref`` period as every crossing, and the two synchronizer stages
+keep their places in the scan chains.
 
 The 133 MHz grade
 -----------------
@@ -647,8 +676,8 @@ Power of the grade, at the typical corner with the same method as the
      - ``make power-ratio GRADE=133`` (15% at most), run grade-try-2
 
 The grade carries the same 43 spare modules. It skips metal revision 1,
-which was made on the 120 MHz layout alone, and takes metal revision 2 on
-its released layout (see *Spare cells and metal-only changes*).
+which was made on the 120 MHz layout alone, and takes metal revisions 2 and 3
+on its released layout (see *Spare cells and metal-only changes*).
 
 The square derivative
 ---------------------
@@ -660,7 +689,7 @@ other limit of ``ifp``. Its netlist is synthesized from the same RTL, but
 its layout, GDS, SPEF, abstract and timing models are its own, so the chip
 must take all its views from ``views/ifp_square`` and the derivative's
 build (``make views LEVEL=ifp_square`` into ``build/views_square``). The
-library names are ``ifp_square_MODE_CORNER``. At metal revision 2 the
+library names are ``ifp_square_MODE_CORNER``. At metal revision 3 the
 derivative takes the views of its level ``ifp_square_eco`` instead.
 
 Outline and pins. The die is 1874.88 x 1874.88 um (3,515,175 um², 1:1).

@@ -7,9 +7,9 @@ AXI4-Stream master port. Both streams and the AHB-Lite register port run on
 ``clk_fab``. The processing core runs on ``clk_core``, which is ``clk_ref``
 (120 MHz) at full rate or ``clk_ref`` divided by two (60 MHz) at low rate. This
 page gives everything that is visible at the ports and in the registers. The
-internal structure is in the plan. The silicon exists in metal revisions 0, 1
-and 2, which differ only in ``ID`` and in how dropped tiles are counted (see
-Metal revisions).
+internal structure is in the plan. The silicon exists in metal revisions 0 to
+3, which differ only in ``ID``, in how dropped tiles are counted and in how
+the core is taken into reset (see Metal revisions).
 
 Ports
 -----
@@ -228,8 +228,12 @@ transfer, and any access to an unmapped address, gets the two-cycle ERROR
 response. ``ahb_hburst`` and ``ahb_hprot`` are ignored. Registers have no wait
 states. ``ahb_hrdata`` is valid only in the data phase of a read and holds
 its value between accesses. Twiddle window accesses are held with
-``ahb_hreadyout`` low until the
-core answers (at most 12 ``clk_fab`` cycles at low rate).
+``ahb_hreadyout`` low until the core answers: at most 9 ``clk_fab`` cycles at
+full rate and 14 at low rate, and at most 27 when the address phase ends less
+than 15 cycles after the data phase of a ``CTRL`` write that changed
+``RATE_LOW`` (or reversed such a change), because the clock switch stops
+``clk_core`` meanwhile. At the 133 MHz grade the figures are 9, 13, 25 and
+14 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -261,13 +265,15 @@ core answers (at most 12 ``clk_fab`` cycles at low rate).
      - 0x0000_0002
      - Bit 0 ``TW_OPEN``: the FFT has stopped and is idle, the twiddle window is
        open. Bit 1 ``CORE_RESET``: the core is held in reset. Bit 2
-       ``RATE_IS_LOW``: ``clk_core`` runs from the low-rate source.
+       ``RATE_IS_LOW``: ``clk_core`` runs from the low-rate source. It
+       follows within 18 ``clk_fab`` cycles of the data phase of the
+       ``CTRL`` write, a reversed switch included (17 at the 133 MHz grade).
    * - 0x000C
      - ``IRQ_STATUS``
      - W1C
      - 0x0000_0000
      - Bit 0 ``DROP``: a malformed tile was dropped. Bit 1 ``TILE``: a tile
-       finished its last spectrum. Bit 2 ``DROP_LOST``, from revision 2: a
+       was counted in ``TILE_COUNT``. Bit 2 ``DROP_LOST``, from revision 2: a
        drop found ``DROP_COUNT`` at 0xFFFF and was not counted. Bit 2 reads 0
        in revisions 0 and 1.
    * - 0x0010
@@ -297,7 +303,13 @@ core answers (at most 12 ``clk_fab`` cycles at low rate).
      - ``TILE_COUNT``
      - RO
      - 0
-     - Tiles whose last spectrum left the core, 16 bits, wrapping.
+     - Tiles, 16 bits, wrapping. A tile is counted, and ``TILE`` set, when
+       the last bin of its pixel 3 enters the spectrum FIFO. That is at most
+       2 ``clk_fab`` cycles before the bin is offered on ``spc_*`` (or one
+       cycle after it) when no bin is ahead of it in the FIFO, and one cycle
+       earlier for each bin ahead of it (at most 7) and for each cycle in
+       which ``spc_tready`` holds a beat back. A core reset after that point
+       can still cut the pixel, which then ends with the abort beat.
    * - 0x001C
      - ``BAND_START``
      - RW
@@ -307,21 +319,27 @@ core answers (at most 12 ``clk_fab`` cycles at low rate).
    * - 0x0400 to 0x07FC
      - ``TWIDDLE[0:255]``
      - RW
-     - undefined
+     - undefined after power-up, kept through ``rst_ref_n`` and
+       ``rst_fab_n`` (revision 3)
      - Twiddle ``W^k`` at offset ``0x400 + 4k``: real part in bits 15:0 and
        imaginary part in bits 31:16, signed 2.14 fixed point.
 
-Configuration registers (``CTRL``, ``IRQ_ENABLE``, ``BAND_START``) are reset by
-``rst_fab_n`` only and survive a ``rst_ref_n``.
+Reserved bits, bits 31:16 of ``DROP_COUNT`` and ``TILE_COUNT`` included, read
+0 and ignore writes. Configuration registers (``CTRL``, ``IRQ_ENABLE``,
+``BAND_START``) are reset by ``rst_fab_n`` only and survive a ``rst_ref_n``.
 
-The twiddle memory has no reset value. Software must load all 256 twiddles
+The twiddle memory is undefined after power-up and, from revision 3, kept
+through ``rst_ref_n`` and ``rst_fab_n``. In revisions 0 to 2 a reset that
+meets a twiddle write can damage another twiddle (see Metal revisions).
+Software must load all 256 twiddles
 (``W^k`` = round(16384 cos(2 pi k / 512)) - i round(16384 sin(2 pi k / 512)))
 before the first tile. To load them, software sets ``CTRL.TW_HOLD`` and waits
 for ``STATUS.TW_OPEN``. The FFT stops at the end of its current pixel, and the
-window opens once the stop is seen in ``clk_fab``, at the earliest
-28 ``clk_fab`` cycles after ``TW_HOLD`` was set (the wait starts again when
-``RATE_LOW`` changes during it). Clearing ``TW_HOLD`` closes
-the window at once, before the FFT may restart.
+window opens once the stop is seen in ``clk_fab``. A ``STATUS`` read or a
+twiddle access whose address phase lies less than 28 ``clk_fab`` cycles after
+the data phase of the ``CTRL`` write that set ``TW_HOLD`` (or changed
+``RATE_LOW`` during the wait) finds ``TW_OPEN`` at 0. Clearing ``TW_HOLD``
+closes the window at once, before the FFT may restart.
 
 Metal revisions
 ~~~~~~~~~~~~~~~
@@ -352,11 +370,17 @@ give them the revisions below, and software reads the revision in
      - ``ifp``, ``ifp_133``, ``ifp_square``
      - Revised drop accounting. ``ifp_133`` and ``ifp_square`` go straight
        from revision 0 to revision 2.
+   * - 3
+     - 0x1F90_0103
+     - ``ifp``, ``ifp_133``, ``ifp_square``
+     - Revision 2, with the core reset asserted on a ``clk_core`` edge, so
+       that the twiddle table survives every reset
 
-Revision 2 changes the drop accounting alone. Everything else in the register
-map, on both streams and in the core is the same in every revision. Text
-in this document that is marked with a revision holds on that silicon only.
-The change removes three weaknesses of revisions 0 and 1:
+Revision 2 changes the drop accounting and revision 3 the assertion of the
+core reset. Everything else in the register map, on both streams and in the
+core is the same in every revision. Text in this document that is marked
+with a revision holds on that silicon only, and "from revision 2" includes
+revision 3. Revision 2 removes three weaknesses of revisions 0 and 1:
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +415,25 @@ phase meets a drop returns 6. A drop in the next cycle then leaves the count
 at 1, which the next read returns. ``DROP_LOST`` is W1C like bits 0 and 1 and
 is reset by ``rst_fab_n`` with the rest of ``IRQ_STATUS``. ``IRQ_ENABLE``
 bit 2 is a configuration bit like the others of its register.
+
+Revision 3 removes one weakness of revisions 0 to 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Weakness of revisions 0 to 2
+     - Revision 3
+   * - A core reset (from ``rst_ref_n`` or ``rst_fab_n``) clears the core at
+       once, at any moment of a ``clk_core`` cycle. When it meets a twiddle
+       write just before the edge that writes the memory, the memory's
+       address, data and enables move inside its setup window, and a
+       twiddle other than the one written can be damaged. No status bit
+       shows it, and every later spectrum of both bands is wrong until the
+       table is loaded again.
+     - The core reset is asserted on the second ``clk_core`` edge after the
+       request (see Resets), so a twiddle write either completes or never
+       starts, and the other 255 twiddles are kept.
 
 Requests that meet
 ------------------
@@ -434,19 +477,33 @@ Requests that meet
    * - ``BAND_START`` written while tiles are in flight
      - The core takes a new copy when the write has crossed into ``clk_core``.
        A pixel whose spectral stage has started keeps the old value for all
-       its bins. Which pixel first uses the new value is not specified.
+       its bins, and every pixel whose spectral stage starts more than 21
+       ``clk_fab`` cycles after the write's data phase uses the new value
+       (19 at the 133 MHz grade). Copies are sent at least 24 cycles apart.
+       A write less than 24 cycles after the last copy was sent waits for
+       the end of that spacing, the copy then carries the last value
+       written, and values written in between are never used. Pixels that
+       start more than 44 cycles after such a write (42 at the grade) use
+       it.
    * - AHB access to a core resource (twiddle window) while the core is in
        reset or being reset
      - ERROR response. A twiddle write that was already on its way to the
-       core when the reset began may or may not have been written.
+       core when the reset began may or may not have been written, and from
+       revision 3 every other twiddle is kept. In revisions 0 to 2 the reset
+       can damage another twiddle (see Metal revisions).
    * - Read right after a write to the same register
      - The read returns the new value.
    * - Write to ``ID``, ``STATUS`` or ``TILE_COUNT``, or to ``DROP_COUNT``
        from revision 2
      - OKAY, ignored.
-   * - Drop or tile event within about 3 ``clk_fab`` cycles before a core
-       reset
-     - May be lost from ``DROP_COUNT``, ``TILE_COUNT`` and ``IRQ_STATUS``.
+   * - Drop or tile event near a core reset
+     - A drop or tile event less than one ``clk_fab`` cycle before
+       ``rst_ref_n`` falls may be lost from ``DROP_COUNT``, ``TILE_COUNT`` and
+       ``IRQ_STATUS``; every earlier event is counted, and one up to 3 cycles
+       after the fall may still be. The event is the end of the core cycle in
+       which the tile is dropped, or in which the last bin of its pixel 3
+       enters the spectrum FIFO. ``rst_fab_n`` clears the counts and
+       ``IRQ_STATUS`` with the rest of the register file.
    * - AHB access in the first cycles after ``rst_fab_n`` rises
      - Accepted. The data phase is held with ``ahb_hreadyout`` low until the
        register file has left reset, then completes normally.
@@ -464,11 +521,22 @@ may be asserted and released at any time. ``clk_ref`` and ``clk_fab`` must run
 during every reset.
 
 While the core is in reset, and while it is being taken into or out of reset,
-``frm_tready`` is low and ``STATUS.CORE_RESET`` is 1. ``frm_tready`` is
-registered, so it falls on the first ``clk_fab`` edge after the fabric side has
-seen ``rst_ref_n``. A beat taken on that edge belongs to the tile in flight,
-which the reset flushes. A pixel that was leaving
-on the spectrum stream when the core reset began is ended by one abort beat
-after its last delivered bin. A beat that was already offered stays offered
-until it is taken. After the core has left reset, ``frm_tready`` rises within
+``frm_tready`` is low and ``STATUS.CORE_RESET`` is 1. ``frm_tready`` is low
+from the fourth or fifth rising ``clk_fab`` edge after ``rst_ref_n`` falls
+(the fifth when the fall comes just before an edge). A beat taken
+on the edge where it falls belongs to the tile in flight, which the reset
+flushes. A pixel that was leaving on the spectrum stream when the core reset
+began is ended by one abort beat after its last delivered bin. A beat that
+was already offered stays offered until it is taken.
+
+The fabric side requests the core reset one ``clk_fab`` cycle after it has
+raised ``STATUS.CORE_RESET``. In revisions 0 to 2 the core reset is asserted
+at once. From revision 3 it is asserted on the second ``clk_core`` edge after
+the request, so that the twiddle memory's inputs change only on a
+``clk_core`` edge and a twiddle write either completes or never starts. The
+core runs those two cycles on, and the events and spectrum words that it
+sends meanwhile are discarded.
+
+``STATUS.CORE_RESET`` falls 5 to 11 ``clk_fab`` cycles after the later of
+the two releases. After the core has left reset, ``frm_tready`` rises within
 8 ``clk_fab`` cycles, provided that ``CTRL.RUN`` is 1.

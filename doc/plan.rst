@@ -638,8 +638,8 @@ and memory request from a gated unit to another unit is ANDed with the
 sender's enable too. The enable registers reset to 1, so every gate is open
 while the core is in reset, which is what flushes a unit. The FFT's
 "``TW_HOLD`` changed" term is ``TW_HOLD != fft_idle`` in ``clk_core``. The tile
-event counted by ``TILE_COUNT`` is the last bin of pixel 3 taken by
-stream_out.
+event is the one that ``TILE_COUNT`` counts (interface document, section
+*Register map*).
 
 Resets
 ------
@@ -659,11 +659,15 @@ two-register synchronizer (``ref_seen``, high while the pin is high). The
 fabric side then raises ``core_hold``: it closes the frame stream
 (``frm_tready`` low), stops reading the spectrum FIFO, ends a cut pixel with
 the abort beat, and answers AHB accesses to core resources with ERROR. One
-cycle later it raises ``core_reset_req``, which asserts the core reset
-asynchronously. The core reset is released through a two-register
-synchronizer on ``clk_core`` after ``core_reset_req`` falls, and the core
-reports that it is running through a synchronizer back to ``clk_fab``
-(``core_running``). Only then does ``core_hold`` fall and the ports reopen:
+cycle later it raises ``core_reset_req``. The core reset synchronizer
+(``u_resets.u_core_reset``) takes it on ``clk_core``: from metal revision 3
+the request is sampled like the data of a two-register synchronizer, so the
+core reset is asserted on the second ``clk_core`` edge after the request
+and released on the second edge after it falls. In revisions 0 to 2 the
+request clears the synchronizer's stages, so the core reset is asserted at
+once (section *Metal revision 3*). The core reports that it is running
+through a synchronizer back to ``clk_fab`` (``core_running``). Only then does
+``core_hold`` fall and the ports reopen:
 
 .. code-block:: text
 
@@ -689,8 +693,10 @@ own and the ``core_running`` one is bypassed.
 
 Minimum length. A reset must last long enough for the fabric synchronizer
 (3 ``clk_fab`` cycles), the request (1 cycle) and the clock unit's synchronous
-reset and switch to ``clk_ref`` (8 cycles of ``clk_half``). That is 30 ns plus
-133 ns, which we round up to a minimum of 300 ns for both resets. In unit runs
+reset and switch to ``clk_ref`` (8 cycles of ``clk_half``). That is 40 ns plus
+133 ns, which we round up to a minimum of 300 ns for both resets. The two
+``clk_core`` edges that metal revision 3 adds before the core reset need no
+more, because the request stays high until the core is seen in reset. In unit runs
 the clock unit had ``clk_ref`` selected at most 58.3 ns after ``rst_ref_n``
 fell.
 
@@ -749,6 +755,90 @@ Crossings
 
 Every crossing path is bounded in the constraints by a maximum delay of one
 ``clk_ref`` period (8.333 ns).
+
+Latencies across the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycle counts that the interface document gives across a crossing follow
+from three rules. A crossing path, and the path from the ``rst_ref_n`` pin,
+takes at most one ``clk_ref`` period ``R`` (8.333 ns, 7.5 ns at the grade).
+A two-register synchronizer changes at most two destination periods after
+its input, because an input that just misses the first edge is caught by the
+next. And a rate switch stops ``clk_core`` for at most ``10 R``, twice when a
+switch is reversed in progress, which then ends at most ``15 R`` after the
+reversing request is seen (section *Clock unit*). Between stops ``clk_core``
+has at most ``2 R`` between edges. A figure that ends on a ``clk_fab`` edge is
+the whole number of cycles ``F`` (10 ns) within the sum, and one that ends on
+a ``clk_core`` edge the next whole number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 13 13
+
+   * - Figure
+     - Sum
+     - 120 MHz
+     - 133 MHz
+   * - Twiddle access held, full rate
+     - ``4 F`` (request register, answer synchronizer, ready) + ``5 R``
+       (request synchronizer, access, memory, answer) + ``2 R`` (paths)
+     - 98.3 ns, 9
+     - 92.5 ns, 9
+   * - Twiddle access held, low rate
+     - ``4 F + 5 × 2 R + 2 R``
+     - 140.0 ns, 14
+     - 130.0 ns, 13
+   * - Twiddle access held across a switch
+     - ``4 F + 3 × 2 R + 2 × 10 R + 2 R``
+     - 273.3 ns, 27
+     - 250.0 ns, 25
+   * - Address phase clear of the switch, after the ``CTRL`` write's data
+       phase
+     - ``18 R``: ``half_request`` and the access's request each leave ``F``
+       after their edges, then ``3 R`` (path, synchronizer) and ``15 R``
+       (reversed switch)
+     - 150.0 ns, 15
+     - 135.0 ns, 14
+   * - ``STATUS.RATE_IS_LOW`` after the ``CTRL`` write
+     - ``F + 3 R + 15 R`` (reversal) ``+ R + 2 F``
+     - 188.3 ns, 18
+     - 172.5 ns, 17
+   * - ``STATUS.CORE_RESET`` after ``rst_fab_n`` rises last
+     - ``5 F`` (fabric reset synchronizer, ``ref_seen``, request) ``+ 3 R``
+       (path, core synchronizer at full rate) ``+ R + 2 F`` (``core_running``)
+       ``+ F``
+     - 113.3 ns, 11
+     - 110.0 ns, 11
+   * - ``STATUS.CORE_RESET`` after ``rst_ref_n`` rises last
+     - ``R + 2 F + F + 3 R + R + 2 F + F``
+     - 101.7 ns, 10
+     - 97.5 ns, 9
+   * - Tile counted before its last bin is offered (nothing ahead)
+     - the two synchronizers of the event and of the FIFO pointer start on
+       the same edge: ``2 F + R`` early to ``R`` late, plus ``F`` to the
+       output register
+     - 2 early to 1 late
+     - 2 early to 1 late
+   * - Core copy of ``BAND_START`` after the write
+     - ``F`` (send) ``+ R`` (path) ``+ 2 R + 2 × 10 R`` (three ``clk_core``
+       edges across a reversed switch)
+     - 201.7 ns, 21
+     - 182.5 ns, 19
+   * - Same, for a write inside the 24-cycle spacing
+     - ``24 F + R + 2 R + 2 × 10 R``
+     - 431.7 ns, 44
+     - 412.5 ns, 42
+
+The switch never meets the core reset's release: at release the core runs
+from ``clk_ref``, and the core synchronizer has both its edges
+(``R + 2 R``) before a switch back to ``clk_half`` can stop ``clk_core``
+(``F + 2 R`` after the request falls). An event counts if its toggle reaches
+the register file before ``core_hold`` rises, at least ``2 F`` after
+``rst_ref_n`` falls, and it reaches it at most ``R + 2 F`` after the core
+edge that ends the event's cycle, so every event more than ``R`` before the
+fall is counted. ``frm_tready`` falls three ``clk_fab`` edges after the one
+that catches ``rst_ref_n`` (``ref_seen``, ``core_hold``, ``frm_tready``),
+and the pin's path of at most ``R`` shifts that edge by one at most.
 
 Constraints
 -----------
@@ -1140,6 +1230,137 @@ sign-off parasitics, is in the run record *Metal revision 2*, which
 ``ifp`` come from the base layout, from which metal revision 1 differs only
 in the wiring of the ``ID`` tie cells.
 
+Metal revision 3
+~~~~~~~~~~~~~~~~
+
+Metal revision 3 makes the core reset assert on a ``clk_core`` edge, and
+takes the clears off the held twiddle request and the bridge's access
+registers, on all three mask sets, so that a twiddle write either completes
+or never starts and the twiddle table survives every reset. ``ID`` reads
+0x1F90_0103. The RTL change is the patch ``eco/revision_3.patch`` on revision
+2's RTL, applied by ``make revision-3-rtl``, and each mask set takes it on
+its revision 2 layout.
+
+In revisions 0 to 2 ``core_reset_req`` clears the two stages of the core
+reset synchronizer at once, so every core register is cleared at whatever
+moment of a ``clk_core`` cycle the request arrives. A twiddle write is set
+up on one edge (``access``, ``access_write``, ``access_addr`` and
+``access_wdata`` in ``u_twiddle``) and done by the memory on the next, and
+those registers reach the memory's enable, write enable, address and data,
+and the enable of its clock gate, through logic alone. A clear just before
+the second edge moves them inside the memory's setup window, so the memory
+can write mixed data, or any data into a row other than the one written, or
+take a runt pulse from its gate. Static timing sees that path only as a
+crossing from ``clk_fab``, bounded by one ``clk_ref`` period and without a
+hold check, and zero-delay simulation cannot show it.
+
+Three changes mend it:
+
+- The synchronizer's stages lose their clear and sample the request on
+  their data input, so the core reset is asserted on the second ``clk_core``
+  edge after ``core_reset_req`` rises (later while a rate switch stops
+  ``clk_core``) and released as before. The clears then leave on a clock
+  edge and are timed paths. A mend in the bridge alone would leave
+  ``access``'s data input on ``fft_idle`` and on the ``TW_HOLD``
+  synchronizer, which the core reset also clears, so a clear between edges
+  could still leave ``access`` metastable with the address select between
+  the bridge and the FFT.
+- ``access_write``, ``access_addr`` and ``access_wdata`` lose their clear.
+  They are used only with ``access``, so the reset moves the memory's inputs
+  only through ``access`` and the FFT's twiddle read registers. The core
+  reset tree was built for the release and reaches some registers late in
+  the cycle (up to 7.7 ns after the edge on ``ifp_square`` at the slow
+  corner, against 8.33 ns), but these two reach the memory in time on every
+  mask set (table below).
+- The held twiddle request in the register file (``tw_req_addr``,
+  ``tw_req_write`` and ``tw_req_wdata``) loses its clear. With the core
+  reset two edges late, a fabric reset that cleared it while the core took
+  it would give ``access`` a mixed request, which the memory would write on
+  the next edge, before the core reset. The registers load only with a new
+  request, and the core takes them only on a toggle change. A toggle change
+  that a reset makes (the fabric reset clears the toggle, and ``core_hold``
+  returns it to 0 on the edge that raises ``core_reset_req``) leaves with
+  ``core_reset_req``. Both cross through two-register synchronizers, so the
+  core reset follows the request by one edge at most, which clears
+  ``access`` before the memory's write edge. ``make reset-paths`` holds the
+  two crossings within half a ``clk_ref`` period of each other. The request
+  in flight may then be lost, but no row is written with a request that a
+  reset has changed.
+
+The fabric side keeps its order (``core_hold``, then ``core_reset_req`` one
+cycle later, held until the core is seen in reset). In the two extra
+``clk_core`` cycles the core runs on, and what it sends is discarded,
+because the fabric side ignores event toggles, clears its FIFO halves and
+sends no twiddle request while ``core_hold`` is high. In test mode the core
+reset comes from ``rst_ref_n`` straight, as in every revision. At power-up
+the stages and the unreset registers are unknown until ``clk_core`` has run
+two edges, which the clock unit gives from ``clk_ref`` under ``rst_ref_n``.
+
+The core reset part takes no spare cell. On each mask set the first
+stage's D moves from its own TIEHI cell to the synchronizer's clear (the
+test-mode mux output), both stages' ``RESET_B`` move to that TIEHI, and
+``ID`` bit 0 moves to its TIEHI. The 82 clears of the held request and the
+access registers go high. Where a leaf of a reset tree feeds only such
+registers, its buffer's input moves instead of the registers. The highs
+come from spare INV and NOR2 cells whose inputs are tied low and whose
+outputs are free, each driving at most 8 pins, so no tie cell takes a load.
+The script is the same for the three mask sets (``flow/eco_revision_3.tcl``)
+and ends by checking its own result.
+
+Paths from a reset to the memories
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every register that drives a memory input is in the core, so the core reset
+reaches all ten memories through their registers' clears. ``rst_fab_n``
+reaches the core through ``core_reset_req``, and a memory otherwise only
+through the held twiddle request, which no longer has a clear. No other
+fabric register feeds a memory. ``make reset-paths`` times these paths in
+both functional modes at both corners with the sign-off parasitics, with
+the clear arcs enabled, which sign-off leaves out. Every path through the
+core reset into a memory must start at a ``clk_core`` register, no path may
+lead from ``rst_fab_n`` through the held request's clear into the bridge's
+capture registers, and the paths into the twiddle memory and its port clock
+gate must meet setup and hold. The same run on the mask set's own layout
+must be refused, for paths that start at ``rst_fab_n``.
+
+.. list-table:: Core reset into the memories, worst slack, mode full (``make reset-paths``, run revision-3-3)
+   :header-rows: 1
+
+   * - Mask set
+     - Twiddle memory, setup slow
+     - Twiddle memory, hold fast
+     - Scratch memories reached after the next edge's setup time
+   * - ``ifp``
+     - +2.842 ns
+     - +1.224 ns
+     - CT1 -1.405, CT0 -0.716, FFT2 -0.453, CAL1 -0.438, FFT0 -0.059 ns
+   * - ``ifp_133``
+     - +1.004 ns
+     - +1.374 ns
+     - FFT0 -2.099, FFT2 -2.061, FFT3 -1.386, FFT1 -0.951, CT1 -0.178,
+       CAL1 -0.001 ns
+   * - ``ifp_square``
+     - +1.651 ns
+     - +1.179 ns
+     - CT1 -1.676, FFT0 -1.432, FFT2 -1.367, FFT1 -0.692, FFT3 -0.649,
+       CAL0 -0.520, CT0 -0.457, CAL1 -0.135 ns
+
+Only the twiddle memory must keep its contents through a reset. The others
+hold the tiles and pixels in flight, which a core reset flushes, and every
+word of them is written again before it is read, so an access that the late
+clears disturb on the edge after the reset is asserted is harmless. In mode
+low every memory meets setup. In test mode the reset reaches every memory
+from the pin at any moment; the memories' contents are not used in test.
+
+The bench ``tests/twiddle_reset`` (``make twiddle-reset``) runs the register
+file, the reset controller, the clock unit, the ``TW_HOLD`` synchronizer,
+the bridge and the twiddle memory, with a simple model of the FFT. It
+sweeps ``rst_ref_n`` and ``rst_fab_n`` across every ``clk_core`` cycle of
+twiddle writes at both rates, requires the memory's enable, write enable,
+address, data and gate enable to change only in a time step that holds a
+rising ``clk_core`` edge and the held request to stay still at the core's
+capture, and reads the whole table back after each reset. It fails on the
+RTL before the mend.
 
 Clock trees
 -----------
