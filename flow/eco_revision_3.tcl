@@ -54,8 +54,10 @@ eco_connect [$stage2 getName] RESET_B $tie
 # registers: the clears of their 41 registers each go high. A reset net that
 # feeds only such registers is cut at its tree buffer, whose input moves to a
 # constant; every other register moves on its own. The constants come from
-# spare INV and NOR2 cells whose inputs are tied low and whose outputs are
-# free, with at most 8 loads each.
+# free spare cells whose tied inputs already give a high output (INV and NOR2
+# with low inputs, NAND2 with a low input), with at most 8 loads each and
+# every load within 400 um, so that the net's slew stays in the kit's limit:
+# a NOR2 on 774 um of wire gave 2.79 ns against 2.507 ns.
 set held {}
 foreach {pattern group} {{^u_ahb\.tw_req_(addr|wdata|write)} "held request" {^u_twiddle\.access_(addr|wdata|write)} "access"} {
   set found {}
@@ -105,24 +107,33 @@ foreach name $held {
 }
 
 # Free constant highs in the spare modules
-set sources {}
-foreach inst [$block getInsts] {
-  if {![regexp {^spare_\d+_(inv|nor2)_\d$} [$inst getName]]} {
-    continue
+proc revision_tied_high {inst {free 1}} {
+  if {![regexp {^spare_\d+_(inv|nor2|nand2)_\d$} [$inst getName] - kind]} {
+    return 0
   }
-  set free 1
+  set low 0
+  set high 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set free 0
+    if {$free && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
     }
-    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match spare_*_tie_low_* [[$iterm getNet] getName]])} {
-      set free 0
+    if {[$iterm isInputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return 0
+      } elseif {[string match spare_*_tie_low_* [$net getName]]} {
+        incr low
+      } elseif {[string match spare_*_tie_high* [$net getName]]} {
+        incr high
+      } else {
+        return 0
+      }
     }
   }
-  if {$free} {
-    lappend sources [$inst getName]
-  }
+  return [expr {$kind eq "nand2" ? $low > 0 : $high == 0}]
 }
+
+set sources [lmap inst [$block getInsts] {expr {[revision_tied_high $inst] ? [$inst getName] : [continue]}}]
 
 proc revision_distance {a b} {
   lassign [revision_centre [eco_inst $a]] ax ay
@@ -130,31 +141,73 @@ proc revision_distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Each round takes the source whose nearest (up to 8) remaining pins lie
-# closest on average, so the constant nets stay short
+# Each round serves the pin with the fewest sources within reach, from the
+# one of those sources that reaches the most remaining pins, nearest on
+# average, and gives it up to 8 pins within reach, those with the fewest
+# sources first, so that the constant nets stay short and no pin is left
+# without a source
 set units [[$block getTech] getDbUnitsPerMicron]
+set reach [expr {400 * $units}]
+set ::revision_span [expr {450 * $units}]
+# A group also keeps the half perimeter of its box, source included, within
+# 450 um, since pins spread round a source lengthen the net
+proc revision_reached {source targets reach} {
+  set ranked [lsort -integer -index 1 [lmap target $targets {list $target [revision_distance $source [lindex $target 0]]}]]
+  set ranked [lmap item $ranked {expr {[lindex $item 1] <= $reach ? $item : [continue]}}]
+  set ranked [lsort -integer -index 2 [lmap item $ranked {list {*}$item $::revision_choice([lindex $item 0])}]]
+  lassign [revision_centre [eco_inst $source]] x0 y0
+  set box [list $x0 $y0 $x0 $y0]
+  set group {}
+  foreach item $ranked {
+    lassign [revision_centre [eco_inst [lindex $item 0 0]]] x y
+    lassign $box xl yl xh yh
+    set grown [list [expr {min($xl, $x)}] [expr {min($yl, $y)}] [expr {max($xh, $x)}] [expr {max($yh, $y)}]]
+    lassign $grown xl yl xh yh
+    if {($xh - $xl) + ($yh - $yl) <= $::revision_span} {
+      lappend group $item
+      set box $grown
+    }
+  }
+  return $group
+}
 while {[llength $targets] > 0} {
+  set hardest ""
+  array unset ::revision_choice
+  foreach target $targets {
+    set count [llength [lmap source $sources {expr {[revision_distance $source [lindex $target 0]] <= $reach ? 1 : [continue]}}]]
+    set ::revision_choice($target) $count
+    if {$hardest eq "" || $count < $fewest} {
+      set hardest $target
+      set fewest $count
+    }
+  }
   set best ""
   foreach source $sources {
-    set ranked [lsort -integer -index 1 [lmap target $targets {list $target [revision_distance $source [lindex $target 0]]}]]
-    set group [lrange $ranked 0 7]
+    if {[revision_distance $source [lindex $hardest 0]] > $reach} {
+      continue
+    }
+    set group [lrange [revision_reached $source $targets $reach] 0 7]
     set total 0
     foreach item $group {
       incr total [lindex $item 1]
     }
     set mean [expr {double($total) / [llength $group]}]
-    if {$best eq "" || $mean < $best_mean} {
+    if {$best eq "" || [llength $group] > [llength $best_group]
+        || ([llength $group] == [llength $best_group] && $mean < $best_mean)} {
       set best $source
       set best_mean $mean
       set best_group $group
-      set best_rest [lrange $ranked 8 end]
     }
   }
   if {$best eq ""} {
-    error "revision 3: no free constant high left for [llength $targets] pins"
+    error "revision 3: no free constant high within 400 um of [lindex $hardest 0]"
+  }
+  if {[lsearch -exact [lmap item $best_group {lindex $item 0}] $hardest] < 0} {
+    set best_group [lreplace $best_group end end [list $hardest [revision_distance $best [lindex $hardest 0]] $fewest]]
   }
   set sources [lsearch -all -inline -not -exact $sources $best]
-  set targets [lmap item $best_rest {lindex $item 0}]
+  set taken [lmap item $best_group {lindex $item 0}]
+  set targets [lmap target $targets {expr {[lsearch -exact $taken $target] < 0 ? $target : [continue]}}]
   set high [eco_output_net $best Y]
   set farthest 0
   foreach item $best_group {
@@ -181,15 +234,10 @@ proc revision_constant_high {net} {
   if {[string match sg13g2_buf_* $master]} {
     return [revision_constant_high [revision_pin_net $driver A]]
   }
-  if {![regexp {^spare_\d+_(inv|nor2)_\d$} [$driver getName]]} {
-    return [expr {$master eq "sg13g2_tiehi"}]
+  if {$master eq "sg13g2_tiehi"} {
+    return 1
   }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal] && ![string match spare_*_tie_low_* [[$iterm getNet] getName]]} {
-      return 0
-    }
-  }
-  return 1
+  return [revision_tied_high $driver 0]
 }
 
 if {[[revision_pin_net $stage1 D] getName] ne [$clear getName]} {
