@@ -1186,7 +1186,8 @@ before the memory's write edge. M17 to M19 were found while the change was
 made, by reasoning and by the unit bench of the bridge. M20 to M27 come from
 an independent review of the plan's section *Metal revision 3*, its RTL
 patch, its change script and its path check, with static timing of the
-changed layouts and RTL runs of its own.
+changed layouts and RTL runs of its own, and M29 from the first release
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1296,7 +1297,7 @@ changed layouts and RTL runs of its own.
      - The check bounds the core reset's crossing to half a ``clk_ref``
        period after the toggle's, from ``core_hold``'s edge and from
        ``rst_fab_n``; on the layouts the core reset's crossing is 0.1 to
-       2.4 ns the later (run revision-3-3).
+       2.4 ns the later (run revision-3-4).
      - ``make reset-paths``
    * - M25
      - The bench has no reset during a rate switch, no case with both resets
@@ -1335,3 +1336,14 @@ changed layouts and RTL runs of its own.
      - The bench's reset runs (``test=reset_ref``, ``test=reset_fab``,
        ``test=reset_both``, ``test=rate_reset``) in sign-off's ``bench`` on
        the RTL of metal revision 3 at each ECO level
+   * - M29
+     - The change script took constants from the nearest free spare cells
+       without a limit on distance. At ``ifp_133_eco`` a NOR2 774 um away
+       held seven of ``u_twiddle.access_addr``'s clears, and sign-off's
+       ``electrical`` refused the slew at their pins (2.79 ns against
+       2.507 ns, run release-1.7a).
+     - Serious
+     - Every pin within 400 um of its constant and each net within a 450 um
+       box, NAND2 cells with a low input taken as constants too, the
+       scarcest pins served first, and an error where none is in reach.
+     - Sign-off's ``electrical`` at each ECO level (release-1.7)

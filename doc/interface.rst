@@ -304,12 +304,12 @@ than 15 cycles after the data phase of a ``CTRL`` write that changed
      - RO
      - 0
      - Tiles, 16 bits, wrapping. A tile is counted, and ``TILE`` set, when
-       the last bin of its pixel 3 enters the spectrum FIFO. That is at most
-       2 ``clk_fab`` cycles before the bin is offered on ``spc_*`` (or one
-       cycle after it) when no bin is ahead of it in the FIFO, and one cycle
-       earlier for each bin ahead of it (at most 7) and for each cycle in
-       which ``spc_tready`` holds a beat back. A core reset after that point
-       can still cut the pixel, which then ends with the abort beat.
+       the last bin of its pixel 3 enters the spectrum FIFO, at most 2
+       ``clk_fab`` cycles before that bin is offered on ``spc_*`` (and at most
+       one cycle after it) when no bin waits ahead of it. Each bin ahead of
+       it (at most 7) and each cycle in which ``spc_tready`` holds a beat
+       back delays the offer by one more cycle. A core reset after that
+       point can still cut the pixel, which then ends with the abort beat.
    * - 0x001C
      - ``BAND_START``
      - RW

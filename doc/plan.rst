@@ -1302,10 +1302,14 @@ test-mode mux output), both stages' ``RESET_B`` move to that TIEHI, and
 ``ID`` bit 0 moves to its TIEHI. The 82 clears of the held request and the
 access registers go high. Where a leaf of a reset tree feeds only such
 registers, its buffer's input moves instead of the registers. The highs
-come from spare INV and NOR2 cells whose inputs are tied low and whose
-outputs are free, each driving at most 8 pins, so no tie cell takes a load.
-The script is the same for the three mask sets (``flow/eco_revision_3.tcl``)
-and ends by checking its own result.
+come from free spare cells whose tied inputs already give a high output
+(INV and NOR2 with low inputs, NAND2 with a low input), so no tie cell takes
+a load. Each drives at most 8 pins, all within 400 um and within a box of
+450 um half perimeter, because a drive-1 cell on a long constant net
+exceeds the kit's slew limit of 2.507 ns at the pins (a NOR2 774 um from its
+pins gave 2.79 ns). The pins with the fewest sources in reach are served
+first. The script is the same for the three mask sets
+(``flow/eco_revision_3.tcl``) and ends by checking its own result.
 
 Paths from a reset to the memories
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1323,7 +1327,7 @@ capture registers, and the paths into the twiddle memory and its port clock
 gate must meet setup and hold. The same run on the mask set's own layout
 must be refused, for paths that start at ``rst_fab_n``.
 
-.. list-table:: Core reset into the memories, worst slack, mode full (``make reset-paths``, run revision-3-3)
+.. list-table:: Core reset into the memories, worst slack, mode full (``make reset-paths``, run revision-3-4)
    :header-rows: 1
 
    * - Mask set
@@ -1331,14 +1335,14 @@ must be refused, for paths that start at ``rst_fab_n``.
      - Twiddle memory, hold fast
      - Scratch memories reached after the next edge's setup time
    * - ``ifp``
-     - +2.842 ns
+     - +2.844 ns
      - +1.224 ns
-     - CT1 -1.405, CT0 -0.716, FFT2 -0.453, CAL1 -0.438, FFT0 -0.059 ns
+     - CT1 -1.404, CT0 -0.714, FFT2 -0.452, CAL1 -0.437, FFT0 -0.058 ns
    * - ``ifp_133``
-     - +1.004 ns
-     - +1.374 ns
-     - FFT0 -2.099, FFT2 -2.061, FFT3 -1.386, FFT1 -0.951, CT1 -0.178,
-       CAL1 -0.001 ns
+     - +1.001 ns
+     - +1.375 ns
+     - FFT0 -2.101, FFT2 -2.064, FFT3 -1.389, FFT1 -0.954, CT1 -0.182,
+       CAL1 -0.005 ns
    * - ``ifp_square``
      - +1.651 ns
      - +1.179 ns

@@ -822,3 +822,81 @@ standard-cell area with the utilization of the core.
      - 0
      - as revision-2-3 and release-1.5b
      - Release 1.6
+   * - revision-3-1
+     - the core reset synchronizer alone, uncommitted
+     - metal revision 3's first change on the three mask sets; development
+       sign-off of ifp_eco passed the 28 checks it reached, ``rebuilt``
+       failing without views; the unit bench refused it with ``rst_fab_n``
+       (107 requests taken while the held request was being cleared)
+     - 0.677 (ifp_eco)
+     - 0.000
+     - 0.027
+     - -
+     - 0
+     - as the start
+     - Metal revision 3
+   * - revision-3-2
+     - with the held request's clears off, uncommitted
+     - development sign-off of ifp_eco and ifp_square_eco: 30 checks pass,
+       ``rebuilt``, ``faults`` and ``record`` fail; an independent review
+       found ifp_square's twiddle ``A_WEN`` 0.46 ns late through the core
+       reset's clears
+     - 0.677, 0.548
+     - 0.000
+     - 0.027, 0.047
+     - -
+     - 0
+     - as the start
+     - Metal revision 3
+   * - revision-3-3
+     - 5aa558c (change script and checks)
+     - with the bridge's access registers' clears off; ``make reset-paths``
+       passes at the three ECO levels on extraction parasitics;
+       ``6_final.def`` MD5 718a3944, 54ab71f0 and b6b7c96c
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - as the start
+     - Metal revision 3
+   * - release-1.7a
+     - 741b9f4, clean clone, empty build
+     - ``make signoff SIGNOFF_FLAGS=--release`` (101 min): SIGNOFF PASS
+       ifp (32), ifp_square (32), ifp_133 (33), ifp_eco (33) and
+       ifp_square_eco (33) with every own check passing; ifp_133_eco
+       refused on ``electrical`` (slew 2.79 ns at seven clears held by a
+       constant 774 um away); base layouts 1351abf1, f9ba1a8d and 6ae75171
+     - 0.677, 0.548, 0.100
+     - 0.000
+     - 0.027, 0.046, 0.084
+     - -
+     - 0
+     - as release-1.6
+     - Metal revision 3
+   * - revision-3-4
+     - ecb779d (change script)
+     - constants within 400 um and a 450 um box; largest constant net
+       0.118 pF; ``make reset-paths`` passes at the three ECO levels;
+       ``6_final.def`` MD5 65f34ea3, 40215917 and abe10bbc
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - as the start
+     - Metal revision 3
+   * - release-1.7
+     - f19f992, the clean clone of release-1.7a pulled forward
+     - ``make signoff-level SIGNOFF_FLAGS=--release`` for the three ECO
+       levels side by side (29 min): SIGNOFF PASS ifp_eco, ifp_133_eco and
+       ifp_square_eco (33 each), every planted fault caught and every own
+       check passing; ``6_final.def`` MD5 as revision-3-4; the base levels'
+       views pass ``rebuilt`` at f19f992
+     - 0.677, 0.100, 0.549
+     - 0.000
+     - 0.027, 0.084, 0.047
+     - -
+     - 0
+     - as release-1.6
+     - Release 1.7
