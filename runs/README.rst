@@ -892,7 +892,8 @@ standard-cell area with the utilization of the core.
        levels side by side (29 min): SIGNOFF PASS ifp_eco, ifp_133_eco and
        ifp_square_eco (33 each), every planted fault caught and every own
        check passing; ``6_final.def`` MD5 as revision-3-4; the base levels'
-       views pass ``rebuilt`` at f19f992
+       views pass ``rebuilt`` at f19f992; CI passed in 479 s on a clean
+       clone of 09d2d2d
      - 0.677, 0.100, 0.549
      - 0.000
      - 0.027, 0.084, 0.047
